@@ -1,0 +1,143 @@
+Design review
+=============
+
+The architecture plan was reviewed twice before design work, by reading it against the
+requirements and working concrete cases through it. Every case below failed on the plan
+as it then stood. The fixes are part of the specification and of the interface
+document, and the last column names the testbench run (``+test=NAME``), protocol model
+or check that covers the case. Results of those runs are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A miss on one port cancels the running demand burst of another port, which is
+       never reissued, so that port waits for ever. Two cancels within one flash cycle
+       flip an abort toggle twice and neither is seen.
+     - high
+     - Commands and lines in flight are marked demand or speculative, and a cancel
+       touches only speculative work. The abort epoch crosses as a Gray-coded count.
+     - test=cancel, link protocol model
+   * - DR-2
+     - Two ports look up one line in consecutive cycles. The second lookup does not see
+       the first miss, which is still in L3, so the line is fetched twice and can be
+       installed in two ways.
+     - high
+     - L2 also compares the miss held in L3.
+     - test=contention, pipeline protocol model
+   * - DR-3
+     - After a taken branch an unread prefetched line stays at the head of the ring. Once
+       the ring fills, the flash clock stops and a demand waiting for a line in flight
+       never completes.
+     - high
+     - While the ring is full and a demand waits, the oldest unread speculative slot is
+       dropped.
+     - test=cancel, link protocol model
+   * - DR-4
+     - With one line buffer per port a hit burst that starts mid-line gets wait states,
+       and a BUSY cycle lets the next line overwrite the buffer before its last beat, which
+       is then returned from the wrong line with OKAY.
+     - high
+     - Two line buffers per port. The next line is requested right after the current
+       grant, and a buffer is overwritten only after its last beat has been returned.
+     - test=hits, figure hit_cycles_per_beat
+   * - DR-5
+     - The kit's 256x128 model ORs each write into the stored word. A refill over an old
+       line fails parity and refetches for ever, and in a four-state run the reset walk
+       cannot clear unknown tags.
+     - high
+     - The project writes overwrite models of both macro types and names them in its
+       sign-off configuration.
+     - test=contention, four-state simulation after reset (not yet run)
+   * - DR-6
+     - A lone flash reset zeroes the completion pointer while the core's free pointer is
+       unchanged, so the core reads a Gray pointer that jumps several codes and sees
+       more than 16 lines in the ring. A reset command queue replays stale commands.
+     - high
+     - A reset of either side resets both halves of every crossing through a handshake.
+       The core empties the ring and the table of lines in flight, and misses are issued
+       again once both sides are up.
+     - test=flash_reset
+   * - DR-7
+     - A core reset arrives during a data phase. After release the idle port raises
+       HREADYOUT and the master takes stale data with OKAY.
+     - high
+     - HREADYOUT is low during reset, and a data phase open at release ends with the
+       two-cycle ERROR response.
+     - test=core_reset
+   * - DR-8
+     - After software sets 20 dummy cycles, a lone flash reset returns the flash
+       configuration to 8 and the next line is sampled during the dummy phase and cached
+       with valid checks. A change of the dummy count during a dummy phase does the same.
+     - high
+     - Each domain reloads its shadow registers from the APB registers when it leaves
+       reset, before any command. The flash shadow loads only between commands with chip
+       select high.
+     - test=config, test=flash_reset, test=apb_reset
+   * - DR-9
+     - Lines prefetched before the flash was reprogrammed stay in the ring through an
+       invalidate and are installed afterwards, so old code is returned.
+     - medium
+     - An invalidate cancels speculative work, lets demand lines in flight land, drops
+       every completed slot, and only then walks the 256 sets.
+     - test=invalidate
+   * - DR-10
+     - Clock-gate enable flops on an early branch sit about 230 ps ahead of the other
+       flops. That breaks the 80 ps skew target, and a path from an input pin to a gate
+       enable loses the same 230 ps and is left with under 400 ps.
+     - medium
+     - Gate enables come only from registered request-detect and stage-valid flops at
+       nominal insertion, with no combinational path from an input pin.
+     - skew report and gating check at SS (not yet run)
+   * - R2-1
+     - A port waits on a line that a speculative command is fetching. A demand miss on
+       another port cancels that command, the lookup is not repeated, and the first port
+       waits for ever.
+     - high
+     - Every removal of a line in flight (cancel or link reset) raises a wake, and every
+       waiting port repeats its lookup, which then misses and issues a demand command.
+     - test=cancel, link protocol model
+   * - R2-2
+     - On a shared bus, another slave's HREADY completes an address phase to this
+       controller while its core is in reset. The request is not recorded, and after
+       release the port answers the open data phase with OKAY and meaningless data.
+     - high
+     - Each port has a ``phase_open`` flop that keeps running during reset. A data phase
+       open at release ends with ERROR, whether it opened before or during the reset.
+     - test=core_reset
+   * - R2-3
+     - A cancelled speculative line completes in the flash domain before the new epoch
+       arrives there. It appears as a valid slot after an invalidate has dropped every
+       slot, so old data is returned and cached, or after a cancel it duplicates a line
+       being fetched again.
+     - high
+     - The core drops every completed speculative slot whose epoch is not current,
+       including late ones. An invalidate waits for the flash side's acknowledgement of
+       the epoch before it drops slots and walks.
+     - test=invalidate, test=cancel, link protocol model
+   * - R2-4
+     - A continuous read of line N+1 follows a wrap read of line N. Chip select is held
+       because the address continues, but the flash is still wrapping within line N, so
+       line N is stored and later returned as line N+1.
+     - high
+     - Chip select is held only from one continuous read to the next. After a wrap read
+       it always rises and the next command sends its instruction and address.
+     - test=config
+   * - R2-5
+     - Two check failures two core cycles apart flip an event toggle and back within one
+       APB cycle. The APB side sees no change, so neither failure is counted and no
+       interrupt is raised.
+     - medium
+     - The core keeps a 6-bit Gray-coded count of each event kind, and the APB side adds
+       the difference since its last sample to its counter.
+     - test=checks
+
+The first review also recomputed the core area, the width of the macro row, the
+north-edge pin count, the stage budgets and the longest crossing, and found them to hold.
+The specification derives each of these figures.
