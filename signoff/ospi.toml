@@ -31,3 +31,48 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 [power]
 workload = "test=workload"
+
+# pins that the limits leave without a budget: driver and load as for the neighbouring interface
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

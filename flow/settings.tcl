@@ -1,0 +1,102 @@
+# platform
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set vt_tags {L R SL}
+set vt_names {LVT RVT SLVT}
+
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+set macro_masters {fakeram_256x128 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# slow corner cells, LVT first, macros last
+set slow_libs {}
+foreach vt $vt_names {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$stamp.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set slow_libs [concat $slow_libs $macro_libs]
+
+# synthesis
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+set thread_count 4
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.5
+set core_margin 2.16
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# macro row from west to east, each pair facing the channel between its two macros
+set macro_row {
+  u_data0 MY u_data2 R0
+  u_data4 MY u_data6 R0
+  u_tag MY
+  u_data1 MY u_data3 R0
+  u_data5 MY u_data7 R0
+}
+set macro_row_west 6.0
+set macro_row_east 14.0
+set macro_halo 2.0
+set prefetch_name u_prefetch
+set prefetch_orient R0
+set prefetch_edge_gap 4.0
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner 4.0
+set pin_sides {
+  top    {{ahb_i0_*} {ahb_i1_*} {ahb_d_*} {ahb_dma_*} {core_clk core_rst_n}}
+  right  {phy_* flash_clk flash_rst_n}
+  left   {apb_* irq apb_clk apb_rst_n}
+  bottom {scan_clk test_mode scan_en scan_in* scan_out*}
+}
+
+# power grid
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_pitch 5.4
+set pdn_m6_width 0.288
+set pdn_m6_pitch 5.4
+set pdn_m7_width 0.544
+set pdn_m7_pitch 21.6
+
+# scan
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_chain_count 16
+set scan_domains {
+  core  {clock core_clk  chains 14}
+  flash {clock flash_clk chains 1}
+  apb   {clock apb_clk   chains 1}
+}
+
+# placement
+# repair takes only the cells that synthesis may take
+set pnr_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set route_layer_min M2
+set route_layer_max M7
+set place_density 0.62
