@@ -1,0 +1,30 @@
+# words: top, netlist, constraints, then the source files
+lassign $argv top netlist constraints
+set sources [lrange $argv 3 end]
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+set_dont_use $synth_dont_use
+
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_slang -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $constraints
+
+# the cell inside every clock gate wrapper stays, even one whose enable turns out constant
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+synthesize -effort medium
+
+write_verilog $netlist
+report_design_area
+report_cell_usage
+report_checks -path_count 5 -group_path_count 3
+report_wns
+report_tns
