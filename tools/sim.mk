@@ -1,0 +1,56 @@
+# testbench runs in Verilator and in poppy, from the repository root
+#   make -f tools/sim.mk sim-verilator          build once, run every test
+#   make -f tools/sim.mk sim-poppy              every test in poppy (four-state)
+#   make -f tools/sim.mk sim-verilator-config   one test, by name
+
+SIM_TESTS   ?= workload idle hits core_reset flash_reset apb_reset checks invalidate cancel contention config errors
+SIM_PERIOD  ?= 1.25
+SIM_SEED    ?= 1
+SIM_THREADS ?= 4
+SIM_DIR     ?= build/tb
+
+SIM_RTL   = rtl/ospi_pkg.sv $(filter-out rtl/ospi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS = $(sort $(wildcard sim/*.v))
+SIM_BENCH = tb/ospi_tb_pkg.sv $(filter-out tb/ospi_tb_pkg.sv tb/ospi_tb.sv,$(sort $(wildcard tb/*.sv))) tb/ospi_tb.sv
+SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+SIM_BIN   = $(SIM_DIR)/obj/Vospi_tb
+
+.PHONY: sim-verilator sim-poppy sim-files
+
+$(SIM_DIR)/files.f: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_FILES) > $@
+
+sim-files: $(SIM_DIR)/files.f
+
+$(SIM_BIN): $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/obj
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	  --top-module ospi_tb -Mdir $(SIM_DIR)/obj $(SIM_FILES) > $(SIM_DIR)/verilator_build.log 2>&1
+
+sim-verilator: $(SIM_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	@status=0; for t in $(SIM_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BIN) +test=$$t +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/$$t.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v '^- ' $(SIM_DIR)/logs/$$t.log | tail -n 1); \
+	  if [ "$$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(SIM_DIR)/logs/$$t.log; then status=1; result="FAIL"; else result="PASS"; fi; \
+	  printf '%-12s %s %6.2f s\n' $$t $$result $$(echo "$$end - $$start" | bc); \
+	done; exit $$status
+
+sim-verilator-%: $(SIM_BIN)
+	@mkdir -p $(SIM_DIR)/logs
+	$(SIM_BIN) +test=$* +period_ns=$(SIM_PERIOD) | tee $(SIM_DIR)/logs/$*.log
+
+sim-poppy: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/poppy
+	@status=0; for t in $(SIM_TESTS); do \
+	  poppy sim -f $(SIM_DIR)/files.f --top ospi_tb --seed $(SIM_SEED) +test=$$t +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/poppy/$$t.log 2>&1 || status=1; \
+	  if [ "$$(grep -v '^- ' $(SIM_DIR)/poppy/$$t.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy/$$t.log; then echo "$$t PASS"; else echo "$$t FAIL"; status=1; fi; \
+	done; exit $$status
+
+sim-poppy-%: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/poppy
+	poppy sim -f $(SIM_DIR)/files.f --top ospi_tb --seed $(SIM_SEED) +test=$* +period_ns=$(SIM_PERIOD) | tee $(SIM_DIR)/poppy/$*.log
