@@ -58,15 +58,15 @@ module ospi_ahb_port
   logic [3:0]  remaining;
   logic [1:0]  match;
   logic        recent;
-  logic        next_valid;
-  logic [22:0] next_line_q;
-  logic        next_buf;
-  logic        seq_seen;
+  logic        next_pending;
+  logic [1:0]  next_keep;
+  logic [1:0]  lead_hold;
 
   // address phase decode
   logic accept;
   logic accept_read;
   logic accept_error;
+  logic accept_start;
   logic accept_nonseq;
   logic accept_seq;
   logic line_cross;
@@ -74,6 +74,7 @@ module ospi_ahb_port
   assign accept = hsel & htrans[1] & hready & ~rst;
   assign accept_read = accept & ~hwrite & ~hsize[2];
   assign accept_error = accept & (hwrite | hsize[2]);
+  assign accept_start = accept & ~htrans[0];
   assign accept_nonseq = accept_read & ~htrans[0];
   assign accept_seq = accept_read & htrans[0];
   assign line_cross = accept_seq & (haddr[4:3] == 2'b00);
@@ -88,106 +89,123 @@ module ospi_ahb_port
   assign ready = |match_valid;
   assign read_sel = match_valid[1];
   assign hrdata = buf_data[read_sel][64*addr_beat +: 64];
-  assign hreadyout = ~rst & ~data_error & (~data_read | ready);
+  assign hreadyout = ~rst & ~data_error & (~data_read | (ready & (lead_hold == 2'd0)));
   assign hresp = ~rst & (data_error | data_error_last);
 
   // burst position
   logic [22:0] next_line;
-  logic [22:0] after_next_line;
   logic [3:0]  beats_left_in_line;
-  logic        more;
+  logic        start_more;
   logic        more_after_next;
 
   assign beats_left_in_line = {2'b00, ~addr_beat};
 
   always_comb begin
     case (burst_type)
-      HBURST_WRAP8: begin
-        next_line = {addr_line[22:1], ~addr_line[0]};
-        after_next_line = addr_line;
-      end
-      HBURST_WRAP16: begin
-        next_line = {addr_line[22:2], addr_line[1:0] + 2'd1};
-        after_next_line = {addr_line[22:2], addr_line[1:0] + 2'd2};
-      end
-      default: begin
-        next_line = addr_line + 23'd1;
-        after_next_line = addr_line + 23'd2;
-      end
+      HBURST_WRAP8: next_line = {addr_line[22:1], ~addr_line[0]};
+      HBURST_WRAP16: next_line = {addr_line[22:2], addr_line[1:0] + 2'd1};
+      default: next_line = addr_line + 23'd1;
     endcase
   end
 
+  // whether the burst leaves the line of its NONSEQ beat
+  always_comb begin
+    case (hburst)
+      HBURST_SINGLE: start_more = 1'b0;
+      HBURST_WRAP4: start_more = 1'b0;
+      HBURST_INCR4: start_more = haddr[4:3] != 2'b00;
+      default: start_more = 1'b1;
+    endcase
+  end
+
+  // whether the burst also leaves the line it crosses into
   always_comb begin
     case (burst_type)
-      HBURST_SINGLE: begin
-        more = 1'b0;
-        more_after_next = 1'b0;
-      end
-      HBURST_INCR: begin
-        more = seq_seen;
-        more_after_next = 1'b1;
-      end
-      HBURST_WRAP4: begin
-        more = 1'b0;
-        more_after_next = 1'b0;
-      end
-      HBURST_WRAP8: begin
-        more = remaining > beats_left_in_line;
-        more_after_next = 1'b0;
-      end
-      default: begin
-        more = remaining > beats_left_in_line;
-        more_after_next = remaining > (beats_left_in_line + 4'd4);
-      end
+      HBURST_INCR: more_after_next = 1'b1;
+      HBURST_INCR4: more_after_next = remaining > (beats_left_in_line + 4'd4);
+      HBURST_INCR8: more_after_next = remaining > (beats_left_in_line + 4'd4);
+      HBURST_WRAP16: more_after_next = remaining > (beats_left_in_line + 4'd4);
+      HBURST_INCR16: more_after_next = remaining > (beats_left_in_line + 4'd4);
+      default: more_after_next = 1'b0;
     endcase
   end
 
-  // lookup requests: current data phase first, then next line, then replays
+  // buffer choice
+  logic [1:0] buf_free;
   logic       current_alloc;
-  logic       current_replay;
-  logic       current_req;
-  logic       current_buf;
-  logic       alloc_ok;
+  logic       current_fill;
   logic       alloc_buf;
-  logic       next_req;
-  logic [1:0] replay_req;
-  logic       replay_buf;
-  logic [1:0] grant_to;
+  logic       alloc_ok;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_free[b] = buf_state[b][S_EMPTY] | buf_state[b][S_VALID];
+    end
+  end
 
   assign current_alloc = data_read & ~match[0] & ~match[1];
-  assign current_replay = data_read & |(match & {buf_state[1][S_REQ], buf_state[0][S_REQ]});
+  assign alloc_ok = |buf_free;
+  assign current_fill = current_alloc & alloc_ok;
 
-  assign alloc_ok = ~(buf_state[0][S_FLIGHT] & buf_state[1][S_FLIGHT]);
-
+  // A PENDING buffer keeps its line until the line arrives, even after its burst
+  // has ended, because its miss may own a demand ring slot that only its replay
+  // installs. A new line therefore goes only to an EMPTY or VALID buffer, and
+  // preferably not to one that holds the next line of the burst.
   always_comb begin
     if (buf_state[0][S_EMPTY]) begin
       alloc_buf = 1'b0;
     end else if (buf_state[1][S_EMPTY]) begin
       alloc_buf = 1'b1;
-    end else if (buf_state[~recent][S_FLIGHT]) begin
-      alloc_buf = recent;
-    end else begin
+    end else if (buf_free[~recent] & ~next_keep[~recent]) begin
       alloc_buf = ~recent;
+    end else if (buf_free[recent] & ~next_keep[recent]) begin
+      alloc_buf = recent;
+    end else if (buf_free[~recent]) begin
+      alloc_buf = ~recent;
+    end else begin
+      alloc_buf = recent;
     end
   end
 
-  assign current_req = (current_alloc & alloc_ok) | current_replay;
-  assign current_buf = current_alloc ? alloc_buf : (match[1] & buf_state[1][S_REQ]);
-  assign next_req = next_valid & ~buf_state[next_buf][S_FLIGHT] & ~(data_read & match[next_buf]);
+  // next line into the buffer that does not hold the current one
+  logic       target;
+  logic       next_act;
+  logic [1:0] retag;
+
+  assign target = ~recent;
+  assign next_act = next_pending & ~current_alloc & buf_free[target];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      retag[b] = (current_fill & (alloc_buf == b[0])) | (next_act & (target == b[0]));
+    end
+  end
+
+  // lookup requests: current data phase first, then next line, then replays
+  logic       current_replay;
+  logic [1:0] replay_req;
+  logic       replay_buf;
+  logic [1:0] grant_to;
+
+  assign current_replay = data_read & |(match & {buf_state[1][S_REQ], buf_state[0][S_REQ]});
   assign replay_req[0] = buf_state[0][S_REQ] & ~(data_read & match[0]);
   assign replay_req[1] = buf_state[1][S_REQ] & ~(data_read & match[1]);
   assign replay_buf = ~replay_req[0];
 
   always_comb begin
-    req_valid = current_req | next_req | |replay_req;
-    if (current_req) begin
+    req_valid = current_fill | current_replay | next_act | |replay_req;
+    if (current_fill) begin
       req_line = addr_line;
       req_word = addr_beat;
-      req_buf = current_buf;
-    end else if (next_req) begin
-      req_line = next_line_q;
+      req_buf = alloc_buf;
+    end else if (current_replay) begin
+      req_line = addr_line;
+      req_word = addr_beat;
+      req_buf = match[1];
+    end else if (next_act) begin
+      req_line = next_line;
       req_word = 2'd0;
-      req_buf = next_buf;
+      req_buf = target;
     end else begin
       req_line = buf_line[replay_buf];
       req_word = 2'd0;
@@ -200,8 +218,8 @@ module ospi_ahb_port
   assign active = req_valid;
 
   // buffer tags and states
-  logic [1:0]       wait_to;
-  logic [1:0]       fill_to;
+  logic [1:0] wait_to;
+  logic [1:0] fill_to;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -212,8 +230,8 @@ module ospi_ahb_port
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (grant_to[b]) begin
-        buf_line[b] <= req_line;
+      if (retag[b]) begin
+        buf_line[b] <= current_fill ? addr_line : next_line;
       end
     end
   end
@@ -239,6 +257,8 @@ module ospi_ahb_port
           end else if (replay) begin
             replay_seen[b] <= 1'b1;
           end
+        end else if (retag[b]) begin
+          buf_state[b] <= BUF_REQ;
         end else if (buf_state[b][S_WAIT] & replay) begin
           buf_state[b] <= BUF_REQ;
         end else if (buf_state[b][S_VALID] & flush) begin
@@ -259,29 +279,70 @@ module ospi_ahb_port
   // data phase match against the buffer tags after this edge
   logic [1:0] match_next;
   logic [1:0] line_equal;
-  logic       request_equal;
+  logic       next_equal;
   logic [1:0] tagged_kept;
+  logic [1:0] prev_equal;
 
-  assign request_equal = haddr[27:5] == req_line;
+  assign next_equal = haddr[27:5] == next_line;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       line_equal[b] = haddr[27:5] == buf_line[b];
       tagged_kept[b] = ~buf_state[b][S_EMPTY] & ~(flush & buf_state[b][S_VALID]);
+      case (hburst)
+        HBURST_WRAP8: prev_equal[b] = haddr[27:5] == {buf_line[b][22:1], ~buf_line[b][0]};
+        HBURST_WRAP16: prev_equal[b] = haddr[27:5] == {buf_line[b][22:2], buf_line[b][1:0] - 2'd1};
+        default: prev_equal[b] = haddr[27:5] == buf_line[b] - 23'd1;
+      endcase
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (accept_read) begin
-        match_next[b] = grant_to[b] ? request_equal : (line_equal[b] & tagged_kept[b]);
+        match_next[b] = retag[b] ? next_equal : (line_equal[b] & tagged_kept[b]);
       end else if (hready) begin
         match_next[b] = 1'b0;
-      end else if (grant_to[b]) begin
-        match_next[b] = current_req;
+      end else if (retag[b]) begin
+        match_next[b] = current_fill;
       end else begin
         match_next[b] = match[b] & tagged_kept[b];
       end
+    end
+  end
+
+  // whether a buffer already holds, or waits for, the line after the one
+  // addressed now
+  logic [1:0] held_valid;
+  logic       next_there;
+  logic       next_there_valid;
+  logic       lead_hit;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      held_valid[b] = buf_state[b][S_VALID] & ~flush & ~retag[b];
+    end
+  end
+
+  assign next_there = |(prev_equal & tagged_kept & ~retag);
+  assign next_there_valid = |(prev_equal & held_valid);
+  assign lead_hit = |(line_equal & held_valid);
+
+  // A burst that starts mid-line on a VALID buffer would reach its next line
+  // before that line can land, so its first beat is held for as many cycles as
+  // the start beat index. Without contention the next line, asked for in the
+  // first data phase cycle, then arrives exactly when the burst reaches it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead_hold <= 2'd0;
+    end else if (hready) begin
+      if (accept_nonseq & start_more & lead_hit & ~next_there_valid) begin
+        lead_hold <= haddr[4:3];
+      end else begin
+        lead_hold <= 2'd0;
+      end
+    end else if (lead_hold != 2'd0) begin
+      lead_hold <= lead_hold - 2'd1;
     end
   end
 
@@ -333,52 +394,32 @@ module ospi_ahb_port
     end
   end
 
-  // next-line request; an undefined-length INCR counts as continuing only
-  // from its first SEQ beat, so single INCR reads fetch no extra line
-  logic load_after_grant;
-  logic first_seq;
-
-  assign load_after_grant = req_grant & current_alloc & alloc_ok;
-  assign first_seq = accept_seq & ~seq_seen & (burst_type == HBURST_INCR);
-
+  // The next line is asked for from the NONSEQ beat and again at each line
+  // crossing, unless a buffer has it already. An undefined-length INCR always
+  // counts as leaving its line, so its next line is in the other buffer before
+  // the first crossing.
   always_ff @(posedge clk) begin
     if (rst) begin
-      seq_seen <= 1'b0;
-    end else if (accept_nonseq) begin
-      seq_seen <= 1'b0;
-    end else if (accept_seq) begin
-      seq_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_valid <= 1'b0;
+      next_pending <= 1'b0;
+    end else if (accept_start) begin
+      next_pending <= accept_read & start_more & ~next_there;
     end else if (line_cross) begin
-      next_valid <= more_after_next;
-    end else if (accept_nonseq) begin
-      next_valid <= 1'b0;
-    end else if (first_seq) begin
-      next_valid <= 1'b1;
-    end else if (load_after_grant) begin
-      next_valid <= more;
-    end else if (req_grant & ~current_req & next_req) begin
-      next_valid <= 1'b0;
+      next_pending <= more_after_next & ~next_there;
+    end else if (current_fill & next_keep[alloc_buf]) begin
+      next_pending <= 1'b1;
+    end else if (next_act) begin
+      next_pending <= 1'b0;
     end
   end
 
-  // the line after the current one is loaded on every cycle that waits for the
-  // current grant, so the grant itself only sets next_valid
+  // the buffer found holding the next line at the address phase
   always_ff @(posedge clk) begin
-    if (line_cross) begin
-      next_line_q <= after_next_line;
-      next_buf <= recent;
-    end else if (first_seq) begin
-      next_line_q <= next_line;
-      next_buf <= ~recent;
-    end else if (current_alloc & alloc_ok) begin
-      next_line_q <= next_line;
-      next_buf <= ~alloc_buf;
+    if (rst) begin
+      next_keep <= 2'b00;
+    end else if (accept_read) begin
+      next_keep <= prev_equal & tagged_kept & ~retag;
+    end else if (hready) begin
+      next_keep <= 2'b00;
     end
   end
 
