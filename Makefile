@@ -10,8 +10,13 @@ FLOW_ENV := FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC)
 SETUP_SCRIPTS := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
+STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl $(FLOW_HOOKS)
+CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/cts.tcl flow/skew.tcl flow/shift.tcl
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/route.tcl flow/skew.tcl
+DETAIL_SCRIPTS := $(STAGE_SCRIPTS) flow/detail.tcl
+FINAL_SCRIPTS := $(STAGE_SCRIPTS) flow/final.tcl flow/final_mode.tcl flow/skew.tcl
 
-.PHONY: all synth floorplan place picture check check-fails ci-flow signoff-early clean FORCE
+.PHONY: all synth floorplan place picture check check-fails ci-flow signoff-early ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -59,6 +64,92 @@ $(BUILD)/placed.def: $(BUILD)/place.sha256
 
 place: $(BUILD)/placed.def
 
+# clock trees, the skew schedule and repair at both corners, then hold of the shift paths
+$(BUILD)/cts.sha256: $(BUILD)/placed.def FORCE
+	$(call stamp,$@,$< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION))
+
+$(BUILD)/cts.def: $(BUILD)/cts.sha256
+	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/cts.tcl > $(BUILD)/cts.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/cts.log
+	$(STAGE_ENV) FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/shift.tcl > $(BUILD)/shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/shift.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/shift.log
+	@cat $(BUILD)/cts_timing.txt $(BUILD)/cts_timing_shift.txt
+
+cts: $(BUILD)/cts.def
+
+# global route, judged before the detailed route
+$(BUILD)/groute.sha256: $(BUILD)/cts.def FORCE
+	$(call stamp,$@,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION))
+
+$(BUILD)/grouted.def: $(BUILD)/groute.sha256
+	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/route.tcl > $(BUILD)/groute.log 2>&1 \
+	  || { tail -20 $(BUILD)/groute.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/groute.log
+	@cat $(BUILD)/grouted_timing.txt
+
+groute: $(BUILD)/grouted.def
+
+# detailed route
+$(BUILD)/route.sha256: $(BUILD)/grouted.def FORCE
+	$(call stamp,$@,$< $(DETAIL_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION))
+
+$(BUILD)/routed.def: $(BUILD)/route.sha256
+	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/detail.tcl > $(BUILD)/route.log 2>&1 \
+	  || { tail -20 $(BUILD)/route.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/route.log
+	@cat $(BUILD)/routed_drc.txt
+
+route: $(BUILD)/routed.def
+
+# fill, the final DEF and netlist, extraction and timing of both modes at both corners
+$(BUILD)/final.sha256: $(BUILD)/routed.def FORCE
+	$(call stamp,$@,$< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION))
+
+$(BUILD)/final.def: $(BUILD)/final.sha256
+	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 \
+	  || { tail -20 $(BUILD)/final.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/final.log
+	$(STAGE_ENV) FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/final_mode.tcl > $(BUILD)/final_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/final_shift.log; exit 1; }
+	@cat $(BUILD)/final_timing.txt $(BUILD)/final_timing_shift.txt
+
+final: $(BUILD)/final.def
+
+# the layout with the cells' own GDS; the macros have none
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py $< $@.new > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(BUILD)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# insertion delay, skew and the schedule of the routed design
+skew: $(BUILD)/final.def
+	$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --schedule doc/schedule.rst | tee $(BUILD)/check_skew.txt
+
+# each report under tests/cases breaks one figure, and the check must fail
+skew-fails:
+	@mkdir -p $(BUILD)/cases
+	@for case in tests/cases/skew_*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  if $(PYTHON) scripts/check_skew.py $$case --schedule doc/schedule.rst > $(BUILD)/cases/$$name.txt; then \
+	    cat $(BUILD)/cases/$$name.txt; echo "$$name: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.txt | sed "s/^/$$name: /"; \
+	done
+
+# sign-off of the routed layout alone, then the whole run with the project's own checks
+signoff-layout: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
+
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff-full; status=$$?; \
+	  $(MAKE) --no-print-directory skew cells CELLS_DEF=$(BUILD)/final.def || status=1; \
+	  exit $$status
+
 # the shift constraints on the placed design
 $(BUILD)/placed_check_setup_shift.rpt: $(BUILD)/placed.def $(SHIFT_SDC) flow/check_mode.tcl
 	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/check_mode.tcl > $(BUILD)/check_shift.log 2>&1 \
@@ -100,8 +191,31 @@ signoff-early: $(BUILD)/placed.def
 	@test -f signoff/$(TOP).toml || { echo "signoff/$(TOP).toml is missing"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/placed.def
 
+# continuous integration: each step in turn, stopping at the first failure
+define ci_step
+	@start=$$(date +%s); $(1) || { echo "ci: $(2) failed after $$(($$(date +%s) - start)) s"; exit 1; }; \
+	  echo "ci: $(2) passed in $$(($$(date +%s) - start)) s"
+endef
+
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+
+ci:
+	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
+	$(call ci_step,$(MAKE) ci-flow,ci-flow)
+	$(call ci_step,$(MAKE) eqcheck,eqcheck)
+	$(call ci_step,$(MAKE) signoff-early,signoff-early)
+	$(call ci_step,$(MAKE) check,check)
+	$(call ci_step,$(MAKE) check-fails,check-fails)
+	$(call ci_step,$(MAKE) xprop,xprop)
+	$(call ci_step,$(MAKE) xprop-fails,xprop-fails)
+	$(call ci_step,$(MAKE) scan-shift,scan-shift)
+	$(call ci_step,$(MAKE) scan-fails,scan-fails)
+	$(call ci_step,if [ -f model/ospi_ref.py ]; then $(PYTHON) model/ospi_ref.py --self-test; fi,model)
+
 clean:
 	rm -rf $(BUILD)
 
 # the project's other checks
 -include tools/checks.mk
+-include tools/eqcheck.mk
+-include tools/sim.mk

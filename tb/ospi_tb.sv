@@ -597,14 +597,15 @@ module ospi_tb;
     flash_quiet();
     set_stop(1'b0);
     fork
-      port_code(0, 100000, 32'h1530_0000, 512, 10);
-      port_random(2, 100000, 32'h0540_0000, 512, 10);
+      // other traffic stays out of sets 0 to 15, so the lines read during the reset stay cached
+      port_code(0, 100000, 32'h1530_1000, 128, 10);
+      port_random(2, 100000, 32'h0540_0800, 128, 10);
       begin
         logic [31:0] addr;
-        addr = 32'h0550_0000;
+        addr = 32'h0550_0400;
         while (!u_dma.stop) begin
           port_burst(3, addr, INCR16, 16);
-          addr = addr + 128;
+          addr = 32'h0550_0400 + ((addr + 128 - 32'h0550_0400) & 32'h0000_0FFF);
         end
       end
       begin
