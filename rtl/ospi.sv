@@ -1,5 +1,5 @@
 module ospi #(
-  parameter int STREAM_TRACKERS = 8
+  parameter int STREAM_TRACKERS = 12
 ) (
   input  logic        ahb_i0_hsel,
   input  logic [31:0] ahb_i0_haddr,
