@@ -1,11 +1,17 @@
 Design review
 =============
 
-The architecture plan was reviewed twice before design work, by reading it against the
-requirements and working concrete cases through it. Every case below failed on the plan
-as it then stood. The fixes are part of the specification and of the interface
-document, and the last column names the testbench run (``+test=NAME``), protocol model
-or check that covers the case. Results of those runs are kept in the run records.
+The architecture plan was reviewed twice by reading it against the requirements and
+working concrete cases through it, the first time before design work (cases DR-1 to
+DR-10) and the second time later (cases R2-1 to R2-5). Every case below failed on the
+plan as it then stood, except where the fix column says that it was already handled by a
+rule the plan held. The fixes are part of the specification and of the interface
+document.
+
+The last column names the testbench run (``+test=NAME``), protocol model or check that
+covers the case. All twelve testbench runs pass on the current RTL (run r003), and every
+run of the link and pipeline models ends with no error (see the specification, Protocol
+models). A named model fault is the fault switch whose counterexample is the case.
 
 .. list-table::
    :header-rows: 1
@@ -23,30 +29,35 @@ or check that covers the case. Results of those runs are kept in the run records
      - high
      - Commands and lines in flight are marked demand or speculative, and a cancel
        touches only speculative work. The abort epoch crosses as a Gray-coded count.
-     - test=cancel, link protocol model
+     - test=cancel (pass), link model (clean, faults FAULT_CANCEL_DEMAND and
+       FAULT_ABORT_DEMAND, EPOCH_COUNT = 2)
    * - DR-2
      - Two ports look up one line in consecutive cycles. The second lookup does not see
        the first miss, which is still in L3, so the line is fetched twice and can be
        installed in two ways.
      - high
      - L2 also compares the miss held in L3.
-     - test=contention, pipeline protocol model
+     - test=contention (pass, no line fetched twice), pipeline model (clean, fault
+       FAULT_NO_L3_COMPARE)
    * - DR-3
      - After a taken branch an unread prefetched line stays at the head of the ring. Once
        the ring fills, the flash clock stops and a demand waiting for a line in flight
        never completes.
      - high
-     - While the ring is full and a demand waits, the oldest unread speculative slot is
-       dropped.
-     - test=cancel, link protocol model
+     - While the ring is full and an in-flight line is demand or has a port waiting for
+       it, the oldest unread speculative slot is dropped.
+     - test=cancel (pass), link model (clean, fault FAULT_DROP_DEMAND_ONLY), pipeline
+       model (clean, faults FAULT_DROP_FOR_DEMAND_ONLY and
+       FAULT_SPECULATIVE_BLOCKS_DEMAND)
    * - DR-4
      - With one line buffer per port a hit burst that starts mid-line gets wait states,
        and a BUSY cycle lets the next line overwrite the buffer before its last beat, which
        is then returned from the wrong line with OKAY.
      - high
-     - Two line buffers per port. The next line is requested right after the current
-       grant, and a buffer is overwritten only after its last beat has been returned.
-     - test=hits, figure hit_cycles_per_beat
+     - Two line buffers per port. The next line is requested from the first beat of the
+       burst, a buffer waiting for its line is never reassigned, and the first beat of a
+       burst that starts mid-line on a buffered line is held by up to three cycles.
+     - test=hits (pass, figures hit_cycles_per_beat 1.000 and hit_latency_cycles 5)
    * - DR-5
      - The kit's 256x128 model ORs each write into the stored word. A refill over an old
        line fails parity and refetches for ever, and in a four-state run the reset walk
@@ -54,7 +65,8 @@ or check that covers the case. Results of those runs are kept in the run records
      - high
      - The project writes overwrite models of both macro types and names them in its
        sign-off configuration.
-     - test=contention, four-state simulation after reset (not yet run)
+     - test=contention and test=checks (pass), four-state simulation after reset (not
+       yet run on the current RTL)
    * - DR-6
      - A lone flash reset zeroes the completion pointer while the core's free pointer is
        unchanged, so the core reads a Gray pointer that jumps several codes and sees
@@ -63,14 +75,15 @@ or check that covers the case. Results of those runs are kept in the run records
      - A reset of either side resets both halves of every crossing through a handshake.
        The core empties the ring and the table of lines in flight, and misses are issued
        again once both sides are up.
-     - test=flash_reset
+     - test=flash_reset (pass), link model (clean in the reset run, fault
+       FAULT_NO_HANDSHAKE)
    * - DR-7
      - A core reset arrives during a data phase. After release the idle port raises
        HREADYOUT and the master takes stale data with OKAY.
      - high
      - HREADYOUT is low during reset, and a data phase open at release ends with the
        two-cycle ERROR response.
-     - test=core_reset
+     - test=core_reset (pass)
    * - DR-8
      - After software sets 20 dummy cycles, a lone flash reset returns the flash
        configuration to 8 and the next line is sampled during the dummy phase and cached
@@ -79,14 +92,15 @@ or check that covers the case. Results of those runs are kept in the run records
      - Each domain reloads its shadow registers from the APB registers when it leaves
        reset, before any command. The flash shadow loads only between commands with chip
        select high.
-     - test=config, test=flash_reset, test=apb_reset
+     - test=config, test=flash_reset and test=apb_reset (pass)
    * - DR-9
      - Lines prefetched before the flash was reprogrammed stay in the ring through an
        invalidate and are installed afterwards, so old code is returned.
      - medium
      - An invalidate cancels speculative work, lets demand lines in flight land, drops
        every completed slot, and only then walks the 256 sets.
-     - test=invalidate
+     - test=invalidate (pass), link model (clean in the invalidate run, fault
+       FAULT_KEEP_SLOTS), pipeline model (clean, fault FAULT_WALK_BEFORE_DRAIN)
    * - DR-10
      - Clock-gate enable flops on an early branch sit about 230 ps ahead of the other
        flops. That breaks the 80 ps skew target, and a path from an input pin to a gate
@@ -100,43 +114,48 @@ or check that covers the case. Results of those runs are kept in the run records
        another port cancels that command, the lookup is not repeated, and the first port
        waits for ever.
      - high
-     - Every removal of a line in flight (cancel or link reset) raises a wake, and every
-       waiting port repeats its lookup, which then misses and issues a demand command.
-     - test=cancel, link protocol model
+     - Already handled by wake and replay. Every removal of a line in flight (cancel or
+       link reset) raises a wake, and every waiting port repeats its lookup, which then
+       misses and issues a demand command.
+     - test=cancel (pass), link model (clean)
    * - R2-2
      - On a shared bus, another slave's HREADY completes an address phase to this
        controller while its core is in reset. The request is not recorded, and after
        release the port answers the open data phase with OKAY and meaningless data.
      - high
-     - Each port has a ``phase_open`` flop that keeps running during reset. A data phase
-       open at release ends with ERROR, whether it opened before or during the reset.
-     - test=core_reset
+     - Handled by the ``phase_open`` flops. Each port has one that keeps running during
+       reset, and a data phase open at release ends with ERROR, whether it opened before
+       or during the reset.
+     - test=core_reset (pass)
    * - R2-3
      - A cancelled speculative line completes in the flash domain before the new epoch
        arrives there. It appears as a valid slot after an invalidate has dropped every
        slot, so old data is returned and cached, or after a cancel it duplicates a line
        being fetched again.
      - high
-     - The core drops every completed speculative slot whose epoch is not current,
-       including late ones. An invalidate waits for the flash side's acknowledgement of
-       the epoch before it drops slots and walks.
-     - test=invalidate, test=cancel, link protocol model
+     - Handled by dropping late slots of an old epoch and by the invalidate's wait for the
+       acknowledgement. The core drops every completed speculative slot whose epoch is not
+       current, including late ones, and an invalidate waits for the flash side's
+       acknowledgement of the epoch before it drops slots and walks.
+     - test=invalidate and test=cancel (pass), link model (clean, fault
+       FAULT_KEEP_LATE_SLOT)
    * - R2-4
      - A continuous read of line N+1 follows a wrap read of line N. Chip select is held
        because the address continues, but the flash is still wrapping within line N, so
        line N is stored and later returned as line N+1.
      - high
-     - Chip select is held only from one continuous read to the next. After a wrap read
-       it always rises and the next command sends its instruction and address.
-     - test=config
+     - Handled by holding chip select only from CONT to CONT. After a wrap read chip
+       select always rises and the next command sends its instruction and address.
+     - test=config (pass), link model (clean, fault FAULT_HOLD_AFTER_WRAP)
    * - R2-5
      - Two check failures two core cycles apart flip an event toggle and back within one
        APB cycle. The APB side sees no change, so neither failure is counted and no
        interrupt is raised.
      - medium
-     - The core keeps a 6-bit Gray-coded count of each event kind, and the APB side adds
-       the difference since its last sample to its counter.
-     - test=checks
+     - Handled by Gray-coded event counts. The core keeps a 6-bit Gray-coded count of
+       each event kind, and the APB side adds the difference since its last sample to
+       its counter.
+     - test=checks (pass)
 
 The first review also recomputed the core area, the width of the macro row, the
 north-edge pin count, the stage budgets and the longest crossing, and found them to hold.

@@ -192,8 +192,11 @@ Latency and streaming
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each port holds two line buffers. A read whose line is held valid in one of them is
-answered with no wait state, in the cycle after its address phase. Any other read is a
-lookup in the cache pipeline, which takes one lookup per core cycle from all sources
+answered with no wait state, in the cycle after its address phase, with one exception.
+The first beat of a burst that starts mid-line, on a line held in a buffer, and runs past
+that line is held for as many cycles as its start beat (``haddr[4:3]``, 0 to 3) unless
+the next line is also held, so that beat comes by cycle A+4 at the latest. Any other read
+is a lookup in the cache pipeline, which takes one lookup per core cycle from all sources
 together.
 
 With the address phase in cycle A, an uncontended lookup that hits returns its beat in
@@ -205,7 +208,9 @@ uncontended burst over cached lines therefore delivers one beat per cycle after 
 beat, whether it starts on a line boundary or in mid-line, and whether or not the master
 inserts BUSY cycles (figure ``hit_cycles_per_beat``, core cycles from the first to the
 last beat of an INCR16 hit burst plus one, divided by 16, at most 1.0). A buffer is
-overwritten only after its last beat has been returned.
+overwritten only after its last beat has been returned. An INCR burst of undefined length
+fetches the line after its last beat as well, and a miss on that line is sent as a demand
+command.
 
 When several ports request lookups in the same cycle they are granted round-robin, and a
 port that is not granted waits one more cycle. Refill and invalidate work in the pipeline
@@ -218,8 +223,9 @@ A read that misses the cache holds ``hreadyout`` 0 until its line has been fetch
 the flash and installed. There is no time-out and no ERROR for a slow read. Every read
 taken while both the core and flash domains are out of reset completes, and the
 testbench treats a wait beyond its own limit as a hang. A line that is cached, held in a
-completed prefetch slot or already being fetched is fetched a second time only after
-its fetch was cancelled or the cached copy failed a check (see `Collisions`_).
+completed prefetch slot or already being fetched is fetched a second time only after its
+fetch was cancelled, its unread slot was dropped, the cached copy failed a check, or an
+invalidate or a flash reset removed it (see `Collisions`_).
 
 Core reset
 ~~~~~~~~~~
@@ -244,7 +250,7 @@ rising edge of ``core_clk`` with ``hready`` 1 while ``core_rst_n`` is low. The t
 and the four-state simulation do the same.
 
 After a core reset the cache is empty. The core first writes every tag set invalid (the
-reset walk, 768 core cycles), and a read taken during the walk waits until the walk has
+reset walk, 256 core cycles), and a read taken during the walk waits until the walk has
 finished and its line has been fetched.
 
 Flash PHY
@@ -369,10 +375,11 @@ command that was ended early are discarded.
 Chip-select hold
 ~~~~~~~~~~~~~~~~
 
-Chip select is held only from one continuous read to the next. When the last data cycle
-of a line of a continuous read is sent, and the next queued command is also a continuous
-read, starts at the next line address and was issued in the same abort epoch, the
-controller keeps ``phy_cs_n`` 0 and sends that line's 16 data cycles directly, with no
+Chip select is held only from one continuous read to the next. At the end of the 16th data
+cycle of a line of a continuous read, the controller keeps ``phy_cs_n`` 0 only when the
+next command is already queued, is also a continuous read, starts at the next line
+address (not past the top of the address space), and was issued in the same abort epoch
+with no cancel since. It then sends that line's 16 data cycles at once, with no
 instruction, address, mode or dummy phase. After a demand (WRAP) command ``phy_cs_n``
 always rises, because the flash would continue inside the wrapped line. A held continuous
 read delivers one line every 16 flash cycles, which is 32 bytes in 80 ns or 400 MB/s
@@ -395,7 +402,8 @@ Ending a command early
 
 A speculative command is ended early when the core cancels speculative work (see
 `Collisions`_). ``phy_cs_n`` then rises at most five flash cycles after the core cycle of
-the cancel, in any phase of the command, and the partly read line is discarded. A demand
+the cancel, in any phase of the command, and the partly read line is discarded. The next
+command starts only after every beat of the ended command has been returned. A demand
 command is never ended early by a cancel. A reset ends the running command of either
 kind. ``phy_cs_n`` is 1 from the first rising edge of ``flash_clk`` after ``flash_rst_n``
 falls, and at most five flash cycles after ``core_rst_n`` falls. It stays 1 until both
@@ -412,11 +420,13 @@ APB registers
 -------------
 
 The register file is an APB4 slave with no wait states (``apb_pready`` is always 1).
-``apb_prdata`` and ``apb_pslverr`` are valid in the access phase. An access outside the
-map (offsets 0x02C to 0xFFF) or a write to a read-only register gets ``apb_pslverr`` 1,
-reads 0 and has no effect. ``apb_paddr[1:0]`` and ``apb_pprot`` are ignored. A write
-changes only the bytes whose ``apb_pstrb`` bit is 1, except where the table says
-otherwise. Bits not named in the table read 0 and ignore writes.
+``apb_prdata`` and ``apb_pslverr`` are registered in the setup cycle and valid in the
+access cycle, and ``apb_prdata`` is 0 in every other cycle. A write takes effect at the
+edge that ends the access cycle. An access outside the map (offsets 0x02C to 0xFFF) or a
+write to a read-only register gets ``apb_pslverr`` 1, reads 0 and has no effect.
+``apb_paddr[1:0]`` and ``apb_pprot`` are ignored. A write changes only the bytes whose
+``apb_pstrb`` bit is 1, except where the table says otherwise. Bits not named in the table
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +453,10 @@ otherwise. Bits not named in the table read 0 and ignore writes.
      - STATUS
      - RO
      - see text
-     - bit 0 APPLY_BUSY, bit 1 INVALIDATE_BUSY, bit 2 CORE_READY (core domain out of
-       reset, reset walk finished, core shadow loaded), bit 3 FLASH_READY (flash domain
-       out of reset, link up, flash shadow loaded)
+     - bit 0 APPLY_BUSY (also 1 while a shadow reloads after a reset), bit 1
+       INVALIDATE_BUSY, bit 2 CORE_READY (core domain out of reset, reset walk finished,
+       core shadow loaded), bit 3 FLASH_READY (flash domain out of reset, link up, flash
+       shadow loaded)
    * - 0x00C
      - OPCODE
      - RW
@@ -467,9 +478,9 @@ otherwise. Bits not named in the table read 0 and ignore writes.
      - INT_STATUS
      - RW1C
      - 0
-     - bit 0 CHECK_FAIL (a tag or parity check failure was counted), bit 1
-       INVALIDATE_DONE (an invalidate finished). Writing 1 clears a bit, and an event in
-       the same cycle as the clear sets it again.
+     - bit 0 CHECK_FAIL (a tag or parity check failure was counted, also while its
+       counter is saturated), bit 1 INVALIDATE_DONE (an invalidate finished). Writing 1
+       clears a bit, and an event in the same cycle as the clear sets it again.
    * - 0x01C
      - INT_ENABLE
      - RW
@@ -492,11 +503,12 @@ otherwise. Bits not named in the table read 0 and ignore writes.
      - 0
      - bit 0: corrupt the tag entry of the next install. Bit 1: corrupt the line parity of
        the next install. A write with ``apb_pstrb[0]`` 1 replaces both bits. Each bit
-       returns to 0 once the core has applied it.
+       reads 1 until the core takes it and then returns to 0 (see `Error counters and
+       injection`_).
 
 STATUS reads 0x0000000C once the core and flash domains are out of reset, the reset walk
 has finished and no apply or invalidate is pending. Each of its bits is synchronized into
-the APB domain and follows its source within three APB cycles.
+the APB domain and follows its source two to three APB cycles later.
 
 The reset value of OPCODE selects the CONT opcode 0xEE with extension 0x11 and the WRAP
 opcode 0x0C with extension 0xF3. The reset value of TIMING selects 8 dummy cycles, a
@@ -509,14 +521,15 @@ A write to OPCODE, TIMING or PREFETCH changes only the APB register and has no e
 traffic. APPLY copies the three registers into holding registers, then loads the core
 shadow (PREFETCH) and the flash shadow (OPCODE and TIMING) through a request and
 acknowledge handshake with each domain. APPLY_BUSY is 1 from the write until both domains
-have acknowledged. The flash shadow loads only in a cycle with ``phy_cs_n`` 1, so
-APPLY_BUSY stays 1 while a held continuous read runs. An APPLY written while APPLY_BUSY is
+have acknowledged, about 12 APB cycles when no command runs. The flash shadow loads only
+in a cycle with ``phy_cs_n`` 1, so APPLY_BUSY stays 1 while a held continuous read runs. An APPLY written while APPLY_BUSY is
 1 is kept and runs after the current one, with the register values of that later time.
 Writes to the three registers while APPLY_BUSY is 1 take effect only with a later APPLY.
 
 When the core or flash domain leaves reset, its shadow reloads from the APB registers
 before that domain issues a command. An APPLY written while a domain is in reset
-completes after that domain leaves reset.
+completes after that domain leaves reset. If the APB domain is reset while a reload is
+pending, the reload takes the reset values of the registers.
 
 Invalidate
 ~~~~~~~~~~
@@ -526,27 +539,35 @@ from the flash after the invalidate started. INVALIDATE_BUSY is 1 from the write
 invalidate has finished, and INVALIDATE_DONE is then set. A read whose address phase
 comes after INVALIDATE_BUSY has returned to 0 returns data read by a flash command that
 was issued after the INVALIDATE write. A read taken while the invalidate runs may return
-old or new data. An INVALIDATE written while INVALIDATE_BUSY is 1 runs a second invalidate
-after the first, and an INVALIDATE written during a core reset runs after the reset walk.
+old or new data. An INVALIDATE written while INVALIDATE_BUSY is 1 queues exactly one more
+invalidate after the first, and further writes before it starts merge into it. An
+INVALIDATE written during a core reset runs after the reset walk.
 
 Error counters and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tag check failure is counted for every lookup that reads a tag entry whose SEC-DED
-syndrome is nonzero. A beat parity failure is counted for every line read from the cache
+A tag check failure is counted for every lookup, of a port, a prefetch or the cache's own
+refill, that reads at least one tag entry whose SEC-DED syndrome is nonzero. A beat parity failure is counted for every line read from the cache
 whose stored parity does not match its data. Neither returns data to the port. The read
 waits, the line is fetched again and installed over the failed entry, and the read
 completes with the correct data. The number of failures counted for one corrupted entry
 is at least 1 and grows with the number of lookups of its set before the refetch, so a
 test checks for at least one. The core counts at most one failure of each kind per core
-cycle, and two failures one core cycle apart are both counted. Failures in the last three
-APB cycles before a core reset may be lost.
+cycle, and two failures one core cycle apart are both counted. A failure reaches its
+counter four to five APB cycles after it occurs. A write that clears a counter in the
+same cycle as new failures arrive keeps those failures, and a counter keeps its value
+through a core reset. Failures in the last three core cycles before a core reset may be
+lost, and the core counts nothing for about five APB cycles after release, while the
+reset walk runs.
 
 ERR_INJECT bit 0 flips tag bit 0 of the entry written by the next install, after its
 SEC-DED bits are computed, so the next lookup of that set fails the tag check. Bit 1 flips
 bit 0 of the line written by the next install, after its parity is computed, so the next
-read of that line fails the parity check. Each bit applies to one install, and stays 1
-until an install takes it. APPLY is not needed for injection.
+read of that line fails the parity check. Only an install that writes a line takes a bit.
+Each bit applies to one install and reads 1 until an install takes it, and a write in the
+same cycle as the take wins. Writing 0 before the take cancels the injection. A bit still
+pending at a core reset is delivered after the reset, and one already taken is not
+repeated. APPLY is not needed for injection.
 
 Interrupt
 ~~~~~~~~~
@@ -584,9 +605,9 @@ reset does, and the first access after it is made in the first cycle after relea
      - The registers return to their reset values, and the APB halves of the
        configuration and event crossings reset. The core and flash shadows keep their
        values until the next APPLY, so traffic continues with the configuration applied
-       before the reset. During the reset ``apb_prdata`` is 0, ``apb_pready`` 1,
-       ``apb_pslverr`` 0 and ``irq`` 0. Check failures that occur during the reset are
-       not counted.
+       before the reset, and the ready flags keep their values. During the reset
+       ``apb_prdata`` is 0, ``apb_pready`` 1, ``apb_pslverr`` 0 and ``irq`` 0. Check
+       failures that occur during the reset are not counted.
 
 Collisions
 ----------
@@ -630,9 +651,11 @@ Where it says the order is free, the testbench must accept either order.
    * - A demand miss while a demand command runs, or two demand misses close together
      - Demand work is never cancelled. Demand commands are sent in the order in which
        their misses were found, and every waiting read completes.
-   * - Demand misses while every prefetch slot holds an unread speculative line
-     - The oldest unread speculative line is dropped to make room, so a demand never
-       waits behind a full ring.
+   * - A read waits for a line being fetched, demand or speculative, while every
+       prefetch slot is taken and some hold unread speculative lines
+     - The oldest unread speculative line that no read has started to install is dropped
+       to make room, so no read waits behind a full ring. A dropped line is fetched again
+       if it is read later.
    * - INVALIDATE during traffic
      - Speculative work is cancelled and new misses wait. Demand fetches already issued
        complete and their reads are answered. Every completed slot is then dropped and all
@@ -650,7 +673,8 @@ Where it says the order is free, the testbench must accept either order.
      - Trackers of a disabled port stop issuing fetches once the core shadow has loaded.
        Speculative fetches already queued are completed.
    * - Error injection while traffic runs
-     - The injection applies to the next install, whichever port or prefetch caused it.
+     - The injection applies to the next install that writes a line, whichever port or
+       prefetch caused it.
        The corrupted entry is found by the next lookup of its set (tag) or the next read
        of its line (parity), and counted as in `Error counters and injection`_. No port
        ever receives corrupted data.

@@ -14,8 +14,10 @@ counters. The chip carries two controllers, and this block is one of them.
 
 The design is one flat level, ``ospi``, and everything seen at its pins is specified in
 the interface document. Every figure is at the SS corner (0.63 V, 100 C) unless
-stated. Cell counts and areas are estimates until the first synthesis, and timing
-figures that rest on the macros' abstract, typical-only models are estimates too.
+stated. Cell counts and areas come from synthesis of the full RTL (runs r001 to r003).
+The core outline is derived from the synthesized netlist and stays an estimate until it
+is frozen into the limits, and timing figures that rest on the macros' abstract,
+typical-only models are estimates too.
 
 Units
 -----
@@ -27,13 +29,13 @@ Units
    * - Unit
      - Domain
      - Contents
-     - Estimated cells
+     - Planned cells
    * - Port front-end (four, ``ospi_ahb_port``)
      - core
      - AHB-Lite slave, burst address counter, two 256-bit line buffers, beat multiplexer,
        wait and error responses, ``phase_open``
      - 10,000
-   * - Lookup pipeline
+   * - Lookup pipeline (``ospi_lookup``)
      - core
      - round-robin arbiter, stages L1 to L4, SEC-DED check of four tag entries, tag
        compare, ring and in-flight compare, pseudo-LRU array (256 by 3 flops), two-level
@@ -44,16 +46,16 @@ Units
      - reads slots out of the prefetch macro, builds tag entries with SEC-DED and parity,
        writes the tag and data macros, scrubs entries, walks the 256 sets
      - 5,000
-   * - Stream trackers, ``STREAM_TRACKERS`` = 8
+   * - Stream trackers (``ospi_tracker_bank``), ``STREAM_TRACKERS`` = 12
      - core
-     - per tracker: last line, signed stride, confidence, prefetch pointer, owner port
-     - 8,000
-   * - Fetch sequencer
+     - per tracker: last line, signed stride, confidence, look-ahead count, owner port
+     - 8,000 (at 8)
+   * - Fetch sequencer (``ospi_fetch``)
      - core
      - in-flight table, command order, cancel and abort epoch, ring bookkeeping, command
        FIFO write side, invalidate sequence
      - 4,000
-   * - Flash engine
+   * - Flash engine (``ospi_flash_engine``)
      - flash
      - command phases, chip-select hold, clock stop, 16-to-64-bit assembly, ring writer
        and slot tags
@@ -63,20 +65,24 @@ Units
      - command FIFO (4 entries), Gray ring pointers, Gray epochs, link reset handshake,
        configuration handshakes, Gray event counts
      - 1,500
-   * - APB register file
+   * - APB register file (``ospi_apb_regs``)
      - apb
      - registers, error counters, interrupt
      - 4,000
 
-The units add up to 47,500 cells. Clock multiplexers, clock gates and reset synchronizers
-add a few hundred. ``STREAM_TRACKERS`` is the sizing parameter, accepted from 4 to 12, and
-each tracker is about 1,000 cells, so the total moves from about 43,500 to 51,500 cells
-across that range. After the first synthesis it is set to the value that brings the total
-nearest 50,000 cells. The units are grouped in three modules, ``ospi_cache`` (ports,
-lookup pipeline, refill unit, the nine 256x128 macros), ``ospi_link`` (sequencer,
-trackers, crossings, flash engine) and ``ospi_config`` (APB register file and its
-crossings). The top ``ospi`` holds these, the prefetch macro, and the clock multiplexers
-and reset synchronizers of the three domains.
+The planned figures add up to 47,500 cells. Synthesis of the full RTL with 12 trackers
+gives 32,720 cells, 6,567 of them registers, and 17,111.4 um2 with the macros (run r003),
+so the block is about 33,000 cells, not the 50,000 of the plan. A tracker costs about
+300 cells rather than 1,000, and across the accepted range of 4 to 12 trackers the total
+moves by only about 2,500 cells, so no accepted count comes near 50,000.
+``STREAM_TRACKERS`` is set to 12, the nearest, which gives each port three trackers. The
+estimate is corrected here, and no logic is added to reach a size.
+
+The units are grouped in three modules, ``ospi_cache`` (ports, lookup pipeline, refill
+unit, the nine 256x128 macros), ``ospi_link`` (sequencer, trackers, crossings, flash
+engine) and ``ospi_config`` (APB register file and its crossings). The top ``ospi`` holds
+these, the prefetch macro, and the clock multiplexers and reset synchronizers of the three
+domains.
 
 Addresses
 ---------
@@ -110,18 +116,19 @@ request).
    * - A+1
      - L1
      - The arbiter grants one requester and drives the set onto the tag macro address
-       with chip enable.
+       with chip enable. The tag word is read at the edge that ends L1.
    * - A+2
      - L2
      - The four tag entries are checked (SEC-DED) and compared with the tag. The line is
-       compared with the 16 ring slots, the 8 in-flight entries and the miss held in L3.
-       The result, the hit way and the victim are registered.
+       compared with the 16 ring slots, the 8 in-flight entries and the miss held in L3,
+       and the room for a miss is judged. The pseudo-LRU bits of the set are read with a
+       bypass of the update made in L3. The result and the hit way are registered.
    * - A+3
      - L3
-     - A hit enables the two data macros of its way. An uncovered miss is registered for
-       the sequencer, and a demand miss cancels speculative work. The pseudo-LRU bits of
-       the set are updated. An install or walk writes the tag macro and, for an install,
-       both data macros of its way.
+     - A hit enables the two data macros of its way and updates the pseudo-LRU bits. An
+       uncovered miss is registered for the sequencer, and a demand miss cancels
+       speculative work. An install chooses its victim and writes the tag macro and both
+       data macros of the victim way, and a scrub writes the tag macro.
    * - A+4
      - L4
      - The two-level way multiplexer selects the line and the parity check compares its
@@ -149,28 +156,40 @@ The L2 result is one of four kinds.
      - The line is in the in-flight table or is the miss held in L3. The port waits.
    * - MISS
      - None of the above. If ``flight_room`` is 1 the miss is registered for the
-       sequencer as a demand miss (port) or a speculative miss (probe). Without room
-       nothing is registered and the port waits.
+       sequencer, as a demand miss for a port and a speculative miss for a probe. Without
+       room nothing is registered and the port waits.
 
-A waiting port keeps ``hreadyout`` 0 and repeats its lookup after the next ``wake`` pulse.
-The sequencer raises ``wake`` when a slot completes, when a slot is dropped, when in-flight
-entries are removed (cancel, link reset) and when an invalidate finishes, and the refill
-unit raises it when an install or scrub finishes. A repeated lookup is a fresh lookup, so
-no result is ever final, and a port whose covering entry was removed finds its line
-missing and records a demand miss. This is what settles a port that waits on a
-speculative line when a cancel removes it.
+A waiting port keeps ``hreadyout`` 0 and repeats its lookup in the cycle after the next
+``wake`` or ``refill_wake`` pulse. The sequencer pulses ``wake`` for one cycle when it
+takes in a completed slot (kept or dropped), drops a ring slot, cancels, discards a miss
+that it could not record, sees the link go down or come up, drops the ring during an
+invalidate and ends an invalidate. The refill unit pulses ``refill_wake`` in the cycle
+after the L3 cycle of every install and scrub, including an install that only consumes
+its slot or is skipped. A port clears a wake flag when its lookup is granted and sets it
+on any pulse while that lookup is in L2, L3 or L4. A WAIT that reaches the port with the
+flag set, or in a cycle with a pulse, is replayed at once, so a pulse that arrives between
+the grant and the result is never lost.
+
+A repeated lookup is a fresh lookup, so no result is ever final. A port whose covering
+entry was removed finds its line missing and records a demand miss, which is what settles
+a port that waits on a speculative line when a cancel removes it.
 
 Because L2 also compares the miss held in L3, two lookups of one line in consecutive
 cycles are merged, so a line is never fetched twice nor placed in two ways.
-``flight_room`` needs two free in-flight entries, because the lookup in L3 can take one
-entry in the same cycle in which the lookup in L2 is judged.
+``flight_room`` is 1 while the link is up, no invalidate runs, and at least two in-flight
+entries are free after counting the miss held in L3 and any probe still in the pipeline.
+Two entries are needed because the lookup in L3 can take one entry in the same cycle in
+which the lookup in L2 is judged. A probe needs more (see `Stream trackers`_).
 
-Every refill grant (install, scrub or walk write) is followed by two cycles in which the
-arbiter grants nothing. The request's L2 read and L3 write then meet no other macro
-access, and no later lookup reads the tag word from before the write. A lookup granted in
-one of the two cycles before the install reads the old word, and its data macro read in
-L3 still comes before the install's write. During a walk only walk writes are granted,
-so the walk of 256 sets takes 768 core cycles.
+The tag word used in L2 is the one read at the edge that ends L1, and a write that lands
+at that edge is not seen in it. Every install or scrub grant is therefore followed by two
+cycles in which the arbiter grants nothing. The request's L2 read and L3 write then meet
+no other macro access, and no later lookup reads the tag word from before the write. A
+lookup granted in one of the two cycles before the install reads the old word, and its
+data macro read in L3 still comes before the install's write. The walk writes its
+all-zero word at the edge that ends its grant cycle, so walk writes need no idle cycles.
+While the walk runs only walk writes are granted, one per cycle, and the walk of 256 sets
+takes exactly 256 core cycles.
 
 Victim and replacement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -186,22 +205,35 @@ Port front-end
 ~~~~~~~~~~~~~~
 
 Each port has two 256-bit line buffers, each EMPTY, PENDING with a line, or VALID with a
-line. A read whose line is VALID in a buffer is served in the cycle after its address
-phase with no lookup. The address-phase compare against both buffers is done in cycle A
-and registered, so ``hreadyout`` and the beat multiplexer select come from flops. A read
-whose line is PENDING waits for it without a new lookup, and a PENDING buffer repeats
-its own lookup on every ``wake`` until its line arrives. Any other read requests a lookup
-into the buffer that is EMPTY or holds the older VALID line, and waits while both
-buffers are PENDING.
+line. A read whose line is VALID in a buffer is served from it with no lookup. The
+address-phase compare against both buffers is done in cycle A and registered, so
+``hreadyout`` and the beat multiplexer select come from flops. A read whose line is
+PENDING waits for it without a new lookup. Any other read requests a lookup into a buffer
+that is EMPTY or VALID, preferably not the one that holds the next line of its burst, and
+the port waits only while both buffers are PENDING. A PENDING buffer keeps its line and
+repeats its lookup on every wake until the line arrives, even after its burst has ended,
+because its miss may own a demand ring slot that only its replay installs. It then
+becomes free.
 
-While a burst continues past its current line (INCR, INCR4, INCR8, INCR16, or a WRAP8 or
-WRAP16 reaching its next line), the port requests the next line right after the current
-grant, into the other buffer. A buffer is overwritten only after its last beat has been
-returned. With the next line requested in the cycle after the current grant, it arrives
-four cycles later, while the current line still has beats to return, and a burst that
-starts mid-line or is paused by BUSY keeps one beat per cycle. VALID buffers are emptied
-when an invalidate finishes and whenever the port is reset. A write, or a read with
-``hsize`` above 3, gets the two-cycle ERROR response without a lookup.
+The next line of a burst goes into the buffer that does not hold the current line. It is
+requested from the NONSEQ beat and again at each line crossing, unless a buffer already
+holds or waits for it. INCR bursts of undefined length always request it, INCR4, INCR8
+and INCR16 bursts request it when they run past their line, and WRAP8 and WRAP16 bursts
+request the next line within their wrap boundary. SINGLE and WRAP4 never request a next
+line, and a WRAP8 makes no request at its crossing. Without contention the next line is
+granted right after the current line's grant, or in the first data-phase cycle when the
+first beat comes from a buffer. Next-line and replay lookups are demand lookups. An INCR
+of undefined length cannot know its end, so it fetches one line past it, and that line
+completes into its buffer.
+
+A burst that starts mid-line on a VALID buffer would reach its next line before that line
+can land. Unless the next line is already VALID, its first beat is held for as many
+cycles as its start beat index (0 to 3), so it is returned by cycle A+4 at the latest, and
+the next line, asked for in the first data-phase cycle, arrives when the burst reaches it.
+From then on an uncontended burst keeps one beat per cycle, with or without BUSY cycles.
+VALID buffers are emptied at the end of every walk (after reset and during an
+invalidate) and whenever the port is reset. A write, or a read with ``hsize`` above 3,
+gets the two-cycle ERROR response without a lookup.
 
 ``phase_open`` is a flop without reset that loads ``hsel & htrans[1]`` at every edge with
 ``hready`` 1 and runs during core reset. At release a port with ``phase_open`` 1 gives the
@@ -278,37 +310,50 @@ The SEC-DED code is a Hamming(29,24) code over bits 23:0 with an overall parity 
 bit i takes the i-th code position from 1 to 29 that is not a power of two, and check bit
 k covers the positions with bit k set. The syndrome is nonzero when the recomputed check
 bits differ from bits 28:24 or bits 29:0 have odd parity. An entry with a nonzero
-syndrome (one or two bad bits) is treated as invalid for that lookup, is the preferred
-victim and counts as one tag check failure. It is not corrected in place, and the next
+syndrome (one or two bad bits) is treated as invalid for that lookup and is the preferred
+victim. A lookup of any kind (port, probe, install or scrub) that sees at least one such
+entry counts one tag check failure. The entry is not corrected in place, and the next
 install in the set replaces it. The all-zero word that the walk writes is four invalid
 entries with a clean syndrome.
 
 A parity mismatch in L4 suppresses the port's line and counts one parity check failure.
-The refill unit then scrubs the entry (a refill-priority request that reads the tag word
-in L2 and writes it back in L3 with that entry's valid bit cleared and its check bits
-recomputed) and raises ``wake``. The port's repeated lookup misses, the line is fetched
-again, and the install takes the lowest invalid way, normally the scrubbed one.
+The refill unit then scrubs the entry. A scrub is a refill-priority request that reads the
+tag word in L2 and, if the way still holds the line, writes it back in L3 with that entry
+set to zero, an invalid entry with a clean syndrome. ``refill_wake`` follows, the port's
+repeated lookup misses, the line is fetched again, and the install takes the lowest
+invalid way, which is the scrubbed way unless a lower way is free. Without the scrub the
+install would find the line present with a clean syndrome and only consume its slot, and
+the port would refetch for ever.
 
 Refill and invalidate unit
 --------------------------
 
-An install of ring slot s reads the slot's four words from the prefetch macro on
-``core_clk``, builds the 256-bit line and its eight parity bits, and requests the
-pipeline. In the install's L2, if the line is present in a valid way with a clean
-syndrome the slot is only consumed. Otherwise the victim is chosen, and the new tag word
-is the word just read with the victim's entry replaced (tag, valid, parity, SEC-DED).
-In L3 the tag macro and the victim's two data macros are written. The unit then reports
-the slot as consumed and raises ``wake``. An install is skipped, and the slot consumed,
-when the slot is no longer valid. Install requests wait in a 16-bit mask with one bit per
-slot and are served lowest slot first.
+The refill unit keeps install requests in a 16-bit mask with one bit per ring slot. When
+it starts reading the prefetch macro it takes the lowest pending slot, clears its bit, and
+keeps that slot and its line for the whole install, because a slot chosen again at the
+grant could pair one slot's tag with another slot's data. It reads the slot's four words
+on ``core_clk`` in four cycles (word k is beat k of the line, with its lowest byte on bits
+7:0), builds the 256-bit line and its eight parity bits, and requests the pipeline.
+
+In the install's L2 the slot is only consumed if a valid entry with a clean syndrome
+already holds the line, and the install is skipped if the slot is no longer valid. A
+skipped install still reports its slot as consumed, and the sequencer ignores that report.
+Otherwise the victim is chosen in L3, and the new tag word is the word just read with the
+victim's entry replaced (tag, valid, parity, SEC-DED). In L3 the tag macro and the
+victim's two data macros are written and ``slot_consume_valid`` is asserted, so the
+sequencer clears the slot at the same edge. ``refill_wake`` follows in the next cycle.
 
 Error injection comes from ERR_INJECT through the configuration crossing. Bit 0 flips
 entry bit 0 (tag bit 0) after the SEC-DED bits are computed, and bit 1 flips line bit 0
-after the parity is computed, each on the next install, which reports it as taken.
+after the parity is computed. A request is taken by the next install that writes the
+arrays, which reports it as taken. An install that only consumes its slot or is skipped
+leaves it pending.
 
-The walk writes the all-zero word into sets 0 to 255, one per grant. It runs after core
-reset and when the sequencer asks for it during an invalidate (``walk_start``,
-``walk_busy``). ``core_ready`` rises when the reset walk has finished.
+The walk writes the all-zero word into sets 0 to 255, one per cycle, and clears the
+pseudo-LRU bits of each set. It runs after core reset and when the sequencer asks for it
+during an invalidate (``walk_start``). ``walk_busy`` rises in the cycle after
+``walk_start``, which also clears the install request mask. The ports empty their VALID
+buffers when a walk ends, and ``core_ready`` rises when the reset walk has finished.
 
 Prefetch ring and link protocol
 -------------------------------
@@ -316,141 +361,408 @@ Prefetch ring and link protocol
 The fetch sequencer and the flash engine share three structures: a command FIFO from the
 core to the flash domain, the ring of 16 line slots in the prefetch macro with a slot-tag
 array beside it in the flash domain, and two Gray-coded ring pointers. Every command and
-every in-flight entry is marked demand or speculative, and carries the abort epoch in
-which it was issued.
+every in-flight entry is marked demand or speculative, and every command carries the
+abort epoch in which it was issued.
 
 In-flight table and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The in-flight table has 8 entries of {valid, line, demand, epoch}, and an entry's index is
-the command tag of its command. An entry is created when a miss from L3 is recorded and
-removed when its slot completes, when a cancel removes it (speculative entries only) or
-when the link resets (all entries).
+The in-flight table has 8 entries of {valid, line, critical beat, demand, waited}, and an
+entry's index is the command tag of its command. An entry is created when a miss from L3
+is recorded and removed when its slot completes, when a cancel removes it (speculative
+entries only) or when the link goes down (all entries). A port lookup that passes L3 on
+the line of an in-flight entry sets that entry's waited mark (the sequencer sees port
+lookups through ``obs_line``). The mark stays in the core, so the flash side still treats
+the command as speculative and a cancel still ends it.
 
 Demand commands are sent first, in the order in which their misses were recorded, and
 speculative commands after them, with the instruction ports' trackers ahead of the data
 and DMA ports' trackers. A demand command is a WRAP read of one line starting at the
 critical beat, and a speculative command is a CONT read of one line from its base. A
-command FIFO entry is 33 bits: line (23), critical beat (2), demand (1), command tag (3)
-and epoch (4). The FIFO has four entries with 3-bit Gray pointers. Speculative commands
-are held in the core until the flash side has acknowledged the current epoch.
+command FIFO entry is 33 bits: line (23), critical beat (2), demand (1), epoch (4) and
+command tag (3). The FIFO has four entries with 3-bit Gray pointers. A command is pushed
+only when the FIFO has space, because cancelled speculative commands stay in it until the
+flash side pops and discards them, so the in-flight table does not bound its occupancy.
+Speculative commands are pushed only while the flash side has acknowledged the current
+epoch.
 
 Cancel
 ~~~~~~
 
 A demand miss that L2 found uncovered cancels speculative work in its L3 cycle, which is
-the redirect in the next cycle that the requirements ask for. Every speculative in-flight
-entry is removed at once, speculative commands still queued in the core are removed, and
-``wake`` is raised so that every waiting port looks up again. The 4-bit abort epoch is
-incremented if any speculative work of the current epoch exists. Demand work is never
-touched, so a cancel can never leave a port waiting for a demand line that nobody fetches.
+the redirect in the next cycle that the requirements ask for. If any speculative in-flight
+entry exists, every such entry is removed at once, speculative commands still queued in
+the core are removed, the 4-bit abort epoch is incremented and ``wake`` is raised so that
+every waiting port looks up again. The trackers restart their look-ahead. Demand work is
+never touched, so a cancel can never leave a port waiting for a demand line that nobody
+fetches.
 
 The epoch crosses to the flash domain as a Gray-coded count, so two cancels in one flash
-cycle move it by two and neither is lost. When the flash side sees a new epoch while a
-speculative command runs, it raises ``phy_cs_n`` in the next flash cycle, releases the
-partly written slot without completing it, and discards the beats still returning from
-the PHY. Speculative commands of an older epoch are discarded when they are popped. The
-flash side then returns the epoch as its acknowledgement, also Gray-coded.
+cycle move it by two and neither is lost. When the engine sees a new epoch while a
+speculative command runs, it raises ``phy_cs_n`` at the next edge, about two to three
+flash cycles after the core changed the epoch. It then waits, deselected, until every
+clocked beat has returned from the PHY, rolls back the partly written slot, and only then
+returns the epoch as its acknowledgement, also Gray-coded. It never acknowledges at the
+same edge as a completion. Speculative commands of an older epoch are discarded when they
+are popped, and a demand command is never ended early.
 
 Ring
 ~~~~
 
 The flash engine reserves slots in ring order. It starts a command, or continues a held
 read into its next line, only when a slot is free, which is when the write pointer is
-less than 16 slots ahead of the synchronized free pointer. The ring writer packs four
-16-bit beats into a 64-bit word, the first byte of each beat into the lower byte, and
-writes word {slot, word index} of the prefetch macro on ``flash_clk``. For a WRAP read the
-first word written is the critical beat. After the 16th beat it writes the slot tag
-{line, command tag, epoch, demand} and advances the completion pointer, a 5-bit Gray count
-that the core synchronizes.
+less than 16 slots ahead of the synchronized free pointer. The slot tag {line, command
+tag, epoch, demand} is written when the slot is reserved. The ring writer packs four
+16-bit beats into a 64-bit word, with the lower address in the lower byte of each beat
+({``phy_dq_in[7:0]``, ``phy_dq_in[15:8]``}), and writes word {slot, word index} of the
+prefetch macro on ``flash_clk``. Words are stored in line order, so a WRAP read writes its
+critical beat first, at that beat's position. The completion pointer, a 5-bit Gray count
+that the core synchronizes, advances one flash edge after the last word's macro write.
 
 The core reads each newly completed slot's tag behind the completion pointer, where it is
-stable. A speculative slot whose epoch is not the current epoch belongs to a cancelled
-command, including one that completed after the cancel, and is dropped at once.
-Otherwise the slot becomes a valid ring slot that lookups compare against, its in-flight
-entry is removed and ``wake`` is raised. A slot is consumed when the refill unit has
-installed it or found its line present. The free pointer, a 5-bit Gray count to the flash
-side, advances in order over consumed and dropped slots.
+stable. A speculative slot whose epoch is not the current epoch, or that the core takes in
+during a cancel, belongs to a cancelled command, including one that completed after the
+cancel, and is dropped at once with a ``wake``. Any other slot becomes a valid ring slot
+that lookups compare against, its in-flight entry is removed and ``wake`` is raised. A
+slot is consumed when the refill unit has installed it or found its line present. The
+free pointer, a 5-bit Gray count to the flash side, advances in order over consumed and
+dropped slots.
 
-While the ring is full and any demand in-flight entry waits, the oldest unconsumed
-speculative slot is dropped, so a demand line can always land. A PENDING line buffer
-repeats its lookup on every ``wake`` until its line arrives, even when the burst that
-asked for it has ended, so every demand slot is consumed.
+A port lookup that passes L3 on a ring slot marks the slot as installing. The mark clears
+when the slot is consumed, or ages out after 32 to 64 cycles if no install follows. While
+the ring is full (16 slots not yet freed) and any in-flight entry is demand or waited, the
+oldest completed speculative slot from the free pointer is dropped, skipping slots marked
+as installing. The free pointer waits four cycles before it passes a dropped slot, so that
+a lookup that saw the slot valid just before the drop is still caught as an install
+before the flash side can reuse it. A demand mark alone is not enough: a port waiting on a
+line that is fetched speculatively, behind a ring of unread prefetches, would wait for
+ever (see `Protocol models`_). A PENDING line buffer repeats its lookup on every ``wake``
+until its line arrives, so every demand slot is consumed.
 
-Four epoch bits are enough because only equality matters. A speculative line of an old
-epoch completes within one line time of the cancel, an invalidate waits for the flash
-side's acknowledgement, and a line that passed through an epoch wrap would still hold
-correct flash data.
+Only equality of epochs is used. Because a probe is recorded only once the flash side has
+acknowledged the current epoch, the epoch leads the acknowledgement by at most two steps
+(one cancel and one invalidate), and four bits are ample. A one-bit toggle is not enough,
+because a cancel and an invalidate in one flash cycle would bring it back to the value
+that the flash side holds.
 
 Flash engine
 ~~~~~~~~~~~~
 
-The engine pops a command when ``phy_cs_n`` is 1 or when the held read reaches the end of
-a line. It sends the instruction, address, mode and dummy phases with the flash shadow's
-configuration, then the 16 data cycles of the line. It counts clocked data cycles and
-valid beats separately and never assumes the PHY's round trip, which is 1 to 4 flash
-cycles. Because a slot is reserved before the first data cycle of each line is clocked,
-every beat in the PHY's pipeline has room.
+Every ``phy_*`` output comes from a flop. The engine pops a command when ``phy_cs_n`` is 1
+and a slot is free, or at the end of a held line. It copies the dummy count, address
+length and mode from the flash shadow when the command starts, and sends the instruction
+(opcode on bits 15:8), two address cycles, the optional mode cycle and the dummy cycles
+with ``phy_dq_oe`` 0, then the 16 data cycles of the line. It counts clocked data cycles
+and valid beats separately, ignores a valid beat with no clocked data cycle outstanding,
+and never assumes the PHY's round trip, which is 1 to 4 flash cycles. Because a slot is
+reserved before the first data cycle of each line is clocked, every beat in the PHY's
+pipeline has room. Chip select is high for at least one cycle between commands, and
+``phy_sck_en`` is 0 whenever ``phy_cs_n`` is 1.
 
-At the last data cycle of a CONT line, the engine holds chip select only when the next
-FIFO entry is present, is also a CONT read, starts at the next line, and carries the same
-epoch. If no slot is free at that point it keeps ``phy_cs_n`` 0 and drives ``phy_sck_en`` 0
-until a slot is freed. After a WRAP read chip select always rises, because the flash
-would go on wrapping within the line. The flash shadow may load only while ``phy_cs_n`` is
-1 between commands (``flash_load_ok``).
+Chip select is held only from a CONT read to a CONT read. At the end of the 16th data cycle
+of a CONT line, the engine goes straight on with the next data cycle only when the FIFO
+head is already a CONT command for the next line (not past the top line), with the same
+command epoch, and that epoch is still the current flash epoch. If no slot is free at
+that point it keeps ``phy_cs_n`` 0 and drives ``phy_sck_en`` 0 until a slot is freed.
+After a WRAP read chip select always rises, because the flash would go on wrapping within
+the line. ``flash_load_ok`` is 1 in reset, while idle and while draining an ended
+command, all with chip select high, and 0 during a command, so the flash shadow loads
+only between commands.
 
 Invalidate
 ~~~~~~~~~~
 
-An invalidate runs in five steps. The sequencer first cancels speculative work with an
-unconditional epoch increment and stops recording misses (``flight_room`` is 0). It then
-waits until no demand entry is in flight and the flash side has acknowledged the epoch.
-Demand lines that land meanwhile are installed and forwarded to their ports. Next every
-completed slot is dropped, and the refill unit walks the 256 sets. Finally ``wake`` is
-raised, the ports empty their VALID line buffers, and the busy status clears.
+INVALIDATE_BUSY rises in the cycle after the request reaches the core, and the sequencer
+then works through these steps:
 
-The order of the acknowledgement and the late slot matters. The flash side changes its
-acknowledgement no earlier than one flash cycle (four core cycles) after its last
-completion pointer update, and both pass two-flop synchronizers whose latencies differ by
-at most one core cycle, so the core has seen the late slot by the time it sees the
-acknowledgement. The slot is then
-dropped by its epoch or by the third step.
+#. It cancels speculative work with an unconditional epoch increment and stops recording
+   misses (``flight_room`` is 0). A miss that is in L3 at that point or later is not
+   recorded, and its port replays on a later wake.
+#. It waits until no demand entry is in flight, no miss is being recorded, the flash side
+   has acknowledged the epoch and no completed slot is still being taken in. Demand lines
+   that land meanwhile are installed and returned to their ports.
+#. It drops every completed slot and raises ``wake``.
+#. It waits until no slot is marked as installing, so that a started install finishes,
+   and starts the walk of the 256 sets.
+#. When ``walk_busy`` has fallen it raises ``wake``, the ports empty their VALID line
+   buffers, and the busy status clears.
+
+The order of the acknowledgement and the late slot matters. The flash side acknowledges
+only after every beat of the ended burst has returned and never at the edge of a
+completion, so its acknowledgement changes at least one flash cycle (four core cycles)
+after its last completion pointer update. Both pass two-flop synchronizers whose latencies
+differ by at most one core cycle, so the core has seen the late slot by the time it sees
+the acknowledgement, and the slot is dropped by its epoch or by the third step.
 
 Link reset
 ~~~~~~~~~~
 
-A reset of either domain resets both halves of every core and flash crossing through the
-handshake in ``rtl/ospi_link_reset.sv``. The flash side raises a fault flag when it is
-reset. The core side, when it is reset or sees the fault, drops its request, clears its
-halves for eight core cycles (longer than one flash cycle, so the flash side samples
-cleared pointers before it can see a new request), and then requests the link again. The
-flash side clears its halves once the request is gone, and acknowledges a new request
-once its shadow has reloaded. While the link is down the core empties the ring, the
-in-flight table and its command queue and raises ``wake``. No Gray pointer is ever seen
-jumping, because both of its ends are cleared before either is used again.
+A reset of either domain takes the link down through the handshake in
+``rtl/ospi_link_reset.sv``. It uses three signals, each passed through a two-flop
+synchronizer: the core's request and the flash side's acknowledgement and fault. The
+crossing flops of both halves (ring pointers, epoch, acknowledgement and command FIFO
+pointers) are not cleared by the domain reset. Each side clears its own half in a clear
+step, taken only once the other side has stopped listening, so no synchronizer ever sees
+a Gray pointer jump.
+
+A flash reset raises the fault flag and drops the acknowledgement, and ``phy_cs_n`` rises
+at once. The core side drops its request and stops when it is reset, sees the fault or
+loses the acknowledgement. While the link is down the core empties the ring, the
+in-flight table and its command queues, and it raises ``wake`` whenever the link goes down
+or comes up. The core waits until both the acknowledgement and the fault are low and no
+install is reading the prefetch macro. It then clears its half for eight core cycles,
+longer than one flash cycle, so that the flash side samples cleared pointers before it
+can see a new request, and requests the link again. The flash side clears its half in
+the flash cycle after it sees the request fall, and acknowledges a new request only with
+``flash_cfg_ready`` 1, that is once its shadow has reloaded. ``flash_ready`` is the
+acknowledged state of the link.
 
 Stream trackers
 ~~~~~~~~~~~~~~~
 
-``STREAM_TRACKERS`` trackers are assigned to the ports in turn, two per port at the
-planned 8. Each holds the last line, a signed stride in lines (-8 to +8, nonzero), a
-2-bit confidence, a prefetch pointer and its owner port. The trackers observe every port
-lookup that passes L3. An observation that continues a tracker's stride raises its
-confidence, and one that matches neither of the port's trackers reallocates the one with
-lower confidence, the older on a tie. From confidence 2 a tracker probes the lines along
-its stride up to two lines ahead of the last observed line, if the PREFETCH bit of its
-port is set. A probe is a lookup of lowest priority, and its MISS records a speculative
-miss. The fetch unit raises a probe only when it can take a speculative miss.
+``STREAM_TRACKERS`` is 12, and tracker i belongs to port i mod 4, so each port owns
+three. A tracker holds the last line, a signed stride in lines (-8 to +8), a 2-bit
+confidence and a look-ahead count. The trackers observe every port lookup that passes L3,
+one cycle later. A lookup within eight lines of the last line of one of its port's
+trackers is taken by the first such tracker. The same stride raises that tracker's
+confidence, and another nonzero distance sets the new stride with confidence 1. A lookup
+that is near none of its port's trackers restarts one of them, chosen in turn. From
+confidence 2 a tracker asks to probe one and then two strides past its last line, if the
+PREFETCH bit of its port is set. Requests are served instruction ports first, then the
+data port, then the DMA port. A probe is a lookup of lowest priority, and its MISS
+records a speculative miss.
+
+A probe is raised only while the link is up, the core shadow is loaded, no invalidate
+runs, the flash side has acknowledged the current epoch, and at least three in-flight
+entries are free after counting the miss held in L3 and any probe still in the pipeline.
+One probe at a time is in the pipeline, held for five cycles after its grant. Speculative
+entries therefore never take the last two entries, and a demand miss always finds room
+once earlier demand entries have landed.
 
 Protocol models
+---------------
+
+The link protocol and the hazards of the lookup pipeline are model-checked in Murphi
+with rumur. The link model (``model/link.m``) is a model of messages between the fetch
+sequencer and the flash engine, and the pipeline model (``model/pipeline.m``) follows the
+lookup pipeline, the refill unit and the sequencer's tables cycle by cycle. ``make
+model`` runs both outside CI with four threads and a five-minute limit, and ``make
+model-faults`` runs one copy of a model per fault switch, each of which must end with an
+error. The model folder's own documents, Protocol models and Lookup pipeline model,
+describe both in full.
+
+The requirements ask for the protocol to be model-checked before its RTL is written. That
+was not done. The models were written and run while the sequencer, the flash engine and
+the lookup RTL were being written. The lookup pipeline and the refill unit were written
+first, and the pipeline model found them already following its rules for those units.
+The sequencer and the flash engine took the rules of both models as they were written,
+and those rules, which the models added to this specification, are listed below.
+
+Size and result
 ~~~~~~~~~~~~~~~
 
-The ring, command and abort rules and the pipeline's hazards are model-checked in Murphi
-(``model/link.m``, ``model/pipeline.m``, run by ``make model`` outside CI). The link model
-has two commands, one abort and a ring of three slots. The pipeline model has one set of
-two ways, two ports, a ring of two slots and the refill writes. Both check data, order,
-slot ownership and deadlock, and an unexpected message is an error. Each counterexample
-becomes a testbench case.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Model
+     - Size (design value)
+     - Last result
+   * - link
+     - 2 symmetric ports (4), 2 in-flight entries (8), command FIFO of 2 (4), ring of 3
+       slots with pointers modulo 6 (16, 32), 2 adjacent lines, epoch modulo 3 (16), 0 or
+       1 reset of either side and 0 or 1 invalidate per run
+     - no error in three runs: 1,864,943 states in 32 s (no reset or invalidate),
+       7,337,581 states in 145 s (one reset), 30,705,013 states in 242 s (one
+       invalidate, without the liveness pass)
+   * - pipeline
+     - 1 set (256), 2 ways (4), 3 lines, 2 ports (4), ring of 2 in-order slots (16), 2
+       in-flight entries with the two-entry margin (8), 1 pseudo-LRU bit (3), prefetch
+       read in 1 cycle (4), probes of any line in any cycle
+     - no error: 3,872,125 states, 30,211,717 rules fired, 166 s
+
+Every fault switch of ``make model-faults`` ended with the error that it guards against,
+in both models.
+
+What they check
+~~~~~~~~~~~~~~~
+
+The link model checks that the flash side writes a slot only while it is free and that
+the core reads only complete slots, that ring states agree with the pointers and that a
+sampled pointer moves by one step, never a jump. It checks that a port is served the line
+it asked for, that a completed slot matches its in-flight entry, that a line is held at
+most once in the ring and the in-flight table, that no complete slot holds stale data
+after an invalidate, that every demand entry is backed by its command, that the epoch
+never runs a full turn ahead of the flash side, and that every reset handshake message
+arrives only where it is expected. Its liveness property is that from every state both
+ports can become idle.
+
+The pipeline model checks that a line is never in two ways (counting entries with a
+nonzero syndrome), that a covered line is never fetched again, that a hit returns its own
+line's data, that the tag word used in L2 equals the tag array, that the in-flight table
+never overflows, and that an invalidate leaves no line fetched before it in the ways,
+the ring or the in-flight table. In place of liveness it runs a drain check: from every
+state with a port waiting, traffic stops and the flash returns each waiting line as soon
+as a slot is free, and every port must be idle within 40 cycles. The longest drain takes
+36 cycles.
+
+What they leave out
+~~~~~~~~~~~~~~~~~~~
+
+The link model leaves out cycle timing (its lookup is atomic), the cache itself (a served
+line is taken as evicted at once), the beats within a line, the critical beat and the
+command phases, configuration loads, tracker behaviour (a probe may be made for any line
+whenever the rules allow), resets of both sides at once, and a reset and an invalidate in
+one run. Its invalidate run checks invariants and stuck states but not liveness, whose
+pass alone takes longer than five minutes.
+
+The pipeline model leaves out line buffers and bursts, beat parity errors and their
+scrub, tag errors seen on one read only, the tracker algorithm, epochs and late
+completions (which the link model covers), command order, the four-cycle prefetch read,
+and more than one set. Its walk writes in L3 behind two idle cycles like an install,
+whereas the RTL walk writes in its grant cycle with none. Its demand miss is given room
+when two entries are free or speculative, whereas the RTL gives a probe three free
+entries (see `Stream trackers`_), so the RTL's form of that rule has been checked only by
+the link model.
+
+Rules the models forced
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These rules were added to the sequencer and flash engine because of the models:
+
+* A probe is recorded only while the flash side has acknowledged the current epoch. The
+  first link run found the epoch running ahead of the flash side without bound, through
+  repeated probes and cancels, until a cancelled command's epoch looked current.
+* A port lookup covered by a speculative entry marks it waited, and the ring drop fires
+  for a demand or a waited entry. Both models deadlocked with a demand mark alone.
+* Speculative entries never fill the in-flight table (three free entries for a probe).
+  The link model cannot show this failure, because its free probes always rescue the
+  state, and the pipeline model's form of the rule is described above.
+* ``wake`` is raised when the link comes up after a reset of either side. The link model
+  cannot show this failure either, so the rule rests on reasoning.
+* The crossing flops are cleared only by the clear step of the handshake, after the other
+  side has stopped listening. With the flash side clearing at once, a demand entry was
+  left with no command behind it.
+* The core takes the link down only when no install is reading the prefetch macro, and a
+  started install is never dropped by the ring drop or by the invalidate.
+* A command is pushed only when the command FIFO has space, and epochs are compared only
+  for equality.
+* A completed slot that is not a late speculative slot must match its in-flight entry.
+  The RTL removes the entry only on a match, and no assertion flags a mismatch yet.
+
+The lookup pipeline and the refill unit already followed these rules of the pipeline
+model: the two idle cycles after an install, the ``refill_wake`` timing, the wake flag
+armed from the grant, the install that keeps its slot, the syndrome in the install's
+present check and victim choice, the walk that waits for a started install, the
+invalidate that drains demand entries before its walk, the two-entry margin, and a miss
+at the edge of a link reset that is not recorded. The scrub before a parity refetch was
+in this specification before the models, which confirm that it is needed but do not
+check it.
+
+Counterexamples and tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample becomes a testbench case. The table gives the testbench runs whose
+traffic contains each case, and whether a run forces it on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 18 12
+
+   * - Fault
+     - Case
+     - Runs
+     - Directed
+   * - link FAULT_PROBE_BEFORE_ACK
+     - probe, cancel, probe again before the acknowledgement, cancel, invalidate
+     - invalidate, cancel
+     - no
+   * - link FAULT_DROP_DEMAND_ONLY
+     - unread prefetch at the ring head, two ports wait on a line a tracker has in flight
+     - cancel, workload
+     - no
+   * - link FAULT_HOLD_AFTER_WRAP
+     - WRAP read of line L, CONT read of L+1 queued before L ends
+     - config
+     - yes
+   * - link FAULT_KEEP_LATE_SLOT
+     - speculative line completes just after a demand miss cancels it
+     - cancel, invalidate
+     - partly
+   * - link FAULT_KEEP_SLOTS
+     - invalidate with slots in the ring and demand reads in flight, flash reprogrammed
+     - invalidate
+     - yes
+   * - link FAULT_ABORT_DEMAND
+     - invalidate before the flash side pops a demand command, and two ports missing 1
+       to 40 cycles apart
+     - invalidate, cancel
+     - partly
+   * - link FAULT_CANCEL_DEMAND
+     - two ports miss different lines in turn while a probe runs
+     - cancel
+     - yes
+   * - link FAULT_NO_HANDSHAKE
+     - flash reset while a demand command is still queued
+     - flash_reset
+     - no
+   * - link FAULT_NO_CLOCK_STOP
+     - held CONT stream fills the ring while nothing is read
+     - hits, invalidate, workload
+     - no
+   * - link EPOCH_COUNT = 2
+     - probe running, demand miss and invalidate in one flash cycle
+     - none
+     - no
+   * - pipeline FAULT_NO_L3_COMPARE
+     - two ports read one line one cycle apart
+     - contention
+     - yes
+   * - pipeline FAULT_VICTIM_IGNORES_SYNDROME
+     - injected tag error, line read twice, TAG_ERRORS stops rising
+     - checks
+     - yes
+   * - pipeline FAULT_ONE_IDLE_CYCLE
+     - back-to-back misses of one set from two ports, a lookup right behind the install
+     - contention
+     - partly
+   * - pipeline FAULT_UNLATCHED_SLOT
+     - two ports waiting on two completed slots with overlapping installs
+     - workload, contention
+     - no
+   * - pipeline FAULT_LATE_WAKE_ARM
+     - a port reads a line exactly as its prefetch completes
+     - cancel, workload
+     - no
+   * - pipeline FAULT_WALK_BEFORE_DRAIN
+     - invalidate during demand bursts, then new flash contents read
+     - invalidate
+     - yes
+   * - pipeline FAULT_PRESENT_IGNORES_SYNDROME
+     - injected tag error, the line is read and must complete
+     - checks
+     - yes
+   * - pipeline FAULT_NO_FLIGHT_MARGIN
+     - eight misses outstanding with probes
+     - workload
+     - no
+   * - pipeline FAULT_DROP_FOR_DEMAND_ONLY
+     - ring full of a stream, branch away, read a line a tracker has in flight
+     - cancel
+     - no
+   * - pipeline FAULT_SPECULATIVE_BLOCKS_DEMAND
+     - as above, with the miss to a line that no tracker fetches
+     - cancel
+     - partly
+
+Cases without a directed test yet are a probe, a demand miss and an invalidate in one
+flash cycle, a flash reset while a demand command is still queued, the epoch running
+ahead through repeated probes and cancels (no run checks how far ahead), two ports
+waiting on a prefetched line behind a full ring, a held stream that fills the ring while
+nothing is read, overlapping installs of two completed slots, a read that meets its
+prefetch exactly as it completes, and eight misses outstanding with probes. A flash reset with both ports
+waiting and the trackers idle, and a probe stream that fills the in-flight table while a
+port misses, are worth tests for the two rules that the link model cannot show.
 
 Clocks, resets and modes
 ------------------------
@@ -492,7 +804,8 @@ synchronous to the domain. They are the only flops with an asynchronous clear an
 out of the scan chains. Control flops use that synchronous reset, and datapath flops have
 none. In test mode the synchronizer output is forced inactive so that shift is never
 reset. ``phase_open``, the acknowledge flops of the configuration handshakes and the
-synchronizer flops have no reset.
+synchronizer flops have no reset. The crossing flops of the link are cleared by the link
+handshake, not by a domain reset (see `Link reset`_).
 
 There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift``
 both are 1, every flop and macro pin is clocked by scan_clk, and the macro wrappers hold
@@ -503,11 +816,21 @@ Configuration and event crossings
 
 APPLY copies the APB registers into holding registers, which load the core shadow
 (PREFETCH) and the flash shadow (OPCODE and TIMING) through a request and acknowledge
-handshake with each domain. The flash side loads and acknowledges only while
-``flash_load_ok`` is 1. Each domain asks for a reload when it leaves reset, and its ready
-flag (``core_cfg_ready``, ``flash_cfg_ready``) stays 0 until the reload is done, so no
-command uses a default configuration after a lone reset. Error injection and the
-invalidate request use handshakes of the same form.
+handshake with each domain. The holding registers do not change while a transfer runs,
+so their multi-bit paths to the shadows are timed as datapath-only maximum delays of at
+most one period of the receiving clock. The flash side loads and acknowledges only while
+``flash_load_ok`` is 1, which must hold whenever chip select is high, in reset too. The
+core shadow loads about 23 ns after the APPLY write and the flash shadow about 32.5 ns
+after it, plus any wait for ``flash_load_ok``.
+
+Each domain asks for a reload when it leaves reset, about 32 ns after release in the core
+and 72 ns in the flash domain, and its ready flag (``core_cfg_ready``,
+``flash_cfg_ready``) stays 0 until the reload is done, so no command uses a default
+configuration after a lone reset. A lone APB reset returns the registers to their
+defaults but leaves the shadows and the ready flags as they are. The acknowledge flops of
+these handshakes have no reset. They follow the synchronized request as a third stage,
+so that a reset of one side cannot strand the other. Error injection and the invalidate
+request use handshakes of the same form.
 
 Each check failure kind is counted in the core by a 6-bit Gray counter that advances at
 most once per core cycle. The APB domain synchronizes it and adds the difference since
@@ -516,6 +839,8 @@ samples, far fewer than the 64 that would wrap the count, so the difference is e
 A Gray count sampled while it changes reads as the old or the new value, because the
 bits change at least one core period apart and the crossing's wire and logic delay is
 held under 1.25 ns. The core epoch and the ring pointers cross on the same principle.
+After a core reset the core counts nothing until the APB side has returned its cleared
+count, about five APB cycles, which fall within the reset walk.
 
 Clock gating
 ------------
@@ -716,8 +1041,9 @@ Floorplan
 ---------
 
 The core is a rectangle 1.5 times as wide as it is tall, at 53% utilization counting
-standard cells after scan insertion and macros. The area is set at the first synthesis,
-and the figures here start from the estimate of 6,900 um2 of cells.
+standard cells after scan insertion and macros. Its size is derived from the synthesized
+netlist on every run until the outline is frozen into the limits, so the figures here,
+from run r002, are an estimate until then.
 
 .. list-table::
    :header-rows: 1
@@ -729,17 +1055,20 @@ and the figures here start from the estimate of 6,900 um2 of cells.
      - 9 x 1,404.48 = 12,640.32 um2
    * - one 64x64 macro, 8.36 um by 28 um
      - 234.08 um2
-   * - standard cells after scan (estimate)
-     - 6,900 um2
+   * - standard cells after scan swap (run r002)
+     - 4,813.2 um2
    * - total
-     - 19,774.40 um2
+     - 17,687.6 um2
    * - core at 53%
-     - 19,774.40 / 0.53 = 37,310 um2
+     - 17,687.6 / 0.53 = 33,373 um2
 
-The width is the square root of 1.5 x 37,310 um2, which gives 236.6 um by 157.7 um. Rounded
-to the 0.054 um site and the 0.27 um row, the core is 236.574 um by 157.68 um. The
-standard cells then have 24,430 um2 outside the macros, of which they fill 28%, and the
-spare room goes to the macro channels and the clock and hold buffers.
+The width is the square root of 1.5 x 33,373 um2, which gives 223.7 um by 149.2 um.
+Rounded down to the 0.054 um site and the 0.27 um row, the core is 223.722 um by
+149.040 um, and run r002 starts placement at 53.6% utilization. Run r001, on an earlier
+netlist, gave 222.750 um by 148.500 um. The standard cells have about 20,470 um2 outside
+the macros, of which they fill about 24%, and the spare room goes to the macro channels
+and the clock and hold buffers. The plan's first estimate of 6,900 um2 of cells gave
+236.6 um by 157.7 um, and the smaller netlist narrows the core by about 13 um.
 
 Macro row
 ~~~~~~~~~
@@ -751,12 +1080,14 @@ four low-half macros as two facing pairs (``u_data0`` with ``u_data2``, ways 0 a
 ``u_data4`` with ``u_data6``, ways 2 and 3), the tag macro facing east into the tag-stage
 logic, and the four high-half macros as two facing pairs in the same order. The macros
 take 9 x 16.72 = 150.48 um. With 6 um kept at the west end and 14 um at the east end for
-the flash column's routing, the remaining 66.1 um makes five channels of 13.2 um, one
-for each facing pair and one in front of the tag macro. Each channel holds 9.2 um of
-placement rows inside the 2 um halos.
+the flash column's routing, the remaining 53.2 um makes five channels of 10.648 um, one
+for each facing pair and one in front of the tag macro. Each channel holds about 6.6 um
+of placement rows inside the 2 um halos.
 
-The first level of the way multiplexer sits in each pair's channel and reduces 256 read
-bits to 128. The second level sits between the two channels of each half, so the 1,024
+The first level of the way multiplexer is meant for each pair's channel, where it reduces
+256 read bits to 128. In run r002 the placer filled the channels of the ways 2 and 3
+low pair, the tag macro and the first high pair, and left the outer channels nearly
+empty, so the first level sits north of the row there. The second level sits between the two channels of each half, so the 1,024
 read bits become 256 within the row. The port line buffers sit just north of the row,
 and ``hrdata`` runs north to the pins.
 
@@ -811,12 +1142,12 @@ chains, and no chain ends on a synchronizer's first stage. Clock gates take ``sc
 on their test enable, the root multiplexers select scan_clk, the reset synchronizers are
 held inactive and the macros are held idle, all by ``test_mode``.
 
-The design has about 6,200 flops by estimate: 5,200 in the core (of which 2,048 in the
-line buffers and 768 in the pseudo-LRU array), 750 in the flash domain (of which 496 in
-the 16-entry slot-tag array) and 250 in the APB domain. The core chains are then about
-370 flops long, and the single flash chain, at about 750, sets the shift length of about
-7.5 us per pattern at 10 ns. A shift simulation through every chain is one of the
-project's own checks.
+Synthesis gives 6,567 registers with 12 trackers (run r003). The line buffers take 2,048
+of them, the pseudo-LRU array 768 and the 16-entry slot-tag array in the flash domain
+496. Run r002, with 6,519 registers, stitched 6,513 scan flops into fourteen core chains
+of 379 to 386 flops, a flash chain of 849 and an APB chain of 267. The single flash chain
+sets the shift length, about 8.5 us per pattern at 10 ns. A shift simulation through
+every chain is one of the project's own checks.
 
 Power intent
 ------------
