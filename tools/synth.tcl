@@ -20,7 +20,7 @@ read_sdc -read_dir /opt/signoff $constraints
 # the cell inside every clock gate wrapper stays, even one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
-synthesize -effort medium
+synthesize -effort medium -stages [file dirname $netlist]/stages
 
 write_verilog $netlist
 report_design_area
