@@ -246,8 +246,12 @@ module ospi_refill
     if (start_install) begin
       install_line <= next_line;
     end
-    if (read_valid) begin
-      line_data[64*read_word +: 64] <= pf_rdata;
+    // one constant slice per word: a variable part-select on the left is
+    // rewritten by some tools into shifts that other simulators misread
+    for (int w = 0; w < 4; w++) begin
+      if (read_valid & (read_word == 2'(w))) begin
+        line_data[64*w +: 64] <= pf_rdata;
+      end
     end
     if (state == BUILD) begin
       install_entry <= {2'b00, secded_bits(entry_data), entry_data} ^ {31'd0, inject[0]};
