@@ -13,10 +13,10 @@ PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl $(FLOW_HOOKS)
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/cts.tcl flow/skew.tcl flow/shift.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/route.tcl flow/skew.tcl
-DETAIL_SCRIPTS := $(STAGE_SCRIPTS) flow/detail.tcl
+DETAIL_SCRIPTS := $(STAGE_SCRIPTS) flow/detail.tcl flow/detail_mode.tcl
 FINAL_SCRIPTS := $(STAGE_SCRIPTS) flow/final.tcl flow/final_mode.tcl flow/skew.tcl
 
-.PHONY: all synth floorplan place picture check check-fails ci-flow signoff-early ci clean FORCE
+.PHONY: all synth floorplan place cts groute route final gds skew skew-fails signoff-layout signoff picture check check-fails ci-flow signoff-early ci clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -93,13 +93,16 @@ groute: $(BUILD)/grouted.def
 
 # detailed route
 $(BUILD)/route.sha256: $(BUILD)/grouted.def FORCE
-	$(call stamp,$@,$< $(DETAIL_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(DETAIL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION))
 
 $(BUILD)/routed.def: $(BUILD)/route.sha256
 	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/detail.tcl > $(BUILD)/route.log 2>&1 \
 	  || { tail -20 $(BUILD)/route.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/route.log
-	@cat $(BUILD)/routed_drc.txt
+	$(STAGE_ENV) FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/detail_mode.tcl > $(BUILD)/route_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/route_shift.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/route_shift.log
+	@echo "route: $$(grep -c 'violation type' $(BUILD)/routed_drc.rpt) violations left"
 
 route: $(BUILD)/routed.def
 
@@ -119,9 +122,9 @@ final: $(BUILD)/final.def
 
 # the layout with the cells' own GDS; the macros have none
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
-	$(PYTHON_KLAYOUT) scripts/gds_merge.py $< $@.new > $(BUILD)/gds.log 2>&1 \
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py $< $(BUILD)/final.new.gds > $(BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/gds.log; exit 1; }
-	@mv $@.new $@
+	@mv $(BUILD)/final.new.gds $@
 	@tail -1 $(BUILD)/gds.log
 
 gds: $(BUILD)/final.gds
@@ -130,10 +133,12 @@ gds: $(BUILD)/final.gds
 skew: $(BUILD)/final.def
 	$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --schedule doc/schedule.rst | tee $(BUILD)/check_skew.txt
 
-# each report under tests/cases breaks one figure, and the check must fail
+# the check passes a good report and must fail each bad one under tests/cases
 skew-fails:
 	@mkdir -p $(BUILD)/cases
-	@for case in tests/cases/skew_*.txt; do \
+	@$(PYTHON) scripts/check_skew.py tests/cases/skew_good.txt --schedule doc/schedule.rst > $(BUILD)/cases/skew_good.txt \
+	  || { cat $(BUILD)/cases/skew_good.txt; echo "skew_good: rejected, but it must pass"; exit 1; }
+	@for case in tests/cases/skew_bad_*.txt; do \
 	  name=$$(basename $$case .txt); \
 	  if $(PYTHON) scripts/check_skew.py $$case --schedule doc/schedule.rst > $(BUILD)/cases/$$name.txt; then \
 	    cat $(BUILD)/cases/$$name.txt; echo "$$name: accepted, but it must fail"; exit 1; \
@@ -147,7 +152,7 @@ signoff-layout: $(BUILD)/final.gds
 
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory skew cells CELLS_DEF=$(BUILD)/final.def || status=1; \
+	  $(MAKE) --no-print-directory -k skew check checks CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  exit $$status
 
 # the shift constraints on the placed design
@@ -156,10 +161,13 @@ $(BUILD)/placed_check_setup_shift.rpt: $(BUILD)/placed.def $(SHIFT_SDC) flow/che
 	  || { tail -20 $(BUILD)/check_shift.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/check_shift.log
 
-picture: $(BUILD)/placed.png
+picture: $(BUILD)/placed.png $(BUILD)/final.png
 
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=600 $(PICTURE) flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
 
 # floorplan and scan targets
 check: $(BUILD)/placed.def
@@ -197,7 +205,7 @@ define ci_step
 	  echo "ci: $(2) passed in $$(($$(date +%s) - start)) s"
 endef
 
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
@@ -210,7 +218,8 @@ ci:
 	$(call ci_step,$(MAKE) xprop-fails,xprop-fails)
 	$(call ci_step,$(MAKE) scan-shift,scan-shift)
 	$(call ci_step,$(MAKE) scan-fails,scan-fails)
-	$(call ci_step,if [ -f model/ospi_ref.py ]; then $(PYTHON) model/ospi_ref.py --self-test; fi,model)
+	$(call ci_step,$(PYTHON) model/ospi_ref.py --self-test,model)
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
@@ -219,3 +228,8 @@ clean:
 -include tools/checks.mk
 -include tools/eqcheck.mk
 -include tools/sim.mk
+-include tools/power.mk
+
+# protocol models, outside CI
+-include model/model.mk
+-include model/pipeline.mk

@@ -18,19 +18,18 @@ Schedule
 ==================  =========  ========  ========  ==========================================
 Group               Clock      Intended  Achieved  Reason
 ==================  =========  ========  ========  ==========================================
-macros_ways01_low   core_clk   -60       -61.6     L2 and L4 start at a macro output with 240
-                                                   ps of access time and end at a register.
-macros_ways23_low   core_clk   -60       -62.3     As for ways 0 and 1.
-macro_tag           core_clk   -60       -66.0     L2 starts here, and L1 ends here with 50 ps
-                                                   of setup and little logic.
-macros_ways01_high  core_clk   -60       -61.4     As for the low halves.
-macros_ways23_high  core_clk   -60       -60.7     As for the low halves.
-prefetch_read       core_clk   0         -1.4      The ring read has no tight path.
-prefetch_write      flash_clk  0         -3.6      The ring write has a full flash cycle.
-loop_lookup_miss    core_clk   0         -1.3      Abort loop, L3 miss register.
-loop_fetch_epoch    core_clk   0         +4.6      Abort loop, epoch and taken miss.
-loop_trackers       core_clk   0         +1.8      Abort loop, tracker confidence and state.
-loop_command_fifo   core_clk   0         -1.1      Abort loop, command FIFO write pointer.
+macros_ways01_low   core_clk   0         +11.8     Nominal, since the tree cannot clock the
+                                                   macros early (see below).
+macros_ways23_low   core_clk   0         +9.9      As for ways 0 and 1.
+macro_tag           core_clk   0         +4.3      As for the data macros.
+macros_ways01_high  core_clk   0         +9.3      As for the low halves.
+macros_ways23_high  core_clk   0         +11.3     As for the low halves.
+prefetch_read       core_clk   0         -1.8      The ring read has no tight path.
+prefetch_write      flash_clk  0         -2.2      The ring write has a full flash cycle.
+loop_lookup_miss    core_clk   0         -1.8      Abort loop, L3 miss register.
+loop_fetch_epoch    core_clk   0         -15.0     Abort loop, epoch and taken miss.
+loop_trackers       core_clk   0         +5.7      Abort loop, tracker confidence and state.
+loop_command_fifo   core_clk   0         +17.0     Abort loop, command FIFO write pointer.
 ==================  =========  ========  ========  ==========================================
 
 Offsets are in picoseconds. The achieved column is read from the routed and extracted
@@ -52,17 +51,26 @@ the tree as it is sized.
 
 The plan's first intent was 100 ps early for the tag macro and 120 ps for the data
 macros. The root multiplexer of core_clk stands beside its pin at the north-east corner,
-and the macro row lies along the south edge, so the earliest point of the tree is about
-200 um from the macro gate. The tap buffer, that wire, the gate, the trunk and the
-branch take about 160 ps from the multiplexer output, which puts the macros about 65 ps
-ahead of a nominal insertion of about 270 ps and no earlier. The schedule therefore
-applies 60 ps early to all nine macros and keeps the small remainder for routing. The
-timing after routing meets setup at SS with this offset, and hold at FF.
+and the macro row lies along the south edge, 200 um away. The tap buffer, that wire, the
+gate, the trunk and the branch make four cells and a long wire between the multiplexer
+and the macro pins, against four to five buffer levels on the register tree. With the
+tap on the multiplexer's own output, the earliest net there is, the macros came out 45
+to 51 ps early at global route, so no offset of 80 ps or more can be built. Setup at SS
+was also worse with the macros 60 ps early (18 ps of slack at global route) than at
+nominal (39 ps), because the paths into the macros lost more than the paths out of them
+gained. The macros are therefore clocked at nominal.
 
 Ungated groups
 --------------
 
 The prefetch macro's read port (core_clk) and write port (flash_clk) are taken off the
-tree like the other macros, and each is hung on its own tap buffer at nominal. The
-abort-loop groups stay on the register tree at nominal. They are listed, and reported
-after routing, so that they can be moved if the loop becomes tight.
+tree like the other macros, and each is hung on its own tap buffer at nominal. In an
+earlier run the write port came out 27 ps late, because its tap wire of 150 um was
+priced at the double width of the clock rule, which the router wrote at single width.
+With a rule of double spacing at single width the estimate and the extraction agree.
+
+The abort-loop groups stay on the register tree at nominal. They are listed, and reported
+after routing, so that they can be moved if the loop becomes tight. A group of one
+register that the repairs leave more than 10 ps off nominal gets a tap of its own, as
+the L3 miss register does, since the spread of the register tree alone put it 28 ps
+early.

@@ -57,9 +57,12 @@ if {[llength $row_macros] != [llength $macro_row]} {
   error "floorplan: the macro row wants [expr {[llength $macro_row] / 2}] macros, found [expr {[llength $row_macros] / 2}]"
 }
 
-# an equal channel in front of every pin edge, with the back edges abutting
+# An equal channel in front of every pin edge. Back edges stand two sites apart, because
+# abutting macros break M4 spacing between their pin and obstruction shapes.
 set channels 5
-set channel [expr {($core_width - $macro_row_west - $macro_row_east - $row_width) / $channels}]
+set back_gap [expr {2 * $site_width}]
+set back_gaps [expr {[llength $row_macros] / 2 - $channels - 1}]
+set channel [expr {($core_width - $macro_row_west - $macro_row_east - $row_width - $back_gaps * $back_gap) / $channels}]
 if {$channel < 2 * $macro_halo} {
   error "floorplan: channels of $channel um are narrower than two halos"
 }
@@ -72,6 +75,8 @@ foreach {inst orient} $row_macros {
   set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
   if {$orient eq "MY"} {
     set x [expr {$x + $channel}]
+  } else {
+    set x [expr {$x + $back_gap}]
   }
 }
 
@@ -80,7 +85,10 @@ set prefetch [lindex [macros_of fakeregfile_64x64] 0]
 set prefetch_width [expr {double([[$prefetch getMaster] getWidth]) / $dbu}]
 set row_top [expr {$core_ly + double([[[lindex $row_macros 0] getMaster] getHeight]) / $dbu}]
 set prefetch_x [expr {round(($core_ux - $prefetch_edge_gap - $prefetch_width) / $site_width) * $site_width}]
-set prefetch_y [expr {round(($row_top + 3 * $macro_halo) / $row_height) * $row_height}]
+# Its M4 pins stand 0.096 um off a track pitch from its origin, so the macro goes on a
+# multiple of eight rows, which is also a whole number of M4 tracks.
+set prefetch_step [expr {8 * $row_height}]
+set prefetch_y [expr {round(($row_top + 3 * $macro_halo) / $prefetch_step) * $prefetch_step}]
 place_macro -macro_name [$prefetch getName] -location [list $prefetch_x $prefetch_y] -orientation $prefetch_orient -exact
 
 # keep-outs: the halo around each macro takes no cells

@@ -100,3 +100,74 @@ set pnr_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 set route_layer_min M2
 set route_layer_max M7
 set place_density 0.62
+
+# fast corner cells, in the order of the slow ones; the macros have one view for both
+set fast_libs {}
+foreach vt $vt_names {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$stamp.lib.gz
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set fast_libs [concat $fast_libs $macro_libs]
+
+# clock tree
+# clock wires are estimated on M5, where the tree is routed, and not at the platform's mean
+set clock_wire_layer M5
+set clock_layer_min M5
+set clock_layer_max M7
+# SLVT buffers and clusters of 40 keep insertion under 350 ps
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_sink_cluster 40
+# double spacing at single width: the router writes double-width clock wire as taper
+set clock_ndr_spacing *2
+set clock_ndr_width *1
+set macro_clock_pins {clk rclk wclk}
+
+# repair after the tree, at both corners, in ps
+set setup_margin 10
+set hold_margin 15
+# extraction at sign-off reads slews up to a quarter above the estimates
+set slew_margin 25
+
+# routing
+# each threshold needs its own fill, since the filler takes the implant of its row
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# skew schedule: group, clock, intended offset from the clock's nominal insertion in ps,
+# and the clock pins of the group; doc/schedule.rst gives the reasons
+set skew_schedule {
+  macros_ways01_low   core_clk    0 {u_cache.u_data0.u_macro/clk u_cache.u_data2.u_macro/clk}
+  macros_ways23_low   core_clk    0 {u_cache.u_data4.u_macro/clk u_cache.u_data6.u_macro/clk}
+  macro_tag           core_clk    0 {u_cache.u_tag.u_macro/clk}
+  macros_ways01_high  core_clk    0 {u_cache.u_data1.u_macro/clk u_cache.u_data3.u_macro/clk}
+  macros_ways23_high  core_clk    0 {u_cache.u_data5.u_macro/clk u_cache.u_data7.u_macro/clk}
+  prefetch_read       core_clk    0 {u_prefetch.u_macro/rclk}
+  prefetch_write      flash_clk   0 {u_prefetch.u_macro/wclk}
+}
+# the nine 256x128 macros share the gate of the macro group, which the schedule moves
+set macro_gate u_cache.u_gate_macro.u_icg
+set macro_trunk_buffer BUFx16f_ASAP7_75t_SL
+# branch buffer by the number of macro clock pins that it drives
+set macro_branch_buffers {{} BUFx4f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set skew_tap_buffer BUFx16f_ASAP7_75t_SL
+# abort-loop registers stay at the nominal insertion of core_clk
+set abort_loop_groups {
+  loop_lookup_miss  core_clk 0 {u_cache.u_lookup.l3_miss*/CLK}
+  loop_fetch_epoch  core_clk 0 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
+  loop_trackers     core_clk 0 {u_link.u_trackers.g_tracker*.u_tracker.confidence*/CLK u_link.u_trackers.g_tracker*.u_tracker.ahead*/CLK u_link.u_trackers.g_tracker*.u_tracker.valid*/CLK}
+  loop_command_fifo core_clk 0 {u_link.u_cmd_fifo.write_*/CLK}
+}
+set skew_tap_candidates 12
+# ps per um of tap wire, which extraction reads up to 25 ps off the estimate at 150 um
+set skew_tap_distance_cost 0.1
+# an abort-loop group of one register gets its own tap when 10 ps off nominal
+set skew_loop_tap_pins 1
+set skew_loop_tolerance 10

@@ -2,3 +2,7 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 r001,2026-12-20,placement,61.1,0.0,-1.0,,,4660.8,29806
 r002,2026-12-20,placement,49.5,0.0,21.7,0.0988,,4813.2,31252
 r003,2026-12-20,synthesis,3,0.0,,,,17111.4,32720
+r004,2026-12-20,global route,18.0,0.0,10.6,0,3,5422.2,
+r005,2026-12-20,routed,37.4,0.0,18.3,0,0,5505.5,32720
+r006,2026-12-20,routed,60.7,0.0,8.7,0,0,5509.8,32720
+r007,2026-12-20,routed,33.4,0.0,9.4,0,0,5471.9,32720
