@@ -18,3 +18,8 @@ define run_synthesis
 endef
 
 PNR_LOG_FAILURES := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# layout stages after placement: results, and the tool's own options in hooks
+FLOW_HOOKS := tools/hooks/flow.tcl
+STAGE_ENV = FLOW_RESULTS=$(BUILD) FLOW_HOOKS=$(FLOW_HOOKS)
+PYTHON_KLAYOUT := $(or $(PYTHON_EXE),/opt/eda/bin/python3)
