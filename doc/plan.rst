@@ -989,53 +989,17 @@ intended offset from the nominal insertion delay, within 150 ps of it. After rou
 the project's own script reports every intended and achieved offset, and each must be met
 within 20 ps.
 
-The first intent puts the tag and data macros early, because L2 and L4 start at a macro
-output with 240 ps of access time, while L1 and L3 end at a macro input with 50 ps of
-setup and carry less logic. The data macros go further than the tag macro because L4
-carries the way multiplexer and the run to the line buffers. The abort-loop groups start
-at nominal, since their margin is large, and are listed so that they can be moved if
-the first clock tree shows the loop tight.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 34 16 20
-
-   * - Group
-     - Clock pins
-     - Intended offset
-     - Achieved
-   * - tag macro
-     - ``u_tag``
-     - -100 ps
-     - not yet routed
-   * - data macros, low halves
-     - ``u_data0``, ``u_data2``, ``u_data4``, ``u_data6``
-     - -120 ps
-     - not yet routed
-   * - data macros, high halves
-     - ``u_data1``, ``u_data3``, ``u_data5``, ``u_data7``
-     - -120 ps
-     - not yet routed
-   * - prefetch macro, read port
-     - ``u_prefetch`` rclk
-     - 0 ps
-     - not yet routed
-   * - prefetch macro, write port (flash_clk)
-     - ``u_prefetch`` wclk
-     - 0 ps
-     - not yet routed
-   * - L2 result registers
-     - result kind, hit way, victim, ring slot
-     - 0 ps
-     - not yet routed
-   * - abort loop, core side
-     - L3 miss register, in-flight table, epoch, command FIFO write side
-     - 0 ps
-     - not yet routed
-   * - abort loop, trackers
-     - tracker state
-     - 0 ps
-     - not yet routed
+The first intent put the tag and data macros 100 ps and 120 ps early, because L2 and L4
+start at a macro output with 240 ps of access time, while L1 and L3 end at a macro input
+with 50 ps of setup and carry less logic. That intent could not be built. The root
+multiplexer of core_clk stands beside its pin at the north-east corner and the macro row
+lies along the south edge, about 200 um away, so the macro branch (tap, gate, trunk and
+branch buffers) is as deep as the register tree. Tapped at the multiplexer's own output,
+the macros came out only 45 to 51 ps early at global route (run r004), and setup at SS was
+worse there (18 ps of slack) than with the macros at nominal (39 ps). The schedule
+therefore holds every group at nominal, and routed timing meets at SS and FF without the
+offset. The table of intended and achieved offsets after routing is in the clock skew
+schedule. Run r007 met every group within 20 ps.
 
 Floorplan
 ---------
