@@ -150,9 +150,12 @@ skew-fails:
 signoff-layout: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory -k skew check checks CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
+	  $(MAKE) --no-print-directory -k skew check checks idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  exit $$status
 
 # the shift constraints on the placed design
@@ -223,6 +226,73 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views of the routed block
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .spef _func.sdc _shift.sdc) $(HANDOFF_LIBS)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl
+HANDOFF_ENV := FLOW_RESULTS=$(BUILD)
+
+.PHONY: handoff
+
+# one session for each view, logged beside it
+define run_handoff
+	$(HANDOFF_ENV) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_OUT=$@ \
+	  $(PNR) flow/handoff.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $@.log
+endef
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/$(TOP).spef: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.spef $@
+
+$(HANDOFF)/$(TOP).lef: $(BUILD)/final.def $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call run_handoff,lef,SS,)
+
+# each mode's constraints resolved against the final netlist
+$(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/final.def constraints/%.sdc $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call run_handoff,sdc,SS,constraints/$*.sdc)
+
+# The timing model counts an input's driving cell into every arc from that input, so
+# the models are written from the functional constraints without their driving cells.
+$(HANDOFF)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed -E '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(BUILD)/final.def $(HANDOFF)/model.sdc $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call run_handoff,lib,$*,$(HANDOFF)/model.sdc)
+
+$(HANDOFF)/schedule.rst: doc/schedule.rst
+	@mkdir -p $(@D)
+	awk '/^=+  /{rules++; print; if (rules == 3) exit; next} rules' $< > $@
+
+# every view must exist, be non-empty and name each port of the top
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/schedule.rst
+	@awk '/^module $(TOP) /,/^\);/' rtl/$(TOP).sv | sed -nE 's/^ *(input|output) +logic *(\[[^]]*\])? *([a-z0-9_]+).*/\3/p' | sort -u > $(HANDOFF)/ports.txt
+	@test -s $(HANDOFF)/ports.txt || { echo "handoff: no ports read from rtl/$(TOP).sv"; exit 1; }
+	@test "$$(grep -c '^=' $(HANDOFF)/schedule.rst)" -eq 3 && grep -q '^macro_tag ' $(HANDOFF)/schedule.rst \
+	  || { echo "FAIL $(HANDOFF)/schedule.rst: no schedule table"; exit 1; }
+	@status=0; ports=$$(wc -l < $(HANDOFF)/ports.txt); \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $$view ]; then echo "FAIL $$view: missing or empty"; status=1; continue; fi; \
+	  missing=$$(grep -a -o -w -F -f $(HANDOFF)/ports.txt $$view | sort -u | comm -13 - $(HANDOFF)/ports.txt); \
+	  if [ -n "$$missing" ]; then echo "FAIL $$view: lacks" $$missing; status=1; \
+	  else printf 'PASS %-28s %10d bytes, %d ports\n' $$view $$(stat -c %s $$view) $$ports; fi; \
+	done; exit $$status
 
 # the project's other checks
 -include tools/checks.mk
