@@ -108,7 +108,8 @@ models). A named model fault is the fault switch whose counterexample is the cas
      - medium
      - Gate enables come only from registered request-detect and stage-valid flops at
        nominal insertion, with no combinational path from an input pin.
-     - skew report and gating check at SS (not yet run)
+     - skew report of run r007 (unscheduled core_clk skew 47.6 ps) and sign-off's
+       gating check at SS on run r007 (pass)
    * - R2-1
      - A port waits on a line that a speculative command is fetching. A demand miss on
        another port cancels that command, the lookup is not repeated, and the first port
