@@ -65,8 +65,8 @@ models). A named model fault is the fault switch whose counterexample is the cas
      - high
      - The project writes overwrite models of both macro types and names them in its
        sign-off configuration.
-     - test=contention and test=checks (pass), four-state simulation after reset (not
-       yet run on the current RTL)
+     - test=contention and test=checks (pass), four-state simulation after reset
+       (``make xprop``, pass: no control output unknown)
    * - DR-6
      - A lone flash reset zeroes the completion pointer while the core's free pointer is
        unchanged, so the core reads a Gray pointer that jumps several codes and sees
