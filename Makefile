@@ -265,8 +265,8 @@ $(HANDOFF)/$(TOP)_%.sdc: $(BUILD)/final.def constraints/%.sdc $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	$(call run_handoff,sdc,SS,constraints/$*.sdc)
 
-# The timing model counts an input's driving cell into every arc from that input, so
-# the models are written from the functional constraints without their driving cells.
+# the models take the functional constraints without their driving cells, so that no
+# arc holds the delay of an assumed driver
 $(HANDOFF)/model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed -E '/^[[:space:]]*set_driving_cell/d' $< > $@

@@ -12,3 +12,7 @@ block.
   reference for the testbench.
 * `Design review <design_review.rst>`_ lists the faults found in the plan, their fixes
   and the runs that cover them.
+* `Clock skew schedule <schedule.rst>`_ gives each scheduled group's intended and achieved
+  clock offset.
+* `Integration notes <integration.rst>`_ describe the hand-off views, pins, clocks, power
+  and the open items for chip integration.

@@ -6,53 +6,60 @@ AHB-Lite 64-bit read ports (two instruction, one data, one DMA) share a 32 KB,
 trackers prefetch sequential and strided fetches into a 16-line two-clock ring,
 and a flash engine runs octal DDR commands through a PHY outside the block. The
 core clock is 800 MHz; the flash clock (200 MHz) and the APB clock (100 MHz) are
-asynchronous to it. The block is flat (top module `ospi`) and is signed off in
+asynchronous to it. The block is flat (top module `ospi`) and is timed in
 functional and scan shift modes.
 
-<img src="runs/r006_routed.png" width="320" alt="routed layout, run r006">
+<img src="runs/r007_routed.png" width="320" alt="routed layout, run r007">
 
-The design is **not signed off**. The figures below come from run r006 (routed
-layout) and run r003 (synthesis), on the commit that added their records; the
-open items are listed in `signoff/pending`.
+**The design is not signed off.** The whole sign-off on the routed layout of run
+r007 passes every layout, timing, DRC, LVS, power and IR check; the testbench's
+mutant score and the idle power ratio miss their bars and stand in
+`signoff/pending`. Figures below are from run r007 and its sign-off run unless
+the last column says otherwise.
 
-| Target (requirements) | Limit | Measured | Run |
+| Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, SS, extracted | 0 ps | +60.7 ps | r006 |
-| hold, FF, extracted (all clocks) | 0 ps | +4.5 ps | r006 |
+| Setup slack, both modes, SS/TT/FF, extracted | 0 ps | +46.1 ps | sign-off, r007 |
+| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +8.9 ps | sign-off, r007 |
+| Core tree insertion, unscheduled core_clk flops | 350 ps | 288.6 ps | skew report, r007 |
+| Skew among unscheduled core_clk flops | 80 ps | 47.6 ps | skew report, r007 |
+| Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups within (worst 17.0 ps) | skew report, r007 |
+| Hold buffers, share of standard-cell area | 8% | 2.70% | cell check, r007 |
+| SLVT share of cells | 28% | 2.33% | cell check, r007 |
+| Idle power against full load | 15% | 37.2% (open) | idle power check, r007 |
+| Static IR drop per rail | 3% | 1.01% | sign-off, r007 |
+| Utilization at the start of placement | 53% | 53.6% | floorplan check, r002 |
+| Signal layers | M1 to M7 | M2 to M7 | floorplan check |
 | Hit latency, first beat after address phase | 5 cycles | 5 | testbench |
 | Hit burst, cycles per beat | 1.0 | 1.000 | testbench |
 | Flash cycles per line, continuous burst | 16 | 16.00 | testbench |
-| Core tree insertion, unscheduled flops | 350 ps | see r006 | r006 |
-| Skew, unscheduled core_clk flops | 80 ps | see r006 | r006 |
-| Scheduled offsets, achieved against intended | 20 ps | see doc/schedule.rst | r006 |
-| Hold buffers, share of standard-cell area | 8% | see r006 | r006 |
-| SLVT share of cells | 28% | see r006 | r006 |
-| Idle power against full load | 15% | not yet measured | |
-| Static IR drop per rail | 3% | not yet measured | |
-| Utilization at the start of placement | 53% | 53.6% | r002 |
-| RTL line and branch coverage | 90% | 99.1% and 97.7% | sign-off coverage |
+| RTL line and branch coverage | 90% | 99.1% and 97.7% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 53% and 40% (open) | sign-off |
 
-## Building
+The core is 224.7 um by 149.9 um (33,678 um2) with 32,720 cells after synthesis
+and 12,874 um2 of macros. Total power on the workload is 40.3 mW at the typical
+corner, 36.6 mW of it in the macros.
 
-Everything is rebuilt from the committed files and the installed tools. The
-build folder `build/` starts empty.
+## Building and testing
+
+The repository builds from its own checkout and the installed tools. `build/`
+holds every result and starts empty.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch, with timing at SS |
 | `make final gds` | clock trees, routing, timing at SS and FF on extracted wires, and the GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode |
 | `make sim-verilator` | every testbench run in Verilator |
-| `make ci` | what continuous integration runs (`.ci/run` calls it) |
+| `make ci` | the test command: what continuous integration runs (`.ci/run`) |
 | `make signoff` | the whole sign-off and the project's own checks |
 | `make model` | the two Murphi protocol models (outside CI) |
 
 The tools that run each step, with their versions, are listed in
-[tools/README.rst](tools/README.rst), which is the only place that names them.
-The project also needs the `signoff` command, which is the project's sign-off:
-only its `SIGNOFF PASS` counts as signed off. Synthesis, the router, the
-simulator and equivalence checking are named there too. Verilator, Yosys with
-its SystemVerilog reader, OpenROAD, KLayout and rumur are used where the table
-says.
+[tools/README.rst](tools/README.rst), the only place that names them. The
+project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS`
+counts. It also uses Verilator, Yosys with its SystemVerilog reader, OpenROAD,
+KLayout and rumur.
 
 ## Verification
 
@@ -60,8 +67,9 @@ The testbench (`tb/`) is written from the interface specification and has twelve
 runs: workload, idle, hits, core_reset, flash_reset, apb_reset, checks,
 invalidate, cancel, contention, config and errors. All twelve pass in Verilator
 and in the four-state simulator. The protocol models (`model/`) check the flash
-link and the lookup pipeline; a Python reference model gives the register map,
-the PHY commands and the expected read data.
+link and the lookup pipeline; they were written while the RTL was being written,
+and the specification lists the rules they forced. A Python reference model
+gives the register map, the PHY commands and the expected read data.
 
 The project's own scripts cover what the sign-off command does not judge: the
 floorplan and scan targets (`scripts/check_floorplan.py`), a scan shift through
@@ -79,4 +87,5 @@ flat timing.
 - [doc/interface.rst](doc/interface.rst): ports, PHY and registers, for verification
 - [doc/design_review.rst](doc/design_review.rst): the design review and the tests that cover it
 - [doc/schedule.rst](doc/schedule.rst): the clock skew schedule
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/](runs/): the run table and a record of each deciding run
