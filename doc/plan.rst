@@ -862,6 +862,27 @@ the launching edge to the gate's edge, less the gate's setup of about 30 ps, whi
 AHB input would have had 1,210 - 560 - 230 - 30 = 390 ps, which is why no enable is taken
 from a pin. This is the path that the gating check at SS watches.
 
+Each port front-end also has a leaf gate (``u_gate_control``) in front of its address,
+burst, buffer tag, match, lead hold, kept next line and replay registers. It opens on a
+reset, an address phase (``hsel``, ``htrans[1]`` and ``hready`` from the pins), an open
+data phase or error response, a pending next-line request, a buffer in REQ, FLIGHT or
+WAIT, or a flush. A match, a lead hold and a kept next line only exist during an open
+data phase, so every cycle in which one of those registers can load is covered. The
+gate stands among its flops and receives its clock about 110 ps before the flops at
+nominal insertion, against which the AHB inputs are timed, so the address decode has
+about 1,210 - 560 - 110 - 50 = 490 ps. The flops that drive this
+enable (``data_read``, ``data_error``, ``next_pending`` and the buffer states) stay on
+the ungated branch with ``phase_open`` and ``data_error_last``.
+
+The refill unit's root gate also opens on a reset, a scrub request, a walk request and
+a running walk, so the scrub line, the read word, the slot, the slot check and the walk
+counter sit behind it. The lookup gate also opens on a reset, and the arbiter state, the
+L3 control flops other than ``l3_valid`` and ``l3_miss``, and the scrub address sit
+behind it. ``l3_miss`` stays ungated with the other abort-loop registers, and the
+one-cycle strobes (``refill_wake``, ``slot_consume_valid``, ``walk_done``,
+``parity_fail``) stay ungated because they must clear in the cycle after the gate's
+enable drops.
+
 Timing budgets
 --------------
 

@@ -3,6 +3,7 @@ module ospi_ahb_port
 (
   input  logic         clk,
   input  logic         gclk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         hsel,
   input  logic         hwrite,
@@ -78,6 +79,22 @@ module ospi_ahb_port
   assign accept_nonseq = accept_read & ~htrans[0];
   assign accept_seq = accept_read & htrans[0];
   assign line_cross = accept_seq & (haddr[4:3] == 2'b00);
+
+  // The enable takes the address phase straight from the pins, so this gate sits
+  // at the leaf rather than near the root, where its enable would have too little time.
+  logic buffer_busy;
+  logic control_enable;
+  logic control_clk;
+
+  assign buffer_busy = ~(buf_state[0][S_EMPTY] | buf_state[0][S_VALID]) | ~(buf_state[1][S_EMPTY] | buf_state[1][S_VALID]);
+  assign control_enable = rst | (hsel & htrans[1] & hready) | data_read | data_error | next_pending | buffer_busy | flush;
+
+  ospi_clock_gate u_gate_control (
+    .clk        (clk),
+    .enable     (control_enable),
+    .test_enable(scan_en),
+    .gclk       (control_clk)
+  );
 
   // bus side of the data phase
   logic [1:0] match_valid;
@@ -228,7 +245,7 @@ module ospi_ahb_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (retag[b]) begin
         buf_line[b] <= current_fill ? addr_line : next_line;
@@ -239,12 +256,10 @@ module ospi_ahb_port
   always_ff @(posedge clk) begin
     if (rst) begin
       buf_state <= {BUF_EMPTY, BUF_EMPTY};
-      replay_seen <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (grant_to[b]) begin
           buf_state[b] <= BUF_FLIGHT;
-          replay_seen[b] <= 1'b0;
         end else if (buf_state[b][S_FLIGHT]) begin
           if (wait_to[b] | (fill_to[b] & ~fill_ok)) begin
             if (replay_seen[b] | replay) begin
@@ -254,8 +269,6 @@ module ospi_ahb_port
             end
           end else if (fill_to[b]) begin
             buf_state[b] <= BUF_VALID;
-          end else if (replay) begin
-            replay_seen[b] <= 1'b1;
           end
         end else if (retag[b]) begin
           buf_state[b] <= BUF_REQ;
@@ -263,6 +276,21 @@ module ospi_ahb_port
           buf_state[b] <= BUF_REQ;
         end else if (buf_state[b][S_VALID] & flush) begin
           buf_state[b] <= BUF_EMPTY;
+        end
+      end
+    end
+  end
+
+  // a replay while the line is in flight sends a later wait straight back to REQ
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      replay_seen <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (grant_to[b]) begin
+          replay_seen[b] <= 1'b0;
+        end else if (buf_state[b][S_FLIGHT] & ~wait_to[b] & ~fill_to[b] & replay) begin
+          replay_seen[b] <= 1'b1;
         end
       end
     end
@@ -332,7 +360,7 @@ module ospi_ahb_port
   // before that line can land, so its first beat is held for as many cycles as
   // the start beat index. Without contention the next line, asked for in the
   // first data phase cycle, then arrives exactly when the burst reaches it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       lead_hold <= 2'd0;
     end else if (hready) begin
@@ -359,12 +387,20 @@ module ospi_ahb_port
       data_read <= 1'b0;
       data_error <= phase_open_next;
       data_error_last <= 1'b0;
-      match <= 2'b00;
-      recent <= 1'b0;
     end else begin
       data_read <= accept_read | (data_read & ~hready);
       data_error <= accept_error;
       data_error_last <= data_error;
+    end
+  end
+
+  // A match, a lead hold and a kept next line all imply an open data phase, so
+  // data_read keeps the gate open while any of them can change.
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      match <= 2'b00;
+      recent <= 1'b0;
+    end else begin
       match <= match_next;
       if (|match_next) begin
         recent <= match_next[1];
@@ -373,7 +409,7 @@ module ospi_ahb_port
   end
 
   // address and burst counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (accept_read) begin
       addr_line <= haddr[27:5];
       addr_beat <= haddr[4:3];
@@ -413,7 +449,7 @@ module ospi_ahb_port
   end
 
   // the buffer found holding the next line at the address phase
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       next_keep <= 2'b00;
     end else if (accept_read) begin

@@ -78,6 +78,7 @@ module ospi_cache #(
     ospi_ahb_port u_port (
       .clk       (clk),
       .gclk      (port_clk[p]),
+      .scan_en   (scan_en),
       .rst       (rst),
       .hsel      (ahb_hsel[p]),
       .hwrite    (ahb_hwrite[p]),
@@ -109,6 +110,7 @@ module ospi_cache #(
   // refill unit
   logic              refill_clk;
   logic              refill_active;
+  logic              refill_enable;
   logic              refill_req;
   logic [1:0]        refill_kind;
   logic [22:0]       refill_line;
@@ -127,9 +129,11 @@ module ospi_cache #(
   logic [7:0]        walk_set;
   logic              walk_grant;
 
+  assign refill_enable = rst | refill_active | scrub_valid | walk_start | walk_busy;
+
   ospi_clock_gate u_gate_refill (
     .clk        (clk),
-    .enable     (refill_active),
+    .enable     (refill_enable),
     .test_enable(scan_en),
     .gclk       (refill_clk)
   );
@@ -187,7 +191,7 @@ module ospi_cache #(
   logic [7:0]        data_addr;
   logic [7:0][127:0] data_rdata;
 
-  assign lookup_enable = |port_active | refill_req | probe_valid | walk_req | lookup_busy;
+  assign lookup_enable = rst | |port_active | refill_req | probe_valid | walk_req | lookup_busy;
 
   ospi_clock_gate u_gate_lookup (
     .clk        (clk),

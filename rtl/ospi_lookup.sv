@@ -100,7 +100,7 @@ module ospi_lookup
 
   assign pick = {port_grant[3] | port_grant[2], port_grant[3] | port_grant[1]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       hold <= 2'd0;
       above_last <= 4'b1111;
@@ -295,10 +295,19 @@ module ospi_lookup
   assign install_write = is_install & ~hit;
   assign scrub_write = is_scrub & way_hit[refill_way];
 
+  // l3_miss stays on the ungated branch with the other abort-loop registers
   always_ff @(posedge clk) begin
     if (rst) begin
       l3_valid <= 1'b0;
       l3_miss <= 1'b0;
+    end else begin
+      l3_valid <= l2_valid;
+      l3_miss <= miss_new;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
       l3_obs <= 1'b0;
       l3_data_read <= 1'b0;
       l3_data_write <= 1'b0;
@@ -310,8 +319,6 @@ module ospi_lookup
       l3_wrote <= 1'b0;
       l3_tag_fail <= 1'b0;
     end else begin
-      l3_valid <= l2_valid;
-      l3_miss <= miss_new;
       l3_obs <= is_port;
       l3_data_read <= port_hit;
       l3_data_write <= install_write;
@@ -482,7 +489,7 @@ module ospi_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (|l4_fill) begin
       scrub_line <= l4_line;
       scrub_way <= {l4_way[3] | l4_way[2], l4_way[3] | l4_way[1]};

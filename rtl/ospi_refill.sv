@@ -129,7 +129,7 @@ module ospi_refill
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (scrub_valid & ~scrub_pending) begin
       scrub_line_q <= scrub_line;
       scrub_way_q <= scrub_way;
@@ -140,8 +140,6 @@ module ospi_refill
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      word <= 2'd0;
-      slot_ok <= 1'b0;
       read_valid <= 1'b0;
       slot_consume_valid <= 1'b0;
       refill_wake <= 1'b0;
@@ -156,23 +154,18 @@ module ospi_refill
       end else begin
         case (state)
           IDLE: begin
-            word <= 2'd0;
             if (start_scrub) begin
               state <= SCRUB_REQUEST;
             end else if (start_install) begin
               state <= READ;
-              slot_ok <= next_valid;
             end
           end
           READ: begin
-            word <= word + 2'd1;
-            slot_ok <= slot_ok & slot_still;
             if (word == 2'd3) begin
               state <= DRAIN;
             end
           end
           DRAIN: begin
-            slot_ok <= slot_ok & slot_still;
             state <= BUILD;
           end
           BUILD: begin
@@ -215,11 +208,37 @@ module ospi_refill
 
   assign slot_consume_index = slot;
 
+  // read word and slot check
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      word <= 2'd0;
+      slot_ok <= 1'b0;
+    end else if (~abort) begin
+      case (state)
+        IDLE: begin
+          word <= 2'd0;
+          if (~start_scrub & start_install) begin
+            slot_ok <= next_valid;
+          end
+        end
+        READ: begin
+          word <= word + 2'd1;
+          slot_ok <= slot_ok & slot_still;
+        end
+        DRAIN: begin
+          slot_ok <= slot_ok & slot_still;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // prefetch macro reads, one word per cycle
   assign pf_ren = state == READ;
   assign pf_raddr = {slot, word};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     read_word <= word;
     if (start_install) begin
       slot <= next_slot;
@@ -267,19 +286,26 @@ module ospi_refill
   assign req_way = scrub_way_q;
 
   // invalidate walk over every set, after reset and on request
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      walk_set <= 8'd0;
+    end else if (walk_start) begin
+      walk_set <= 8'd0;
+    end else if (walk_grant) begin
+      walk_set <= walk_set + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_busy <= 1'b1;
-      walk_set <= 8'd0;
       walk_done <= 1'b0;
       core_ready <= 1'b0;
     end else begin
       walk_done <= 1'b0;
       if (walk_start) begin
         walk_busy <= 1'b1;
-        walk_set <= 8'd0;
       end else if (walk_grant) begin
-        walk_set <= walk_set + 8'd1;
         if (walk_set == 8'd255) begin
           walk_busy <= 1'b0;
           walk_done <= 1'b1;
