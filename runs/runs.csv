@@ -6,3 +6,4 @@ r004,2026-12-20,global route,18.0,0.0,10.6,0,3,5422.2,
 r005,2026-12-20,routed,37.4,0.0,18.3,0,0,5505.5,32720
 r006,2026-12-20,routed,60.7,0.0,8.7,0,0,5509.8,32720
 r007,2026-12-20,routed,33.4,0.0,9.4,0,0,5471.9,32720
+r008,2026-12-20,signoff (clean checkout),46.1,0.0,8.9,0,0,5474.9,32710
