@@ -286,7 +286,20 @@ module ospi_tb;
     check_defaults();
   endtask
 
+  // a held read stopped on a full ring keeps chip select low until a port asks for its
+  // line, and the flash shadow loads only with chip select high
+  task automatic release_hold();
+    logic [31:0] line;
+    if (!(phy_cs_n === 1'b0 && u_flash.stopped && u_flash.still > 32)) return;
+    line = {4'h0, u_flash.addr[27:5], 5'd0};
+    if (!u_d.cmd_busy) port_read(2, line);
+    else if (!u_i1.cmd_busy) port_read(1, line);
+    else if (!u_i0.cmd_busy) port_read(0, line);
+    else if (!u_dma.cmd_busy) port_read(3, line);
+  endtask
+
   task automatic apply(flash_cfg_t cfg, logic [3:0] prefetch);
+    logic [31:0] status;
     u_apb.write(REG_OPCODE, cfg.opcode);
     u_apb.write(REG_TIMING, timing_word(cfg));
     u_apb.write(REG_PREFETCH, {28'h0, prefetch});
@@ -297,7 +310,16 @@ module ospi_tb;
     cfg_cur = cfg;
     cfg_prev_ok = 1'b1;
     u_apb.write(REG_CTRL, 32'h1);
-    wait_status(32'h1, 32'h0);
+    u_apb.read(REG_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("APPLY_BUSY clear right after the APPLY write (STATUS %h)", status));
+    for (int polls = 0; status[0] !== 1'b0; polls++) begin
+      if (polls > 2000) begin
+        fail($sformatf("APPLY_BUSY stayed set, STATUS %h", status));
+        $finish;
+      end
+      release_hold();
+      u_apb.read(REG_STATUS, status);
+    end
     cfg_prev_ok = 1'b0;
   endtask
 
@@ -376,6 +398,353 @@ module ospi_tb;
     end
   endtask
 
+  // port results by index
+  function automatic int done_at(int p, int k);
+    case (p)
+      0: return u_i0.done_cycle[k];
+      1: return u_i1.done_cycle[k];
+      2: return u_d.done_cycle[k];
+      default: return u_dma.done_cycle[k];
+    endcase
+  endfunction
+
+  // one read at beat 0 of a line, then the flash is left to go idle
+  task automatic line_read(int p, logic [31:0] addr);
+    port_read(p, addr);
+    repeat (16) @(posedge flash_clk);
+    flash_quiet(16);
+  endtask
+
+  // commands that read one line since the counts were last cleared
+  task automatic expect_line(string what, logic [31:0] addr, int wraps, int conts);
+    int line;
+    line = int'(addr[27:5]);
+    if (u_flash.wraps_of(line) != wraps || u_flash.conts_of(line) != conts)
+      fail($sformatf("%s: line %h read by %0d wrap and %0d continuous commands, expected %0d and %0d",
+                     what, addr, u_flash.wraps_of(line), u_flash.conts_of(line), wraps, conts));
+    else
+      pass_check();
+  endtask
+
+  // a tracker takes a stream over at its third read and keeps one and two strides ahead,
+  // so every later read finds its line fetched by a continuous command
+  task automatic expect_stream(string what, logic [31:0] base, int stride, int reads,
+                               bit prefetch = 1'b1);
+    for (int k = 0; k < reads + 3; k++) begin
+      logic [31:0] addr;
+      addr = base + 32'(k * stride * 32);
+      if (!prefetch) expect_line(what, addr, k < reads ? 1 : 0, 0);
+      else if (k < 3) expect_line(what, addr, 1, 0);
+      else if (k <= reads + 1) expect_line(what, addr, 0, 1);
+      else expect_line(what, addr, 0, 0);
+    end
+  endtask
+
+  // Unread prefetched lines pin the ring, whose free pointer passes only consumed slots,
+  // and a full ring drops them. Another port reads the two lines ahead of the stream,
+  // which trains none of its own trackers.
+  task automatic drain_stream(int p, logic [31:0] base, int stride, int reads);
+    for (int k = reads; k < reads + 2; k++) line_read(p, base + 32'(k * stride * 32));
+  endtask
+
+  task automatic expect_lines(string what, int unsigned since, int unsigned count);
+    if (u_flash.lines - since != count)
+      fail($sformatf("%s: %0d lines read from the flash, expected %0d", what, u_flash.lines - since, count));
+    else
+      pass_check();
+  endtask
+
+  // streams read one line at a time, so the commands are exact
+  task automatic test_streams();
+    int unsigned since;
+    logic [31:0] a;
+    logic [31:0] m;
+    u_flash.clear_counts();
+    since = u_flash.lines;
+
+    // each port streams three times, once on each of its trackers, while the next port
+    // reads lines far apart that restart its own trackers in turn
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < 3; r++) begin
+        string what;
+        what = $sformatf("%s stream beside %s reads", port_name(p), port_name((p + 1) % 4));
+        since = u_flash.lines;
+        a = 32'h0320_0000 + 32'(p * 32'h1_0000 + r * 32'h1000);
+        m = 32'h0330_0000 + 32'(p * 32'h1_0000 + r * 32'h4000);
+        for (int k = 0; k < 4; k++) begin
+          line_read(p, a + 32'(k * 32));
+          if (k < 3) line_read((p + 1) % 4, m + 32'(k * 32'h1000));
+        end
+        expect_stream(what, a, 1, 4);
+        for (int k = 0; k < 3; k++) expect_line(what, m + 32'(k * 32'h1000), 1, 0);
+        expect_lines(what, since, 9);
+        drain_stream((p + 1) % 4, a, 1, 4);
+      end
+    end
+
+    // descending streams, so that each i0 tracker takes one
+    for (int r = 0; r < 3; r++) begin
+      since = u_flash.lines;
+      a = 32'h0340_0800 + 32'(r * 32'h1000);
+      for (int k = 0; k < 5; k++) line_read(0, a - 32'(k * 32));
+      expect_stream("i0 descending stream", a, -1, 5);
+      expect_lines("i0 descending stream", since, 7);
+      drain_stream(1, a, -1, 5);
+    end
+
+    // Two streams interleaved on one port hold two trackers. Their first lines are
+    // cached beforehand through i1, in an order that trains none of its trackers, so
+    // each i0 lookup of them is a hit seen once.
+    since = u_flash.lines;
+    a = 32'h0350_0000;
+    m = 32'h0350_8000;
+    line_read(1, a + 32'd64);
+    line_read(1, m);
+    line_read(1, a);
+    line_read(1, m + 32'd64);
+    line_read(1, a + 32'd32);
+    line_read(1, m + 32'd32);
+    for (int k = 0; k < 5; k++) begin
+      line_read(0, a + 32'(k * 32));
+      line_read(0, m + 32'(k * 32));
+    end
+    expect_stream("i0 first of two streams", a, 1, 5);
+    expect_stream("i0 second of two streams", m, 1, 5);
+    expect_lines("i0 two streams", since, 14);
+    drain_stream(1, a, 1, 5);
+    drain_stream(1, m, 1, 5);
+
+    // strided streams on dma, one for each of its trackers
+    for (int r = 0; r < 3; r++) begin
+      since = u_flash.lines;
+      a = 32'h0360_0000 + 32'(r * 32'h1000);
+      for (int k = 0; k < 4; k++) line_read(3, a + 32'(k * 64));
+      expect_stream("dma stream of stride 2", a, 2, 4);
+      for (int k = 0; k < 6; k++) expect_line("dma stream of stride 2, skipped lines", a + 32'(k * 64 + 32), 0, 0);
+      expect_lines("dma stream of stride 2", since, 6);
+      drain_stream(2, a, 2, 4);
+    end
+
+    // a port with PREFETCH 0 gets no continuous reads, the others keep theirs
+    apply(CFG_RESET, 4'b1110);
+    since = u_flash.lines;
+    a = 32'h0370_0000;
+    m = 32'h0371_0000;
+    for (int k = 0; k < 5; k++) begin
+      line_read(0, a + 32'(k * 32));
+      line_read(2, m + 32'(k * 32));
+    end
+    expect_stream("i0 stream with its prefetch disabled", a, 1, 5, 1'b0);
+    expect_stream("d stream with its prefetch enabled", m, 1, 5);
+    expect_lines("streams with i0 prefetch disabled", since, 12);
+    drain_stream(1, m, 1, 5);
+    apply(CFG_RESET, 4'hF);
+    flash_quiet(24);
+  endtask
+
+  // A waiting port looks up again only after a wake, so a burst on another port keeps
+  // its exact timing. Each burst starts at beat 3 of a cached line that no buffer holds,
+  // and its next line, asked for one cycle after the first, lands just in time. Only
+  // bursts that end well before the miss lands are judged.
+  task automatic hits_beside_miss(int waiting, int reading, logic [31:0] cached, logic [31:0] far);
+    int order [7] = '{0, 3, 6, 2, 5, 1, 4};
+    int lead [7];
+    int late [7];
+    int finish [7];
+    int checked;
+    fork
+      port_read(waiting, far);
+      begin
+        core_cycles(12);
+        foreach (order[k]) begin
+          port_burst(reading, cached + 32'(order[k] * 32 + 24), INCR4);
+          lead[k] = first_latency(reading);
+          late[k] = reading == 0 ? u_i0.late_waits : reading == 1 ? u_i1.late_waits :
+                    reading == 2 ? u_d.late_waits : u_dma.late_waits;
+          finish[k] = done_at(reading, 3);
+        end
+      end
+    join
+    checked = 0;
+    foreach (order[k]) begin
+      if (finish[k] + 40 > done_at(waiting, 0)) break;
+      checked++;
+      if (lead[k] != 5 || late[k] != 0)
+        fail($sformatf("port %s beside a miss on %s: INCR4 from %h, first beat after %0d cycles, %0d later wait states",
+                       port_name(reading), port_name(waiting), cached + 32'(order[k] * 32 + 24), lead[k], late[k]));
+      else
+        pass_check();
+    end
+    if (checked < 5) fail($sformatf("only %0d bursts fitted into the wait for a miss", checked));
+  endtask
+
+  // An INCR on a held line asks for the line after it, and an i1 lookup in the same
+  // cycle delays that request. The INCR8 right behind it, from the line before, then has
+  // to overwrite the buffer that holds its next line, and must ask for it again at once.
+  task automatic buffer_reuse(logic [31:0] line, logic [31:0] other);
+    ahb_item_t items[$];
+    ahb_item_t single[$];
+    port_read(0, line + 32);
+    items.push_back(u_i0.item(line + 56, NONSEQ, INCR));
+    u_i0.add_burst(items, line, INCR8, 8, 0);
+    single.push_back(u_i1.item(other, NONSEQ, SINGLE));
+    fork
+      u_i0.run(items);
+      u_i1.run(single);
+    join
+    for (int k = 2; k < 9; k++)
+      if (done_at(0, k) != done_at(0, k - 1) + 1) begin
+        fail($sformatf("INCR8 from %h right after an INCR on its next line: beat %0d came %0d cycles after the one before",
+                       line, k - 1, done_at(0, k) - done_at(0, k - 1)));
+        break;
+      end
+  endtask
+
+  // the line after the one addressed, in the order of the burst
+  function automatic logic [31:0] burst_next_line(logic [31:0] addr, logic [2:0] kind);
+    logic [31:0] a;
+    a = addr;
+    while (a[31:5] == addr[31:5]) a = next_beat(a, kind);
+    return {a[31:5], 5'd0};
+  endfunction
+
+  // first beat of a mid-line burst on a held line, held by its start beat unless the
+  // next line of the burst is held too
+  task automatic lead_hold(logic [2:0] kind, logic [31:0] line, logic [31:0] other);
+    for (int b = 1; b < 4; b++) begin
+      logic [31:0] start;
+      logic [31:0] after;
+      start = line + 32'(8 * b);
+      after = burst_next_line(start, kind);
+      for (int held = 0; held < 2; held++) begin
+        port_read(0, other);
+        port_read(0, held ? after : other + 32'h40);
+        port_read(0, line);
+        port_burst(0, start, kind, 8);
+        if (first_latency(0) != (held ? 1 : 1 + b) || u_i0.late_waits != 0)
+          fail($sformatf("%s from %h with %s held: first beat after %0d cycles, %0d later wait states",
+                         burst_name(kind), start, held ? "both lines" : "its line alone",
+                         first_latency(0), u_i0.late_waits));
+        else
+          pass_check();
+      end
+    end
+  endtask
+
+  // pseudo-LRU of one set, as the specification describes it
+  logic [22:0] set_line [4];
+  bit          set_full [4];
+  logic [2:0]  set_bits;
+
+  function automatic void set_clear();
+    for (int w = 0; w < 4; w++) set_full[w] = 1'b0;
+    set_bits = 3'b000;
+  endfunction
+
+  function automatic bit set_access(logic [22:0] line);
+    int way;
+    bit miss;
+    way = -1;
+    for (int w = 0; w < 4; w++) if (set_full[w] && set_line[w] == line) way = w;
+    miss = way < 0;
+    if (miss) begin
+      for (int w = 3; w >= 0; w--) if (!set_full[w]) way = w;
+      if (way < 0) way = set_bits[0] ? (set_bits[2] ? 3 : 2) : (set_bits[1] ? 1 : 0);
+      set_full[way] = 1'b1;
+      set_line[way] = line;
+    end
+    set_bits[0] = way < 2;
+    if (way < 2) set_bits[1] = way == 0;
+    else set_bits[2] = way == 2;
+    return miss;
+  endfunction
+
+  // one set thrashed by six lines, where every miss costs exactly one flash read
+  task automatic test_replacement(int p, logic [31:0] base);
+    int pattern [24] = '{0, 1, 2, 3, 0, 4, 5, 3, 0, 4, 5, 1, 2, 1, 5, 4, 0, 3, 2, 4, 1, 0, 5, 3};
+    logic [31:0] filler [2];
+    int unsigned since;
+    bit miss;
+    filler[0] = base - 32'h1400;
+    filler[1] = base - 32'h13E0;
+    port_read(p, filler[0]);
+    port_read(p, filler[1]);
+    set_clear();
+    foreach (pattern[k]) begin
+      logic [31:0] addr;
+      addr = base + 32'(pattern[k] * 32'h2000);
+      miss = set_access(addr[27:5]);
+      since = u_flash.commands;
+      port_read(p, addr + 32'(8 * (k % 4)));
+      flash_quiet(4);
+      if (u_flash.commands - since != (miss ? 1 : 0))
+        fail($sformatf("read %0d of set %h, line %h: %0d flash reads, expected %0d", k,
+                       addr[12:5], addr, u_flash.commands - since, miss ? 1 : 0));
+      else
+        pass_check();
+      // the line buffers must not serve the next read of the set
+      port_read(p, filler[0]);
+      port_read(p, filler[1]);
+    end
+  endtask
+
+  // streams abandoned after their prefetch leave unread lines that pin the ring, until
+  // a held continuous read stops its clock at a line boundary
+  task automatic test_ring_stop();
+    flash_cfg_t  cfg;
+    logic [31:0] status;
+    logic [31:0] base;
+    int          streams;
+    int unsigned stop_from;
+    streams = 0;
+    base = 32'h0be0_0000;
+    while (streams < 6 && !(phy_cs_n === 1'b0 && u_flash.stopped)) begin
+      base = 32'h0be0_0000 + 32'(streams * 32'h1000);
+      for (int k = 0; k < 3; k++) line_read(0, base + 32'(k * 32));
+      streams++;
+    end
+    $display("config: held read stopped on a full ring after %0d streams", streams);
+    if (!(phy_cs_n === 1'b0 && u_flash.stopped)) begin
+      fail("no held continuous read stopped its clock on a full ring");
+      return;
+    end
+
+    // with nothing read the clock stays stopped and chip select low, so an APPLY waits
+    cfg = '{opcode: 32'h6B94_27D8, dummy: 5'd10, addr4: 1'b1, mode_en: 1'b1, mode_byte: 8'h3C};
+    u_apb.write(REG_OPCODE, cfg.opcode);
+    u_apb.write(REG_TIMING, timing_word(cfg));
+    cfg_prev = cfg_cur;
+    cfg_cur = cfg;
+    cfg_prev_ok = 1'b1;
+    stop_from = u_flash.stop_cycles;
+    u_apb.write(REG_CTRL, 32'h1);
+    for (int n = 0; n < 30; n++) begin
+      u_apb.read(REG_STATUS, status);
+      if (phy_cs_n !== 1'b0 || phy_sck_en !== 1'b0) begin
+        fail($sformatf("held read on a full ring: cs_n %b sck_en %b with nothing read", phy_cs_n, phy_sck_en));
+        break;
+      end
+      if (status[0] !== 1'b1) begin
+        fail($sformatf("APPLY_BUSY fell while chip select was held low (STATUS %h)", status));
+        break;
+      end
+    end
+    if (u_flash.stop_cycles - stop_from < 100)
+      fail($sformatf("clock stopped for only %0d flash cycles during the APPLY", u_flash.stop_cycles - stop_from));
+
+    // two ports wait on the held line, so the oldest unread line is dropped
+    fork
+      port_read(0, base + 32'(4 * 32));
+      port_read(2, base + 32'(4 * 32 + 16));
+    join
+    wait_status(32'h1, 32'h0);
+    cfg_prev_ok = 1'b0;
+    u_apb.check(REG_OPCODE, cfg.opcode);
+    line_read(2, 32'h0bf0_0000);
+    expect_line("first read after the APPLY", 32'h0bf0_0000, 1, 0);
+    apply(CFG_RESET, 4'hF);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -431,7 +800,25 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
+  // outputs in shift mode change only at rising edges of scan_clk
+  bit      shift_watch = 1'b0;
+  int      shift_changes = 0;
+  realtime scan_rise = 0.0;
+
+  always @(posedge scan_clk) scan_rise = $realtime;
+
+  always @(apb_prdata or apb_pslverr or irq) begin
+    if (shift_watch) begin
+      shift_changes++;
+      if ($realtime != scan_rise)
+        fail($sformatf("shift mode: apb output changed %0.3f ns after the last rising edge of scan_clk",
+                       $realtime - scan_rise));
+    end
+  end
+
   task automatic test_idle();
+    logic [31:0] data;
+    logic        error;
     int unsigned commands;
     for (int p = 0; p < 4; p++) read_lines(p, 32'h0100_0000 + 32'(p * 32'h400), 6);
     flash_quiet(200);
@@ -443,13 +830,47 @@ module ospi_tb;
         if (hreadyout[p] !== 1'b1 || hresp[p] !== 1'b0)
           fail($sformatf("port %s not idle: hreadyout %b hresp %b", port_name(p), hreadyout[p],
                          hresp[p]));
-      if (phy_cs_n !== 1'b1) fail("chip select low while idle");
+      if (phy_cs_n !== 1'b1 || phy_sck_en !== 1'b0 || phy_dq_oe !== 1'b0 || phy_dq_out !== 16'h0)
+        fail($sformatf("flash pins while idle: cs_n %b sck_en %b dq_oe %b dq_out %h", phy_cs_n,
+                       phy_sck_en, phy_dq_oe, phy_dq_out));
+      if (apb_prdata !== 32'h0 || apb_pready !== 1'b1 || irq !== 1'b0)
+        fail($sformatf("apb pins while idle: prdata %h pready %b irq %b", apb_prdata, apb_pready, irq));
       if (failures > 0) break;
     end
     if (u_flash.commands != commands) fail("flash commands while idle");
     $display("idle: %0d core cycles with ports idle and the flash deselected", 8000);
     port_read(0, 32'h0100_0008);
     check_counters(0, 0);
+
+    // shift mode runs every flop on scan_clk, and only the timing of the apb outputs
+    // is checked
+    pins_unchecked = 1'b1;
+    link_abort_ok = 1'b1;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    u_apb.idle(3);
+    shift_watch = 1'b1;
+    u_apb.access(1'b0, REG_ID, 32'h0, 4'h0, data, error);
+    u_apb.access(1'b0, REG_OPCODE, 32'h0, 4'h0, data, error);
+    u_apb.idle(3);
+    shift_watch = 1'b0;
+    $display("idle: %0d changes of the apb outputs in shift mode", shift_changes);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+
+    // shift mode leaves every flop undefined, so all three domains are reset again
+    core_rst_n = 1'b0;
+    flash_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    u_apb.idle(10);
+    apb_rst_n = 1'b1;
+    flash_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_status(32'hC, 32'hC);
+    flash_quiet(8);
+    pins_unchecked = 1'b0;
+    link_abort_ok = 1'b0;
+    check_defaults();
   endtask
 
   task automatic test_hits();
@@ -462,6 +883,9 @@ module ospi_tb;
     hit_latency = 0;
     hit_per_beat = 0.0;
 
+    // prefetch of sequential and strided streams, on trackers fresh from reset
+    test_streams();
+
     // latency and streaming, one port at a time
     for (int p = 0; p < 4; p++) begin
       measure_hits(p, 32'h0300_0000 + 32'(p * 32'h2000), latency, per_beat);
@@ -472,6 +896,14 @@ module ospi_tb;
     $display("FIGURE hit_cycles_per_beat %0.3f", hit_per_beat);
     if (hit_latency > 5) fail($sformatf("hit latency %0d cycles, above 5", hit_latency));
     if (hit_per_beat > 1.0) fail($sformatf("INCR16 hit burst %0.3f cycles per beat", hit_per_beat));
+    // a long dummy phase keeps the misses outstanding while the bursts are timed
+    apply('{opcode: OPCODE_RESET, dummy: 5'd31, addr4: 1'b1, mode_en: 1'b0, mode_byte: 8'h00}, 4'hF);
+    for (int r = 0; r < 3; r++) read_lines(r, 32'h03e0_0c00 + 32'(r * 32'h1_0000), 8);
+    flash_quiet();
+    hits_beside_miss(0, 1, 32'h03e0_0c00, 32'h03f0_1040);
+    hits_beside_miss(1, 0, 32'h03e1_0c00, 32'h03f1_1048);
+    hits_beside_miss(3, 2, 32'h03e2_0c00, 32'h03f2_1050);
+    apply(CFG_RESET, 4'hF);
 
     // bursts starting mid-line over cached lines, with and without BUSY cycles
     base = 32'h0310_0000;
@@ -491,6 +923,17 @@ module ospi_tb;
     end
 
     if (stalled_bursts > 0) $display("hits: %0d of 56 hit bursts had wait states after the first beat", stalled_bursts);
+
+    // a burst whose first line replaces the buffer that holds its next line
+    for (int k = 0; k < 6; k++) begin
+      if (k % 2) port_read(0, base + 32'(k * 256 + 160));
+      buffer_reuse(base + 32'(k * 256 + 64), base + 32'(k * 256 + 224));
+    end
+    lead_hold(INCR8, base + 32'h600, base + 32'h700);
+    lead_hold(WRAP8, base + 32'h620, base + 32'h700);
+    lead_hold(WRAP16, base + 32'h620, base + 32'h700);
+    lead_hold(WRAP16, base + 32'h660, base + 32'h700);
+    lead_hold(INCR16, base + 32'h640, base + 32'h700);
 
     // narrow reads return the whole doubleword
     for (int s = 0; s < 4; s++) port_read(1, base + 32'(s * 32 + (1 << s)) , 3'(s));
@@ -574,6 +1017,7 @@ module ospi_tb;
     wait_status(32'h4, 32'h4);
     flash_quiet();
     link_abort_ok = 1'b0;
+    expect_registers(cfg, 4'hF);
 
     // after reset the cache starts empty and the configuration is kept
     set_stop(1'b0);
@@ -586,6 +1030,60 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
+  // registers keep their values through a lone core or flash reset
+  task automatic expect_registers(flash_cfg_t cfg, logic [3:0] prefetch);
+    u_apb.check(REG_ID, ID_VALUE);
+    u_apb.check(REG_OPCODE, cfg.opcode);
+    u_apb.check(REG_TIMING, timing_word(cfg));
+    u_apb.check(REG_PREFETCH, {28'h0, prefetch});
+    u_apb.check(REG_STATUS, 32'hC);
+  endtask
+
+  // flash reset while one demand read runs and two more are queued
+  task automatic flash_reset_queued();
+    logic [31:0] status;
+    logic [31:0] lines [3] = '{32'h0580_0008, 32'h0581_0010, 32'h0582_0018};
+    int          total;
+    u_flash.clear_counts();
+    fork
+      port_read(0, lines[0]);
+      port_read(2, lines[1]);
+      port_read(3, lines[2]);
+      begin
+        for (int n = 0; !(u_flash.state == u_flash.S_DATA && u_flash.wrap && u_flash.data_count > 4); n++) begin
+          @(posedge flash_clk);
+          if (n > 2000) begin
+            fail("no demand read reached its data phase");
+            break;
+          end
+        end
+        #(1.3);
+        link_abort_ok = 1'b1;
+        flash_rst_n = 1'b0;
+        u_apb.read(REG_STATUS, status);
+        u_apb.read(REG_STATUS, status);
+        if (status[3] !== 1'b0) fail($sformatf("FLASH_READY set during flash reset (STATUS %h)", status));
+        #(0.9);
+        flash_rst_n = 1'b1;
+      end
+    join
+    wait_status(32'h8, 32'h8);
+    flash_quiet();
+    link_abort_ok = 1'b0;
+    total = 0;
+    foreach (lines[k]) begin
+      int count;
+      count = u_flash.wraps_of(int'(lines[k][27:5]));
+      total += count;
+      if (count < 1 || count > 2)
+        fail($sformatf("line %h read by %0d wrap commands around a flash reset", lines[k], count));
+    end
+    if (total != 4)
+      fail($sformatf("three demand reads around a flash reset took %0d wrap commands, expected 4", total));
+    else
+      pass_check();
+  endtask
+
   task automatic test_flash_reset();
     flash_cfg_t cfg;
     logic [31:0] status;
@@ -595,6 +1093,8 @@ module ospi_tb;
     apply(cfg, 4'hF);
     read_lines(1, 32'h0520_0000, 16);
     flash_quiet();
+    flash_reset_queued();
+    expect_registers(cfg, 4'hF);
     set_stop(1'b0);
     fork
       // other traffic stays out of sets 0 to 15, so the lines read during the reset stay cached
@@ -634,6 +1134,7 @@ module ospi_tb;
     wait_status(32'h8, 32'h8);
     flash_quiet();
     link_abort_ok = 1'b0;
+    expect_registers(cfg, 4'hF);
     set_stop(1'b0);
     fork
       port_random(0, 30, 32'h0520_0000, 64, 10);
@@ -679,6 +1180,20 @@ module ospi_tb;
         set_stop(1'b1);
       end
     join
+
+    // a read whose setup cycle ends at the second edge after the pin rises is still in
+    // the reset and returns 0
+    u_apb.idle(4);
+    #(1.3);
+    apb_rst_n = 1'b0;
+    u_apb.idle(4);
+    #(2.9);
+    apb_rst_n = 1'b1;
+    u_apb.read(REG_ID, data);
+    if (data !== 32'h0) fail($sformatf("read with its setup cycle in the reset returned %h", data));
+    else pass_check();
+    u_apb.check(REG_ID, ID_VALUE);
+    check_defaults();
     check_counters(0, 0);
   endtask
 
@@ -693,6 +1208,9 @@ module ospi_tb;
     u_apb.write(REG_ERR_INJECT, 32'h2);
     u_apb.check(REG_ERR_INJECT, 32'h2);
     port_burst(0, 32'h0710_0000, INCR4);
+    // the refetch takes longer than the count needs to cross, with no apb access meanwhile
+    if (irq !== 1'b1) fail("irq low when the read that failed its parity check finished");
+    else pass_check();
     wait_status_reg(REG_ERR_INJECT, 32'h0);
     read_counter(REG_PARITY_ERRORS, count);
     if (count < 1) fail($sformatf("parity injection counted %0d failures", count));
@@ -713,6 +1231,8 @@ module ospi_tb;
     // tag failure on one line
     u_apb.write(REG_ERR_INJECT, 32'h1);
     port_burst(0, 32'h0720_0040, WRAP4);
+    if (irq !== 1'b1) fail("irq low when the read that failed its tag check finished");
+    else pass_check();
     wait_status_reg(REG_ERR_INJECT, 32'h0);
     read_counter(REG_TAG_ERRORS, count);
     if (count < 1) fail($sformatf("tag injection counted %0d failures", count));
@@ -815,6 +1335,9 @@ module ospi_tb;
           gen_new = gen_new + 1;
           flash_gen = gen_new;
           u_apb.write(REG_CTRL, 32'h2);
+          u_apb.read(REG_STATUS, status);
+          if (status[1] !== 1'b1)
+            fail($sformatf("INVALIDATE_BUSY clear right after the INVALIDATE write (STATUS %h)", status));
           wait_status(32'h2, 32'h0);
           old_ok = 1'b0;
           u_apb.check(REG_INT_STATUS, 32'h2, 32'h2);
@@ -832,6 +1355,44 @@ module ospi_tb;
         read_lines(1, stream, (stream_end - stream) / 32 + 4);
         port_burst(2, 32'h0830_0000 + 32'(iter * 32'h1_0000), INCR4);
       join
+    end
+
+    // a continuous read runs while a demand miss and an INVALIDATE reach the core within
+    // one flash cycle of each other, at six offsets
+    for (int n = 0; n < 6; n++) begin
+      logic [31:0] stream;
+      logic [31:0] far;
+      stream = 32'h0880_0000 + 32'(n * 32'h1000);
+      far = 32'h0890_0000 + 32'(n * 32'h1000 + 8);
+      line_read(0, stream);
+      line_read(0, stream + 32);
+      port_read(0, stream + 64);
+      for (int k = 0; !(phy_cs_n === 1'b0 && !u_flash.wrap && u_flash.state != u_flash.S_IDLE); k++) begin
+        @(posedge flash_clk);
+        if (k > 200) begin
+          fail("no continuous read followed the third read of a stream");
+          break;
+        end
+      end
+      gen_old = gen_new;
+      old_ok = 1'b1;
+      gen_new = gen_new + 1;
+      flash_gen = gen_new;
+      fork
+        u_apb.write(REG_CTRL, 32'h2);
+        begin
+          wait (apb_psel && apb_penable && apb_pwrite);
+          @(posedge apb_clk);
+          core_cycles(n);
+          port_read(2, far);
+        end
+      join
+      wait_status(32'h2, 32'h0);
+      old_ok = 1'b0;
+      u_apb.write(REG_INT_STATUS, 32'h2);
+      // the stream and the missed line now read the new contents
+      for (int k = 0; k < 6; k++) port_read(1, stream + 32'(k * 32 + 8));
+      port_read(3, far);
     end
     check_counters(0, 0);
   endtask
@@ -894,6 +1455,10 @@ module ospi_tb;
     int          twice;
     apply(CFG_RESET, 4'h0);
 
+    // replacement order in one set, on a cache still empty
+    test_replacement(0, 32'h0b40_1400);
+    test_replacement(2, 32'h0b50_1420);
+
     // both instruction ports run the same code one cycle apart
     base = 32'h0a10_0000;
     for (int k = 0; k < 48; k++) code.push_back(base + 32'(k * 32));
@@ -938,6 +1503,9 @@ module ospi_tb;
 
   task automatic test_config();
     flash_cfg_t cfg;
+
+    // a held read stopped on a full ring, and an APPLY meanwhile
+    test_ring_stop();
 
     // a wrap read followed by a continuous read of the next line
     for (int n = 0; n < 4; n++) begin

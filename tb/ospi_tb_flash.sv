@@ -47,6 +47,9 @@ module ospi_tb_flash (
   int unsigned protocol_errors = 0;
   int unsigned line_count [int];    // lines delivered, by line address
   int unsigned command_count [int]; // commands started, by line address
+  int unsigned wrap_count [int];    // wrap reads started, by line address
+  int unsigned cont_count [int];    // continuous lines delivered, by line address
+  bit          stopped = 1'b0;      // clock stopped at a line boundary in this cycle
   logic [22:0] last_wrap_line = '0;
   bit          last_was_wrap = 1'b0;
   int unsigned rst_low_edges = 0;
@@ -61,6 +64,7 @@ module ospi_tb_flash (
   int unsigned best_cycles = 0;
 
   function automatic void protocol(string msg);
+    if (pins_unchecked) return;
     protocol_errors++;
     fail($sformatf("flash: %s (cycle %0d, command at %h)", msg, cycle, start_addr));
   endfunction
@@ -114,6 +118,7 @@ module ospi_tb_flash (
 
     cycle <= cycle + 1;
     still <= (!cs_n && sck_en) ? 0 : still + 1;
+    stopped <= 1'b0;
     rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
     beat = {1'b0, 16'($urandom)};
 
@@ -121,7 +126,8 @@ module ospi_tb_flash (
     if (rst_low_edges >= 2) armed <= 1'b1;
 
     // pin rules that hold in every cycle
-    if (armed && rst_low_edges >= 1 && !rst_n && !cs_n) protocol("chip select low during flash reset");
+    if (armed && rst_low_edges >= 1 && !rst_n && (!cs_n || sck_en || dq_oe || dq_out != 16'h0))
+      protocol($sformatf("flash reset: cs_n %b sck_en %b dq_oe %b dq_out %h", cs_n, sck_en, dq_oe, dq_out));
     if (armed && core_low_edges >= 6 && !core_rst_n && !cs_n) protocol("chip select low during core reset");
     if (armed && !dq_oe && dq_out != 16'h0 && rst_low_edges == 0)
       protocol($sformatf("dq_out %h while dq_oe is 0", dq_out));
@@ -172,6 +178,10 @@ module ospi_tb_flash (
             else cont_commands++;
             if (command_count.exists(int'(addr[27:5]))) command_count[int'(addr[27:5])]++;
             else command_count[int'(addr[27:5])] = 1;
+            if (wrap) begin
+              if (wrap_count.exists(int'(addr[27:5]))) wrap_count[int'(addr[27:5])]++;
+              else wrap_count[int'(addr[27:5])] = 1;
+            end
             if (!wrap && last_was_wrap && addr[27:5] == last_wrap_line + 1) wrap_then_cont++;
             last_was_wrap = wrap;
             if (wrap) last_wrap_line = addr[27:5];
@@ -209,13 +219,20 @@ module ospi_tb_flash (
               if (!wrap && data_count > 16) held_lines++;
               if (line_count.exists(line)) line_count[line]++;
               else line_count[line] = 1;
+              if (!wrap) begin
+                if (cont_count.exists(line)) cont_count[line]++;
+                else cont_count[line] = 1;
+              end
             end
           end
           default: ;
         endcase
       end else begin
         // the clock stops only at a line boundary of a held continuous read
-        if (state == S_DATA && !wrap && data_count % 16 == 0 && data_count > 0) stop_cycles++;
+        if (state == S_DATA && !wrap && data_count % 16 == 0 && data_count > 0) begin
+          stop_cycles++;
+          stopped <= 1'b1;
+        end
         else if (armed && !link_abort_ok && rst_n && core_rst_n)
           protocol($sformatf("flash clock stopped with chip select low after %0d data cycles", data_count));
       end
@@ -233,6 +250,16 @@ module ospi_tb_flash (
   function automatic void clear_counts();
     line_count.delete();
     command_count.delete();
+    wrap_count.delete();
+    cont_count.delete();
+  endfunction
+
+  function automatic int unsigned wraps_of(int line);
+    return wrap_count.exists(line) ? wrap_count[line] : 0;
+  endfunction
+
+  function automatic int unsigned conts_of(int line);
+    return cont_count.exists(line) ? cont_count[line] : 0;
   endfunction
 
   function automatic void report();

@@ -73,6 +73,7 @@ package ospi_tb_pkg;
   int unsigned gen_old = 0;
   bit          old_ok = 1'b0;       // reads accepted now may still return gen_old
   bit          link_abort_ok = 1'b0;  // a reset may cut a command short
+  bit          pins_unchecked = 1'b0; // shift mode and the resets after it
   int unsigned phy_latency = 2;
   int unsigned port_wait_limit = 20000;
   int unsigned fail_limit = 20;
