@@ -107,10 +107,10 @@ reason = "holding registers that stay still while the request crosses; the shado
 
 [[crossing]]
 scheme = "other"
-from = ["u_link.u_engine.slot_tag", "u_config.u_tag_events.u_gray_sync.stage2"]
+from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "these flops end scan chains; scan_out is read only in shift mode, where the chain is timed on scan_clk"
+reason = "the last flop of each scan chain drives scan_out, which is read only in shift mode, where the chain is timed on scan_clk; which flop ends a chain follows placement"
 
 [[crossing]]
 scheme = "qualified"
