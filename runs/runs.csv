@@ -7,3 +7,4 @@ r005,2026-12-20,routed,37.4,0.0,18.3,0,0,5505.5,32720
 r006,2026-12-20,routed,60.7,0.0,8.7,0,0,5509.8,32720
 r007,2026-12-20,routed,33.4,0.0,9.4,0,0,5471.9,32720
 r008,2026-12-20,signoff (clean checkout),46.1,0.0,8.9,0,0,5474.9,32710
+r009,2026-12-20,signoff (clean checkout),35.6,0.0,6.3,0,0,5488.8,32826

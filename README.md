@@ -9,35 +9,36 @@ core clock is 800 MHz; the flash clock (200 MHz) and the APB clock (100 MHz) are
 asynchronous to it. The block is flat (top module `ospi`) and is timed in
 functional and scan shift modes.
 
-<img src="runs/r007_routed.png" width="320" alt="routed layout, run r007">
+<img src="runs/r009_routed.png" width="320" alt="routed layout, run r009">
 
-**The design is not signed off.** The whole sign-off on the routed layout of run
-r007 passes every layout, timing, DRC, LVS, power and IR check; the testbench's
-mutant score and the idle power ratio miss their bars and stand in
-`signoff/pending`. Figures below are from run r007 and its sign-off run unless
-the last column says otherwise.
+**The design is not signed off.** Run r009, `make signoff` from a clean checkout
+of commit 9f17398, passes every layout, timing, DRC, LVS, power, IR and
+equivalence check in both modes. The testbench's mutant score and the idle
+power ratio miss their bars and stand in `signoff/pending`. The RTL is frozen
+at commit 90ca1f3. Figures below are from run r009 unless the last column says
+otherwise.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, both modes, SS/TT/FF, extracted | 0 ps | +46.1 ps | sign-off, r007 |
-| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +8.9 ps | sign-off, r007 |
-| Core tree insertion, unscheduled core_clk flops | 350 ps | 288.6 ps | skew report, r007 |
-| Skew among unscheduled core_clk flops | 80 ps | 47.6 ps | skew report, r007 |
-| Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups within (worst 17.0 ps) | skew report, r007 |
-| Hold buffers, share of standard-cell area | 8% | 2.70% | cell check, r007 |
-| SLVT share of cells | 28% | 2.33% | cell check, r007 |
-| Idle power against full load | 15% | 37.2% (open) | idle power check, r007 |
-| Static IR drop per rail | 3% | 1.01% | sign-off, r007 |
-| Utilization at the start of placement | 53% | 53.6% | floorplan check, r002 |
+| Setup slack, both modes, SS/TT/FF, extracted | 0 ps | +35.6 ps | sign-off |
+| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +6.3 ps | sign-off |
+| Core tree insertion, unscheduled core_clk flops | 350 ps | 278.0 ps | skew report |
+| Skew among unscheduled core_clk flops | 80 ps | 37.0 ps | skew report |
+| Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups, worst 18.8 ps | skew report |
+| Hold buffers, share of standard-cell area | 8% | 3.03% | cell check |
+| SLVT share of cells | 28% | 2.30% | cell check |
+| Idle power against full load | 15% | 19.25% (open) | idle power check |
+| Static IR drop per rail | 3% | 1.01% | sign-off |
+| Utilization at the start of placement | 53% | 53.5% | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7 | floorplan check |
 | Hit latency, first beat after address phase | 5 cycles | 5 | testbench |
 | Hit burst, cycles per beat | 1.0 | 1.000 | testbench |
 | Flash cycles per line, continuous burst | 16 | 16.00 | testbench |
-| RTL line and branch coverage | 90% | 99.1% and 97.7% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 53% and 40% (open) | sign-off |
+| RTL line and branch coverage | 90% | 99.2% and 98.0% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 83.3% (open) and 80.0% | sign-off |
 
-The core is 224.7 um by 149.9 um (33,678 um2) with 32,720 cells after synthesis
-and 12,874 um2 of macros. Total power on the workload is 40.3 mW at the typical
+The core is 224.7 um by 149.9 um (33,678 um2) with 32,826 cells after synthesis
+and 12,874 um2 of macros. Total power on the workload is 40.0 mW at the typical
 corner, 36.6 mW of it in the macros.
 
 ## Building and testing
