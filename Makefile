@@ -213,7 +213,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
 	$(call ci_step,$(MAKE) ci-flow,ci-flow)
-	$(call ci_step,$(MAKE) eqcheck,eqcheck)
+	$(call ci_step,$(MAKE) equivalence,equivalence)
 	$(call ci_step,$(MAKE) signoff-early,signoff-early)
 	$(call ci_step,$(MAKE) check,check)
 	$(call ci_step,$(MAKE) check-fails,check-fails)
@@ -296,7 +296,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF)/schedule.rst
 
 # the project's other checks
 -include tools/checks.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/power.mk
 

@@ -8,7 +8,7 @@ EQCHECK_SCAN_OUTPUTS := scan_out
 EQCHECK_WALL_S := 600
 EQCHECK_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
-.PHONY: eqcheck eqcheck-fails eqcheck-inputs
+.PHONY: equivalence equivalence-fails equivalence-inputs
 
 empty :=
 space := $(empty) $(empty)
@@ -67,7 +67,7 @@ define eqcheck_run
 endef
 
 # reference, netlist copy without scan outputs, synthesis stages
-eqcheck-inputs: $(BUILD)/placed.def
+equivalence-inputs: $(BUILD)/placed.def
 	@test -f $(EQCHECK_NETLIST) || { echo "eqcheck: FAIL, $(EQCHECK_NETLIST) is missing"; exit 1; }
 	@test -f $(EQCHECK_STAGES)/hints.lec || { echo "eqcheck: FAIL, no synthesis stages in $(EQCHECK_STAGES)"; exit 1; }
 	@test -n "$(EQCHECK_LIBS)" || { echo "eqcheck: FAIL, no libraries from flow/settings.tcl"; exit 1; }
@@ -81,14 +81,14 @@ eqcheck-inputs: $(BUILD)/placed.def
 	@cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
 
 # only exit 0 is a proof; 2 (no answer) fails like a difference
-eqcheck: eqcheck-inputs
+equivalence: equivalence-inputs
 	$(call eqcheck_job,placed,net.v)
 	$(call eqcheck_run,placed)
 	@test "$$(cat $(EQCHECK_DIR)/placed.status)" = 0 \
 	  || { echo "eqcheck: FAIL, exit $$(cat $(EQCHECK_DIR)/placed.status), see $(EQCHECK_DIR)/placed.log"; exit 1; }
 
 # one broken gate, and the proof must fail
-eqcheck-fails: eqcheck-inputs
+equivalence-fails: equivalence-inputs
 	@perl -0777 -pe "$$EQCHECK_BREAK_GATE" $(EQCHECK_DIR)/in/net.v > $(EQCHECK_DIR)/in/bad.v
 	@if cmp -s $(EQCHECK_DIR)/in/net.v $(EQCHECK_DIR)/in/bad.v; then echo "eqcheck-fails: no gate was changed"; exit 1; fi
 	$(call eqcheck_job,bad,bad.v)
