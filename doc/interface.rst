@@ -216,6 +216,11 @@ When several ports request lookups in the same cycle they are granted round-robi
 port that is not granted waits one more cycle. Refill and invalidate work in the pipeline
 also delays port lookups. The latency bound applies only without contention.
 
+Lines held in completed prefetch slots are installed in the cache one at a time. When
+ports read two such lines within two cycles of each other in an otherwise quiet system,
+the beat of the line installed second comes at most 9 core cycles after the last beat
+returned from the other line, however many ports read that line.
+
 Misses
 ~~~~~~
 
@@ -226,6 +231,10 @@ testbench treats a wait beyond its own limit as a hang. A line that is cached, h
 completed prefetch slot or already being fetched is fetched a second time only after its
 fetch was cancelled, its unread slot was dropped, the cached copy failed a check, or an
 invalidate or a flash reset removed it (see `Collisions`_).
+
+When the other ports are idle and ``phy_cs_n`` has been 1 for at least 64 flash cycles, a
+read that misses with its address phase in core cycle A drives ``phy_cs_n`` 0 from the
+fourth or fifth rising edge of ``flash_clk`` after the end of core cycle A+5.
 
 Core reset
 ~~~~~~~~~~

@@ -816,6 +816,93 @@ module ospi_tb;
     end
   end
 
+  // demand miss timing on i0 in a quiet system
+  bit          miss_probe = 1'b0;
+  bit          miss_taken;
+  bit          miss_cs_seen;
+  realtime     flash_edge_at;
+  int unsigned miss_phase;
+  int unsigned miss_core_edges;
+  int unsigned miss_flash_edges;
+  int unsigned miss_cs_edge;
+
+  always @(posedge core_clk) begin
+    if (miss_probe) begin
+      miss_core_edges++;
+      if (!miss_taken && hsel[0] === 1'b1 && htrans[0][1] === 1'b1 && hready[0] === 1'b1) begin
+        miss_taken = 1'b1;
+        miss_phase = int'(($realtime - flash_edge_at) / 1.25);
+        miss_core_edges = 0;
+      end
+    end
+  end
+
+  // flash edges are counted from the end of core cycle A+5
+  always @(posedge flash_clk) begin
+    flash_edge_at = $realtime;
+    if (miss_probe && miss_taken && miss_core_edges >= 5) begin
+      miss_flash_edges++;
+      if (!miss_cs_seen && phy_cs_n === 1'b0) begin
+        miss_cs_seen = 1'b1;
+        miss_cs_edge = miss_flash_edges - 1;
+      end
+    end
+  end
+
+  task automatic miss_timing();
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] addr;
+      addr = 32'h0570_0000 + 32'(k * 32'h2_0040) + 32'((k / 4) * 8);
+      flash_quiet(64);
+      while (u_flash.quiet < 64) @(posedge flash_clk);
+      core_cycles(16 + k);
+      miss_taken = 1'b0;
+      miss_cs_seen = 1'b0;
+      miss_flash_edges = 0;
+      miss_probe = 1'b1;
+      port_read(0, addr);
+      miss_probe = 1'b0;
+      if (!miss_cs_seen || miss_cs_edge < 4 || miss_cs_edge > 5)
+        fail($sformatf("idle miss at %h (phase %0d): chip select fell at flash edge %0d after core cycle A+5, expected the fourth or fifth",
+                       addr, miss_phase, miss_cs_edge));
+      else
+        pass_check();
+    end
+  endtask
+
+  // Three ports read a prefetched line and dma the next one. The second install follows
+  // the first at once, however many ports looked up the first line during its install.
+  task automatic install_timing();
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] a;
+      bit          held;
+      int          last;
+      a = 32'h05b0_0000 + 32'(k * 32'h1_0000);
+      for (int n = 0; n < 3; n++) line_read(0, a + 32'(n * 32));
+      flash_quiet(64);
+      core_cycles(16 + k);
+      held = u_flash.conts_of(int'(a[27:5]) + 3) != 0 && u_flash.conts_of(int'(a[27:5]) + 4) != 0;
+      fork
+        port_read(0, a + 32'd96);
+        port_read(1, a + 32'd104);
+        port_read(2, a + 32'd112);
+        begin
+          core_cycles(k % 3);
+          port_read(3, a + 32'd128);
+        end
+      join
+      last = done_at(0, 0);
+      for (int p = 1; p < 3; p++) if (done_at(p, 0) > last) last = done_at(p, 0);
+      // only a tracker that ran two lines ahead left both lines waiting
+      if (!held) continue;
+      if (done_at(3, 0) > last + 9)
+        fail($sformatf("prefetched line %h returned %0d core cycles after the line installed ahead of it, expected at most 9",
+                       a + 32'd128, done_at(3, 0) - last));
+      else
+        pass_check();
+    end
+  endtask
+
   task automatic test_idle();
     logic [31:0] data;
     logic        error;
@@ -840,6 +927,8 @@ module ospi_tb;
     if (u_flash.commands != commands) fail("flash commands while idle");
     $display("idle: %0d core cycles with ports idle and the flash deselected", 8000);
     port_read(0, 32'h0100_0008);
+    miss_timing();
+    install_timing();
     check_counters(0, 0);
 
     // shift mode runs every flop on scan_clk, and only the timing of the apb outputs
