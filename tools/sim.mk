@@ -23,7 +23,9 @@ $(SIM_DIR)/files.f: $(SIM_FILES)
 
 sim-files: $(SIM_DIR)/files.f
 
+# a fresh object folder each build: stale precompiled headers stop the C++ compile
 $(SIM_BIN): $(SIM_FILES)
+	@rm -rf $(SIM_DIR)/obj
 	@mkdir -p $(SIM_DIR)/obj
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
 	  --top-module ospi_tb -Mdir $(SIM_DIR)/obj $(SIM_FILES) > $(SIM_DIR)/verilator_build.log 2>&1
