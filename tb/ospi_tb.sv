@@ -800,7 +800,8 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
-  // outputs in shift mode change only at rising edges of scan_clk
+  // outputs in shift mode change only at rising edges of scan_clk; a netlist run
+  // with cell delays shows the change up to 1 ns after the edge
   bit      shift_watch = 1'b0;
   int      shift_changes = 0;
   realtime scan_rise = 0.0;
@@ -810,7 +811,7 @@ module ospi_tb;
   always @(apb_prdata or apb_pslverr or irq) begin
     if (shift_watch) begin
       shift_changes++;
-      if ($realtime != scan_rise)
+      if ($realtime - scan_rise > 1.0)
         fail($sformatf("shift mode: apb output changed %0.3f ns after the last rising edge of scan_clk",
                        $realtime - scan_rise));
     end
