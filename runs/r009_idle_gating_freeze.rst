@@ -61,8 +61,17 @@ gatesim,crossings --record``) on the same layout gave::
           fail all: 83.333 % (at least 85), 25 of 30 caught
 
 The control draw passes with 16 of 20 (bar 14). Lines and branches are covered at
-99.2% and 98.0%. With the crossings entry fixed, every sign-off check but the mutant
-score passes on this layout.
+99.2% and 98.0%. Two more checks followed in the idle run, stated in the interface
+specification first: the flash-edge latency from a quiet miss to chip select, and
+the order in which two prefetched lines read together are installed. With them and
+the bench of commit fb4c65c, ``--only bench,mutants`` on the same layout gave::
+
+  PASS  bench        18 of 18 items passed, 78 s
+  PASS  mutants      2 of 2 items passed, 227 s
+
+with 27 of 30 caught (90%) and 15 of 20 in control logic (75%). With the crossings
+entry fixed, every sign-off check has now passed on this layout, across these runs.
+No single clean run has yet given SIGNOFF PASS, and the idle ratio still misses.
 
 RTL freeze
 ----------

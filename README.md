@@ -13,10 +13,11 @@ functional and scan shift modes.
 
 **The design is not signed off.** Run r009, `make signoff` from a clean checkout
 of commit 9f17398, passes every layout, timing, DRC, LVS, power, IR and
-equivalence check in both modes. The testbench's mutant score and the idle
-power ratio miss their bars and stand in `signoff/pending`. The RTL is frozen
-at commit 90ca1f3. Figures below are from run r009 unless the last column says
-otherwise.
+equivalence check in both modes; with the testbench of commit fb4c65c the
+bench, coverage and mutant checks pass on the same layout too. The idle power
+ratio misses its target and stands in `signoff/pending`, and no single clean
+run has yet given `SIGNOFF PASS`. The RTL is frozen at commit 90ca1f3. Figures
+below are from run r009 unless the last column says otherwise.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,7 +36,7 @@ otherwise.
 | Hit burst, cycles per beat | 1.0 | 1.000 | testbench |
 | Flash cycles per line, continuous burst | 16 | 16.00 | testbench |
 | RTL line and branch coverage | 90% | 99.2% and 98.0% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 83.3% (open) and 80.0% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 90% and 75% | sign-off, bench of fb4c65c |
 
 The core is 224.7 um by 149.9 um (33,678 um2) with 32,826 cells after synthesis
 and 12,874 um2 of macros. Total power on the workload is 40.0 mW at the typical
