@@ -1145,6 +1145,14 @@ gate enables and reset synchronizers, about 3% of all flops) and leakage. The es
 about 5% of full load for the ungated clock and about 3% for leakage, about 8% in all,
 which leaves 7 points of margin. The idle run and the power report measure it.
 
+The measurement does not bear the estimate out. Run r007 gave 37.2%, with 671 flops
+clocked in idle. With the port, refill and lookup registers moved behind gates, run
+r009 gives 19.25%: 441 flops still take every edge (synchronizers, event counters,
+request-detect and gate-enable flops, the abort-loop registers of the sequencer and
+trackers, the APB register file), the ungated core_clk tree that reaches them takes
+0.32 mW of the 0.744 mW idle figure, and the workload run is bound by the flash, so
+full load is lower than the estimate assumed. The target is still open.
+
 LVT is the default threshold. SLVT is used only on paths that need it, such as L2, L4
 and the way multiplexer, and is held to at most 28% of cells. RVT is used where it saves
 leakage without cost, mainly in the flash and APB domains, whose stages have several
