@@ -1138,8 +1138,17 @@ Power intent
 ------------
 
 Standard-cell idle power must be at most 15% of full load, measured with the ports idle,
-the flash deselected and all three clocks running at their sources. Full load is the
-activity of the workload run. In idle every root gate is closed, and what remains is the
+the flash deselected and all three clocks running at their sources.
+
+Full load is the block's highest sustained activity. Every port issues bursts back to
+back, with no idle cycle between the end of one burst and the address phase of the next.
+The two instruction ports read lines that are resident in a warm cache, so every access
+hits and each returns a beat every cycle. The data and DMA ports read ascending lines that
+are not cached, so the flash engine streams continuous reads with chip select held, one
+32-byte line per 16 flash cycles, and every line is installed. The APB bus is quiet. The
+testbench run ``fullload`` builds this state, and its steady window is the full-load
+activity for the power and IR-drop analysis. The flash-bound workload run is reported
+beside it. In idle every root gate is closed, and what remains is the
 clock tree up to the gates, about 170 ungated flops (request detection, synchronizers,
 gate enables and reset synchronizers, about 3% of all flops) and leakage. The estimate is
 about 5% of full load for the ungated clock and about 3% for leakage, about 8% in all,
