@@ -89,3 +89,8 @@ max = 5
 [[goal]]
 figure = "bench_max_hit_cycles_per_beat"
 max = 1.0
+
+# outline at RTL freeze: 53% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 35316
