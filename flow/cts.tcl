@@ -43,6 +43,39 @@ foreach clock [all_clocks] {
   }
 }
 
+# Root gates go beside their multiplexer, so that the branch that runs in idle is short
+# and the wires across the die sit behind the gates. Leaf gates stay among their flops.
+foreach clock [all_clocks] {
+  set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+  set root_mux [[lindex [[$port getNet] getITerms] 0] getInst]
+  lassign [$root_mux getLocation] x y
+  set gates {}
+  foreach iterm [$root_mux getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      set excluded [lmap pattern $root_gate_exclude {string match $pattern [$inst getName]}]
+      if {[string match ICG* [[$inst getMaster] getName]] && 1 ni $excluded} {
+        lappend gates $inst
+      }
+    }
+  }
+  set step [expr {round($root_gate_pitch * [$block getDefUnits])}]
+  set columns [expr {int(ceil(sqrt([llength $gates])))}]
+  set x0 [expr {min(max($x - $columns * $step / 2, [$core_box xMin]), [$core_box xMax] - $columns * $step)}]
+  set index 0
+  foreach gate $gates {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns + 1}]
+    set gate_y [expr {$y > ([$core_box yMin] + [$core_box yMax]) / 2 ? $y - $row * $step : $y + $row * $step}]
+    $gate setLocation [expr {$x0 + $column * $step}] $gate_y
+    incr index
+  }
+  puts "cts: [llength $gates] root gates beside the [get_name $clock] multiplexer"
+}
+
 # a buffer at every data port, beside its pin, and one at each clock pin in front of
 # its multiplexer
 buffer_ports

@@ -141,9 +141,13 @@ foreach {domain spec} $scan_domains {
   set count [dict get $spec chains]
   set flops [lsort -integer -index 1 [lmap flop [dict get $flops_by_domain $domain] {list $flop {*}[centre $flop]}]]
   set flops [lmap entry $flops {lindex $entry 0}]
-  set size [expr {int(ceil(double([llength $flops]) / $count))}]
+
+  # strips within one flop of each other
+  set total [llength $flops]
   for {set strip 0} {$strip < $count} {incr strip} {
-    set chain [strip_order [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]]
+    set first [expr {$strip * $total / $count}]
+    set next [expr {($strip + 1) * $total / $count}]
+    set chain [strip_order [lrange $flops $first [expr {$next - 1}]]]
 
     # a chain never ends on a first synchronizer stage
     set last [expr {[llength $chain] - 1}]

@@ -34,6 +34,10 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 set thread_count 4
 
 # floorplan
+# the outline of the RTL freeze, which a later netlist cannot move
+set core_width 224.748
+set core_height 149.850
+set die_area_max 35316
 set core_utilization 0.53
 set core_aspect 1.5
 set core_margin 2.16
@@ -59,8 +63,10 @@ set prefetch_edge_gap 4.0
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner 4.0
+# core_clk stands in the middle of the north edge, over the lookup pipeline, so that the
+# ungated branch of its tree stays short
 set pin_sides {
-  top    {{ahb_i0_*} {ahb_i1_*} {ahb_d_*} {ahb_dma_*} {core_clk core_rst_n}}
+  top    {{ahb_i0_*} {ahb_i1_*} {core_clk core_rst_n} {ahb_d_*} {ahb_dma_*}}
   right  {phy_* flash_clk flash_rst_n}
   left   {apb_* irq apb_clk apb_rst_n}
   bottom {scan_clk test_mode scan_en scan_in* scan_out*}
@@ -89,8 +95,8 @@ set scan_flop_map {
 }
 set scan_chain_count 16
 set scan_domains {
-  core  {clock core_clk  chains 14}
-  flash {clock flash_clk chains 1}
+  core  {clock core_clk  chains 13}
+  flash {clock flash_clk chains 2}
   apb   {clock apb_clk   chains 1}
 }
 
@@ -125,6 +131,11 @@ set clock_sink_cluster 40
 set clock_ndr_spacing *2
 set clock_ndr_width *1
 set macro_clock_pins {clk rclk wclk}
+# root gates are placed beside the root multiplexer, on this pitch in um, except the
+# macro gate, which the schedule places in the macro row, and the ports' leaf gates,
+# which stand among their flops
+set root_gate_exclude {*u_gate_macro* *u_gate_control*}
+set root_gate_pitch 3.0
 
 # repair after the tree, at both corners, in ps
 set setup_margin 10

@@ -18,7 +18,7 @@ SEQUENTIAL = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram", "fakeregfile")
 SETTINGS_DUMP = r"""
 package require json::write
 source [lindex $argv 0]
-set names {platform_dir tech_lef cell_lefs macro_lefs core_utilization core_aspect core_margin
+set names {platform_dir tech_lef cell_lefs macro_lefs core_utilization core_aspect core_margin core_width core_height die_area_max
            macro_row macro_halo prefetch_name pin_sides scan_chain_count scan_domains
            route_layer_min route_layer_max}
 set fields {}
@@ -146,6 +146,12 @@ def check_floorplan(design, settings, masters, start, report):
     core_height = core[3] - core[1]
     report.check(abs(core_width / core_height - float(settings["core_aspect"])) < 0.02, "aspect",
                  f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    report.check(abs(core_width - frozen[0]) < 0.001 and abs(core_height - frozen[1]) < 0.001, "outline",
+                 f"core {core_width:.3f} x {core_height:.3f} um against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check(die_area <= float(settings["die_area_max"]), "die area",
+                 f"{die_area:.1f} um2 against at most {float(settings['die_area_max']):.0f} um2")
 
     # utilization at the start of placement: cells, taps and macros over the core
     used = 0.0
@@ -231,6 +237,13 @@ def check_pins(design, settings, report):
         if expected != side:
             misplaced.append(f"{plain} on {side}, wanted {expected}")
     report.check(not misplaced, "pin sides", f"{len(misplaced)} misplaced" + (f", such as {misplaced[0]}" if misplaced else ""))
+
+    # the core clock root over the lookup pipeline, in the middle of the north edge
+    clock = next((pin for name, pin in design["pins"].items() if unescape(name) == "core_clk"), None)
+    width = die[2] - die[0]
+    offset = abs(clock["x"] - (die[0] + die[2]) / 2) if clock and clock["x"] is not None else float("inf")
+    report.check(offset <= 0.1 * width, "core clock pin",
+                 f"{offset:.1f} um from the middle of the north edge, at most {0.1 * width:.1f} um")
 
     # ahb ports west to east in port order
     means = []
@@ -353,6 +366,7 @@ def check_chains(design, settings, masters, report):
     count = int(settings["scan_chain_count"])
     chained = set()
     per_domain = defaultdict(int)
+    lengths = {}
     problems = []
     for index in range(count):
         net = pin_net.get(f"scan_in[{index}]")
@@ -380,7 +394,9 @@ def check_chains(design, settings, masters, report):
         if len(clocks) != 1 or None in clocks:
             problems.append(f"chain {index} mixes {sorted(str(clock) for clock in clocks)}")
         else:
-            per_domain[clocks.pop()] += 1
+            clock = clocks.pop()
+            per_domain[clock] += 1
+            lengths[index] = (clock, len(chain))
         if first_stage(chain[-1]):
             problems.append(f"chain {index} ends on the first synchronizer stage {unescape(chain[-1])}")
         chained.update(chain)
@@ -394,6 +410,52 @@ def check_chains(design, settings, masters, report):
                  (f", such as {unescape(sorted(missing)[0])}" if missing else f", {len(chained)} chained"))
     expected = {clock: chains for clock, (_, chains) in domains.items()}
     report.check(dict(per_domain) == expected, "chains per domain", f"{dict(per_domain)} against {expected}")
+    check_balance(lengths, count, report)
+
+
+def check_balance(lengths, count, report):
+    """Chain lengths against the mean, since the longest chain sets the shift time."""
+    if len(lengths) != count:
+        report.check(False, "scan balance", f"{len(lengths)} of {count} chains traced within one domain")
+        report.check(False, "scan shift length", f"{len(lengths)} of {count} chains traced within one domain")
+        return
+    by_clock = defaultdict(list)
+    for index, (clock, flops) in sorted(lengths.items()):
+        by_clock[clock].append(index)
+
+    # a domain on a single chain can't be lengthened without mixing domains, so it stays out of the mean
+    balanced = [index for indices in by_clock.values() if len(indices) > 1 for index in indices]
+    whole = [indices[0] for indices in by_clock.values() if len(indices) == 1]
+    if not balanced:
+        report.check(False, "scan balance", "no domain is split over several chains")
+        return
+    sizes = [lengths[index][1] for index in balanced]
+    mean = sum(sizes) / len(sizes)
+    low, high = 0.9 * mean, 1.1 * mean
+    longest = max(flops for _, flops in lengths.values())
+    outside = [f"chain {index} of {lengths[index][1]}" for index in balanced if not low <= lengths[index][1] <= high]
+    for index in whole:
+        clock, flops = lengths[index]
+        if flops > high:
+            outside.append(f"chain {index} of {flops}, the whole {clock} domain")
+            continue
+        relation = "under" if flops < mean else "over"
+        setting = "does not set" if flops < longest else "sets"
+        print(f"     chain {index:2d}: {flops:5d} flops, the whole {clock} domain, "
+              f"{100 * abs(flops - mean) / mean:.1f}% {relation} the balanced mean, {setting} the shift time")
+    clocks = "+".join(sorted(clock for clock, indices in by_clock.items() if len(indices) > 1))
+    report.check(not outside, "scan balance",
+                 f"{len(balanced)} {clocks} chains of {min(sizes)} to {max(sizes)} flops, "
+                 f"window {low:.1f} to {high:.1f} around the mean of {mean:.1f}" +
+                 (f", outside: {', '.join(outside)}" if outside else ""))
+
+    # shift time
+    overall = sum(flops for _, flops in lengths.values()) / count
+    report.check(longest <= 1.1 * overall, "scan shift length",
+                 f"longest chain {longest} flops, {100 * (longest / overall - 1):+.1f}% against the mean of {overall:.1f} "
+                 f"over all {count} chains, limit {1.1 * overall:.0f}")
+    print(f"FIGURE scan_chain_longest_flops {longest}")
+    print(f"FIGURE scan_chain_spread_pct {100 * (max(sizes) - min(sizes)) / mean:.2f}")
 
 
 def main():
