@@ -846,14 +846,68 @@ Clock gating
 ------------
 
 Each domain's tree starts at its clock multiplexer, and root-level clock gates
-(``ospi_clock_gate``, test enable on ``scan_en``) follow it for each port front-end, the
-lookup pipeline, the refill unit, the tracker bank, the sequencer, the tag macro, the
-low-half and high-half data macro groups, the flash engine and the APB register file.
-Each gate sits inside its group module. Its enable comes only from registered
-request-detect and stage-valid flops, never combinationally from an input pin. The
-request-detect flops of the ports, the synchronizers and the gates' own enable flops stay
-on ungated branches. With the ports idle, the flash deselected and the clocks running,
-every gate is closed and only those branches toggle.
+(``ospi_clock_gate``, test enable on ``scan_en``) follow it. Each gate sits inside its
+group module. A root gate's enable is decoded from the domain's reset and from
+registered request-detect, stage-valid and command-pending flops, never from an input
+pin. No flop drives the enable of the gate that clocks it, except the ``seen``
+registers of the event counters, whose difference from the synchronized count holds the
+APB gate open until they have caught up. With the ports idle, the flash deselected, the
+APB bus quiet and the clocks running, every gate is closed and only the ungated branches
+toggle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Gate
+     - Registers behind it
+     - Enable
+   * - ``u_cache.g_port[p].u_gate``
+     - line buffers of port p
+     - ``l4_fill[p]``
+   * - ``u_gate_control`` in each port
+     - address, burst, buffer tag, match, lead hold, kept next line, replay
+     - see below
+   * - ``u_cache.u_gate_lookup``
+     - arbiter, L2 and L3 registers other than the stage-valid flops below, L4
+       registers, pseudo-LRU array, scrub address
+     - port requests, ``req``, ``probe_valid``, ``walk_busy``, ``l2_valid``,
+       ``l3_valid``, ``l4_fill``
+   * - ``u_cache.u_gate_macro``
+     - the nine 256x128 macros
+     - as the lookup gate
+   * - ``u_cache.u_gate_refill``
+     - install queue (``pending``), ``state``, ``scrub_pending``, ``read_valid``,
+       ``core_ready``, scrub line, read word, slot, slot check, line assembly, tag
+       entry, walk counter
+     - ``active``, ``l3_slot``, ``parity_fail_q``, ``walk_start``, ``walk_busy``
+   * - ``u_link.u_tracker_gate``
+     - ``seen_valid``, ``seen_port``, ``seen_line``, trackers, victims
+     - ``tracker_request_q``, ``l3_obs``
+   * - ``u_link.u_fetch_gate``
+     - sequencer, command FIFO write side, ``u_reset.clear_count``
+     - ``fetch_request_q``, ``core_clear``, ``core_up`` low
+   * - ``u_link.u_fetch.u_capture_gate``
+     - ``miss_taken``, ``miss_taken_line``, ``miss_taken_word``,
+       ``miss_taken_demand``, ``consume_taken``, ``consume_taken_index``,
+       ``invalidate_taken``
+     - ``l3_miss``, ``slot_consume_valid``, ``invalidate_req``, ``fetch_request_q``
+   * - ``u_config.u_core_gate``
+     - core shadow (``pf_enable``, ``core_cfg_ready``, ``core_reload``), ``core_gray``
+       of both event counters
+     - ``core_req_sync`` with ``core_ack`` low, ``l3_tag_fail``, ``parity_fail_q``
+   * - ``u_link.u_engine_gate``
+     - flash engine, command FIFO read side
+     - ``engine_request_q``, ``flash_clear``, ``flash_up`` low
+   * - ``u_config.u_sync.u_flash_gate``
+     - flash shadow (``flash_opcode``, ``flash_dummy``, ``flash_addr4``,
+       ``flash_mode_en``, ``flash_mode_byte``, ``flash_cfg_ready``,
+       ``flash_reload``)
+     - ``flash_req_sync`` with ``flash_ack`` low
+   * - ``u_config.u_regs_gate``
+     - configuration and interrupt registers, holding registers, APB side of the
+       event counters
+     - ``access_pending``, a handshake start or finish, a pending event count
 
 A gate near the root receives its clock about 230 ps before the flops at nominal
 insertion that drive its enable. Its enable path therefore has 1,210 - 230 = 980 ps from
@@ -874,14 +928,63 @@ about 1,210 - 560 - 110 - 50 = 490 ps. The flops that drive this
 enable (``data_read``, ``data_error``, ``next_pending`` and the buffer states) stay on
 the ungated branch with ``phase_open`` and ``data_error_last``.
 
-The refill unit's root gate also opens on a reset, a scrub request, a walk request and
-a running walk, so the scrub line, the read word, the slot, the slot check and the walk
-counter sit behind it. The lookup gate also opens on a reset, and the arbiter state, the
-L3 control flops other than ``l3_valid`` and ``l3_miss``, and the scrub address sit
-behind it. ``l3_miss`` stays ungated with the other abort-loop registers, and the
-one-cycle strobes (``refill_wake``, ``slot_consume_valid``, ``walk_done``,
-``parity_fail``) stay ungated because they must clear in the cycle after the gate's
-enable drops.
+The capture gate opens on ``l3_miss``, ``slot_consume_valid`` and ``invalidate_req``
+themselves, so each input register loads on the same edge as on the free clock, and a
+miss still redirects the sequencer in the cycle after ``l3_miss``. Those flops also set
+``fetch_request_q`` on that edge, which holds the gate open for the edge that clears the
+taken flags. The sequencer gate is not widened for these registers, because its install
+mark age counter advances on every edge that the gate passes.
+
+The refill unit's queue and sequence sit behind the refill gate, so that gate and the
+lookup gate take registered copies of their activity instead. ``active`` and ``req`` are
+loaded on the free clock from the next state of the queue and sequence, and they equal
+the decoded values in every cycle. The tracker gate opens on ``l3_obs``, the refill
+gate on ``l3_slot`` and the core configuration gate on ``l3_tag_fail``, so these three
+stage-valid flops are on the ungated branch with ``l2_valid``, ``l3_valid``,
+``l3_miss``, ``l4_fill`` and ``parity_fail_q``. An edge that only these wider enables
+pass changes nothing else behind the gate, because no tracker moves without a lookup,
+take or restart, and the refill registers hold while the unit is idle.
+
+The one-cycle strobes (``refill_wake``, ``slot_consume_valid``, ``err_inject_taken``,
+``walk_done`` and ``parity_fail_q``) stay ungated, because they must clear in the cycle
+after the refill gate's enable can drop. The synchronizer stages, the acknowledge flops
+of the handshakes, the link handshake state and the reset synchronizers stay ungated as
+well. ``prdata_q``, ``pslverr_q`` and ``access_index`` load at the end of the APB setup
+phase, which only the pins announce, so they stay on the ungated APB branch.
+
+The flops that take every edge in idle are counted on the synthesized netlist. A flop
+counts when its clock pin traces back through the clock net drivers to its domain's
+root multiplexer without passing a clock gate, and the reset synchronizers are included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Domain
+     - Flops, run RUNID
+     - Clocked in idle, run r009
+     - Clocked in idle, run RUNID
+   * - core_clk
+     - 5,449
+     - 237
+     - 140
+   * - flash_clk
+     - 851
+     - 87
+     - 38
+   * - apb_clk
+     - 269
+     - 117
+     - 117
+   * - all
+     - 6,569
+     - 441
+     - 295
+
+Of the 140 core flops, 60 are the request-detect flops of the ports and 46 are
+synchronizer stages, handshake acknowledge flops and reset synchronizer flops. The
+other 34 are gate-enable flops, strobes, the link handshake state and the injection and
+invalidate handshakes.
 
 Timing budgets
 --------------
@@ -1120,7 +1223,7 @@ Scan
 ----
 
 Every functional flop becomes a scan flop after the floorplan, and 16 chains are stitched
-by location after the first global placement: fourteen for the core domain, one for the
+by location after the first global placement: thirteen for the core domain, two for the
 flash domain and one for the APB domain. Chains never mix domains, so no lockup latch is
 needed. The reset synchronizers, which have an asynchronous clear, stay out of the
 chains, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
@@ -1129,10 +1232,75 @@ held inactive and the macros are held idle, all by ``test_mode``.
 
 Synthesis gives 6,567 registers with 12 trackers (run r003). The line buffers take 2,048
 of them, the pseudo-LRU array 768 and the 16-entry slot-tag array in the flash domain
-496. Run r002, with 6,519 registers, stitched 6,513 scan flops into fourteen core chains
-of 379 to 386 flops, a flash chain of 849 and an APB chain of 267. The single flash chain
-sets the shift length, about 8.5 us per pattern at 10 ns. A shift simulation through
-every chain is one of the project's own checks.
+496. A shift simulation through every chain is one of the project's own checks.
+
+The longest chain sets the shift length, and the chains are balanced against it. Every
+chain of the core and flash domains must be within 10% of the mean length of those
+15 chains, and the longest chain must be within 10% of the mean of all 16. The APB chain
+holds the whole APB domain and can't be lengthened without mixing domains. It is shorter
+than the mean and does not set the shift length, and the check reports it as such.
+
+The scan balance run at placement (run RUNID) stitched 6,561 scan flops, all 6,567
+registers but the six of the reset synchronizers. The core chains hold 418 or 419 flops
+and the flash chains 424 and 425, against a mean of 419.6. The longest chain is 3.6% over
+the mean of all 16 chains (410.1 flops), so a pattern shifts in about 4.3 us at 10 ns.
+Run r002, with one flash chain of 849 flops and fourteen core chains of 379 to 386, took
+about 8.5 us. The chains take the scan pins from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0
+     - APB
+     - 267
+   * - 1
+     - flash
+     - 424
+   * - 2
+     - core
+     - 418
+   * - 3
+     - core
+     - 419
+   * - 4
+     - core
+     - 419
+   * - 5
+     - core
+     - 419
+   * - 6
+     - flash
+     - 425
+   * - 7
+     - core
+     - 419
+   * - 8
+     - core
+     - 419
+   * - 9
+     - core
+     - 418
+   * - 10
+     - core
+     - 419
+   * - 11
+     - core
+     - 419
+   * - 12
+     - core
+     - 419
+   * - 13
+     - core
+     - 419
+   * - 14
+     - core
+     - 419
+   * - 15
+     - core
+     - 419
 
 Power intent
 ------------

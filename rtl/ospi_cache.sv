@@ -129,7 +129,7 @@ module ospi_cache #(
   logic [7:0]        walk_set;
   logic              walk_grant;
 
-  assign refill_enable = rst | refill_active | scrub_valid | walk_start | walk_busy;
+  assign refill_enable = rst | refill_active | slot_req_valid | scrub_valid | walk_start | walk_busy;
 
   ospi_clock_gate u_gate_refill (
     .clk        (clk),

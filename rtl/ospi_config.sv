@@ -61,6 +61,21 @@ module ospi_config (
     .gclk       (apb_gclk)
   );
 
+  // core shadow and event count gate, opened by the synchronized load request and by
+  // the registered check failures
+  logic core_gclk;
+  logic core_gate_request;
+  logic core_enable;
+
+  assign core_enable = core_rst | core_gate_request | tag_fail | parity_fail;
+
+  ospi_clock_gate u_core_gate (
+    .clk        (core_clk),
+    .enable     (core_enable),
+    .test_enable(scan_en),
+    .gclk       (core_gclk)
+  );
+
   // registers
   logic [31:0] reg_opcode;
   logic [4:0]  reg_dummy;
@@ -143,7 +158,9 @@ module ospi_config (
     .flash_status     (flash_status),
     .gate_request     (sync_gate_request),
     .core_clk         (core_clk),
+    .core_gclk        (core_gclk),
     .core_rst         (core_rst),
+    .core_gate_request(core_gate_request),
     .pf_enable        (pf_enable),
     .core_cfg_ready   (core_cfg_ready),
     .err_inject       (err_inject),
@@ -153,6 +170,7 @@ module ospi_config (
     .core_ready       (core_ready),
     .flash_clk        (flash_clk),
     .flash_rst        (flash_rst),
+    .scan_en          (scan_en),
     .flash_load_ok    (flash_load_ok),
     .flash_opcode     (flash_opcode),
     .flash_dummy      (flash_dummy),
@@ -166,6 +184,7 @@ module ospi_config (
   // check failure counters
   ospi_event_sync u_tag_events (
     .core_clk   (core_clk),
+    .core_gclk  (core_gclk),
     .core_rst   (core_rst),
     .event_pulse(tag_fail),
     .apb_clk    (apb_clk),
@@ -179,6 +198,7 @@ module ospi_config (
 
   ospi_event_sync u_parity_events (
     .core_clk   (core_clk),
+    .core_gclk  (core_gclk),
     .core_rst   (core_rst),
     .event_pulse(parity_fail),
     .apb_clk    (apb_clk),

@@ -21,7 +21,9 @@ module ospi_config_sync (
   output logic        gate_request,
   // core side
   input  logic        core_clk,
+  input  logic        core_gclk,
   input  logic        core_rst,
+  output logic        core_gate_request,
   output logic [3:0]  pf_enable,
   output logic        core_cfg_ready,
   output logic [1:0]  err_inject,
@@ -32,6 +34,7 @@ module ospi_config_sync (
   // flash side
   input  logic        flash_clk,
   input  logic        flash_rst,
+  input  logic        scan_en,
   input  logic        flash_load_ok,
   output logic [31:0] flash_opcode,
   output logic [4:0]  flash_dummy,
@@ -196,12 +199,13 @@ module ospi_config_sync (
   logic core_load;
 
   assign core_load = core_req_sync & ~core_ack;
+  assign core_gate_request = core_load;
 
   always_ff @(posedge core_clk) begin
     core_ack <= core_req_sync;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_gclk) begin
     if (core_rst) begin
       pf_enable <= 4'hF;
       core_cfg_ready <= 1'b0;
@@ -269,7 +273,20 @@ module ospi_config_sync (
     flash_ack <= flash_req_sync & (flash_ack | flash_load_ok);
   end
 
-  always_ff @(posedge flash_clk) begin
+  // shadow gate, open from the synchronized request until the acknowledge
+  logic flash_enable;
+  logic flash_gclk;
+
+  assign flash_enable = flash_rst | (flash_req_sync & ~flash_ack);
+
+  ospi_clock_gate u_flash_gate (
+    .clk        (flash_clk),
+    .enable     (flash_enable),
+    .test_enable(scan_en),
+    .gclk       (flash_gclk)
+  );
+
+  always_ff @(posedge flash_gclk) begin
     if (flash_rst) begin
       flash_opcode <= 32'hF30C11EE;
       flash_dummy <= 5'd8;

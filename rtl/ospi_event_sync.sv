@@ -1,6 +1,7 @@
 module ospi_event_sync (
   // core side
   input  logic        core_clk,
+  input  logic        core_gclk,
   input  logic        core_rst,
   input  logic        event_pulse,
   // apb side
@@ -45,13 +46,18 @@ module ospi_event_sync (
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      core_gray <= '0;
       core_valid <= 1'b0;
     end else begin
       core_valid <= core_valid | ~echo_sync;
-      if (core_valid && event_pulse) begin
-        core_gray <= core_gray_next;
-      end
+    end
+  end
+
+  // the count is clocked only on event_pulse, which opens the core gate
+  always_ff @(posedge core_gclk) begin
+    if (core_rst) begin
+      core_gray <= '0;
+    end else if (core_valid && event_pulse) begin
+      core_gray <= core_gray_next;
     end
   end
 

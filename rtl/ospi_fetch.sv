@@ -1,7 +1,9 @@
 module ospi_fetch (
   input  logic               clk,
   input  logic               gclk,
+  input  logic               scan_en,
   input  logic               rst,
+  input  logic               request,
   input  logic               link_up,
   input  logic               link_clear,
   // lookup side
@@ -61,7 +63,23 @@ module ospi_fetch (
     INV_DONE
   } inv_state_t;
 
-  // inputs captured on the free clock
+  // input capture gate
+  // It opens on the registered miss, consume and invalidate flops themselves, so each
+  // input still loads on the edge that follows it. The link's registered request then
+  // holds it open for the edge that clears the taken flags.
+  logic capture_enable;
+  logic capture_gclk;
+
+  assign capture_enable = rst | miss_valid | slot_consume_valid | invalidate_req | request;
+
+  ospi_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (capture_enable),
+    .test_enable(scan_en),
+    .gclk       (capture_gclk)
+  );
+
+  // inputs taken one cycle ahead of the sequencer
   logic        miss_taken;
   logic [22:0] miss_taken_line;
   logic [1:0]  miss_taken_word;
@@ -70,7 +88,7 @@ module ospi_fetch (
   logic [3:0]  consume_taken_index;
   logic        invalidate_taken;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_gclk) begin
     if (rst) begin
       miss_taken <= 1'b0;
       consume_taken <= 1'b0;
@@ -82,7 +100,7 @@ module ospi_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_gclk) begin
     if (miss_valid) begin
       miss_taken_line <= miss_line;
       miss_taken_word <= miss_word;

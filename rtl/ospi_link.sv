@@ -59,9 +59,11 @@ module ospi_link #(
   logic core_clear;
   logic flash_up;
   logic flash_clear;
+  logic fetch_gclk;
 
   ospi_link_reset u_reset (
     .core_clk       (core_clk),
+    .core_gclk      (fetch_gclk),
     .core_rst       (core_rst),
     .core_hold      (hold_link),
     .core_up        (core_up),
@@ -77,7 +79,6 @@ module ospi_link #(
 
   // root clock gates, enabled from flops and resets only
   logic tracker_gclk;
-  logic fetch_gclk;
   logic engine_gclk;
   logic tracker_request_q;
   logic fetch_request_q;
@@ -109,7 +110,8 @@ module ospi_link #(
     end
   end
 
-  assign tracker_enable = tracker_request_q | core_rst;
+  // obs_valid opens the tracker gate on the edge that takes the lookup
+  assign tracker_enable = tracker_request_q | core_rst | obs_valid;
   assign fetch_enable = fetch_request_q | core_rst | core_clear | ~core_up;
   assign engine_enable = engine_request_q | flash_rst | flash_clear | ~flash_up;
 
@@ -146,7 +148,6 @@ module ospi_link #(
   ospi_tracker_bank #(
     .TRACKERS(STREAM_TRACKERS)
   ) u_trackers (
-    .clk          (core_clk),
     .gclk         (tracker_gclk),
     .rst          (core_rst),
     .pf_enable    (pf_enable),
@@ -180,7 +181,9 @@ module ospi_link #(
   ospi_fetch u_fetch (
     .clk               (core_clk),
     .gclk              (fetch_gclk),
+    .scan_en           (scan_en),
     .rst               (core_rst),
+    .request           (fetch_request_q),
     .link_up           (core_up),
     .link_clear        (core_clear),
     .ring_valid        (ring_valid),

@@ -1,6 +1,7 @@
 module ospi_link_reset (
   // core side
   input  logic core_clk,
+  input  logic core_gclk,
   input  logic core_rst,
   input  logic core_hold,
   output logic core_up,
@@ -86,16 +87,24 @@ module ospi_link_reset (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_state <= CORE_DOWN;
-      clear_count <= 3'd0;
       request <= 1'b0;
       core_up <= 1'b0;
       core_clear <= 1'b0;
     end else begin
       core_state <= core_state_next;
-      clear_count <= (core_state == CORE_CLEAR) ? clear_count + 3'd1 : 3'd0;
       request <= (core_state_next == CORE_REQUEST) | (core_state_next == CORE_UP);
       core_up <= core_state_next == CORE_UP;
       core_clear <= core_state_next == CORE_CLEAR;
+    end
+  end
+
+  // The counter sits behind the sequencer gate, which core_clear holds open for the
+  // whole clear. It leaves CORE_CLEAR only by wrapping from 7, so it is 0 elsewhere.
+  always_ff @(posedge core_gclk) begin
+    if (core_rst) begin
+      clear_count <= 3'd0;
+    end else begin
+      clear_count <= (core_state == CORE_CLEAR) ? clear_count + 3'd1 : 3'd0;
     end
   end
 

@@ -295,31 +295,34 @@ module ospi_lookup
   assign install_write = is_install & ~hit;
   assign scrub_write = is_scrub & way_hit[refill_way];
 
-  // l3_miss stays on the ungated branch with the other abort-loop registers
+  // stage-valid flops that open a gate stay on the free clock: l3_miss (sequencer
+  // capture), l3_obs (trackers), l3_slot (refill) and l3_tag_fail (event counters)
   always_ff @(posedge clk) begin
     if (rst) begin
       l3_valid <= 1'b0;
       l3_miss <= 1'b0;
+      l3_obs <= 1'b0;
+      l3_slot <= 1'b0;
+      l3_tag_fail <= 1'b0;
     end else begin
       l3_valid <= l2_valid;
       l3_miss <= miss_new;
+      l3_obs <= is_port;
+      l3_slot <= port_slot;
+      l3_tag_fail <= l2_valid & |entry_bad;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      l3_obs <= 1'b0;
       l3_data_read <= 1'b0;
       l3_data_write <= 1'b0;
       l3_tag_write <= 1'b0;
       l3_plru_write <= 1'b0;
       l3_wait <= 4'd0;
-      l3_slot <= 1'b0;
       l3_done <= 1'b0;
       l3_wrote <= 1'b0;
-      l3_tag_fail <= 1'b0;
     end else begin
-      l3_obs <= is_port;
       l3_data_read <= port_hit;
       l3_data_write <= install_write;
       l3_tag_write <= install_write | scrub_write;
@@ -327,10 +330,8 @@ module ospi_lookup
       for (int p = 0; p < 4; p++) begin
         l3_wait[p] <= is_port & ~hit & (l2_port == 2'(p));
       end
-      l3_slot <= port_slot;
       l3_done <= is_install | is_scrub;
       l3_wrote <= install_write | scrub_write;
-      l3_tag_fail <= l2_valid & |entry_bad;
     end
   end
 

@@ -101,31 +101,32 @@ module ospi_refill
   assign slot_still = ring_valid[slot] & (ring_line[slot] == install_line);
 
   // install queue, one bit per ring slot
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= 16'd0;
-    end else if (walk_start | walk_busy) begin
-      pending <= 16'd0;
+  logic [15:0] pending_next;
+  logic        scrub_pending_next;
+
+  always_comb begin
+    pending_next = pending;
+    if (walk_start | walk_busy) begin
+      pending_next = 16'd0;
     end else begin
       for (int s = 0; s < 16; s++) begin
         if (start_install && pending_first[s]) begin
-          pending[s] <= 1'b0;
+          pending_next[s] = 1'b0;
         end else if (slot_req_valid && slot_req_index == 4'(s) && !(installing && slot == 4'(s))) begin
-          pending[s] <= 1'b1;
+          pending_next[s] = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scrub_pending <= 1'b0;
-    end else if (walk_start | walk_busy) begin
-      scrub_pending <= 1'b0;
+  always_comb begin
+    scrub_pending_next = scrub_pending;
+    if (walk_start | walk_busy) begin
+      scrub_pending_next = 1'b0;
     end else if (state == SCRUB_FLIGHT && done) begin
-      scrub_pending <= 1'b0;
+      scrub_pending_next = 1'b0;
     end else if (scrub_valid) begin
-      scrub_pending <= 1'b1;
+      scrub_pending_next = 1'b1;
     end
   end
 
@@ -137,72 +138,102 @@ module ospi_refill
   end
 
   // sequence of one install or scrub
-  always_ff @(posedge clk) begin
+  state_t     state_next;
+  logic       consume_next;
+  logic       wake_next;
+  logic [1:0] inject_taken_next;
+
+  always_comb begin
+    state_next = state;
+    consume_next = 1'b0;
+    wake_next = 1'b0;
+    inject_taken_next = 2'd0;
+    if (abort) begin
+      state_next = IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_scrub) begin
+            state_next = SCRUB_REQUEST;
+          end else if (start_install) begin
+            state_next = READ;
+          end
+        end
+        READ: begin
+          if (word == 2'd3) begin
+            state_next = DRAIN;
+          end
+        end
+        DRAIN: begin
+          state_next = BUILD;
+        end
+        BUILD: begin
+          if (slot_ok) begin
+            state_next = REQUEST;
+          end else begin
+            state_next = IDLE;
+            consume_next = 1'b1;
+            wake_next = 1'b1;
+          end
+        end
+        REQUEST: begin
+          if (grant) begin
+            state_next = FLIGHT;
+          end
+        end
+        FLIGHT: begin
+          if (done) begin
+            state_next = IDLE;
+            consume_next = 1'b1;
+            wake_next = 1'b1;
+            inject_taken_next = wrote ? inject_used : 2'd0;
+          end
+        end
+        SCRUB_REQUEST: begin
+          if (grant) begin
+            state_next = SCRUB_FLIGHT;
+          end
+        end
+        SCRUB_FLIGHT: begin
+          if (done) begin
+            state_next = IDLE;
+            wake_next = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The queue and sequence sit behind the refill gate. Its enable takes the registered
+  // copy of their activity below, so none of them drives the gate that clocks it.
+  always_ff @(posedge gclk) begin
     if (rst) begin
       state <= IDLE;
+      pending <= 16'd0;
+      scrub_pending <= 1'b0;
       read_valid <= 1'b0;
-      slot_consume_valid <= 1'b0;
-      refill_wake <= 1'b0;
-      err_inject_taken <= 2'd0;
     end else begin
+      state <= state_next;
+      pending <= pending_next;
+      scrub_pending <= scrub_pending_next;
       read_valid <= pf_ren;
+    end
+  end
+
+  // strobes and gate requests on the free clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
       slot_consume_valid <= 1'b0;
       refill_wake <= 1'b0;
       err_inject_taken <= 2'd0;
-      if (abort) begin
-        state <= IDLE;
-      end else begin
-        case (state)
-          IDLE: begin
-            if (start_scrub) begin
-              state <= SCRUB_REQUEST;
-            end else if (start_install) begin
-              state <= READ;
-            end
-          end
-          READ: begin
-            if (word == 2'd3) begin
-              state <= DRAIN;
-            end
-          end
-          DRAIN: begin
-            state <= BUILD;
-          end
-          BUILD: begin
-            if (slot_ok) begin
-              state <= REQUEST;
-            end else begin
-              state <= IDLE;
-              slot_consume_valid <= 1'b1;
-              refill_wake <= 1'b1;
-            end
-          end
-          REQUEST: begin
-            if (grant) begin
-              state <= FLIGHT;
-            end
-          end
-          FLIGHT: begin
-            if (done) begin
-              state <= IDLE;
-              slot_consume_valid <= 1'b1;
-              refill_wake <= 1'b1;
-              err_inject_taken <= wrote ? inject_used : 2'd0;
-            end
-          end
-          SCRUB_REQUEST: begin
-            if (grant) begin
-              state <= SCRUB_FLIGHT;
-            end
-          end
-          SCRUB_FLIGHT: begin
-            if (done) begin
-              state <= IDLE;
-              refill_wake <= 1'b1;
-            end
-          end
-        endcase
-      end
+      active <= 1'b0;
+      req <= 1'b0;
+    end else begin
+      slot_consume_valid <= consume_next;
+      refill_wake <= wake_next;
+      err_inject_taken <= inject_taken_next;
+      active <= (state_next != IDLE) | |pending_next | scrub_pending_next | pf_ren;
+      req <= (state_next == REQUEST) | (state_next == SCRUB_REQUEST);
     end
   end
 
@@ -279,7 +310,6 @@ module ospi_refill
     end
   end
 
-  assign req = (state == REQUEST) | (state == SCRUB_REQUEST);
   assign req_kind = (state == SCRUB_REQUEST) ? KIND_SCRUB : KIND_INSTALL;
   assign req_line = (state == SCRUB_REQUEST) ? scrub_line_q : install_line;
   assign req_entry = install_entry;
@@ -300,22 +330,26 @@ module ospi_refill
     if (rst) begin
       walk_busy <= 1'b1;
       walk_done <= 1'b0;
-      core_ready <= 1'b0;
     end else begin
       walk_done <= 1'b0;
       if (walk_start) begin
         walk_busy <= 1'b1;
-      end else if (walk_grant) begin
-        if (walk_set == 8'd255) begin
-          walk_busy <= 1'b0;
-          walk_done <= 1'b1;
-          core_ready <= 1'b1;
-        end
+      end else if (walk_grant && walk_set == 8'd255) begin
+        walk_busy <= 1'b0;
+        walk_done <= 1'b1;
       end
     end
   end
 
+  // walk_busy holds the gate open through the last grant
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      core_ready <= 1'b0;
+    end else if (!walk_start && walk_grant && walk_set == 8'd255) begin
+      core_ready <= 1'b1;
+    end
+  end
+
   assign walk_req = walk_busy;
-  assign active = (state != IDLE) | |pending | scrub_pending | read_valid;
 
 endmodule

@@ -1,7 +1,6 @@
 module ospi_tracker_bank #(
   parameter int TRACKERS = 8
 ) (
-  input  logic        clk,
   input  logic        gclk,
   input  logic        rst,
   input  logic [3:0]  pf_enable,
@@ -31,8 +30,8 @@ module ospi_tracker_bank #(
   logic [3:0][1:0] victim;
   logic [1:0] victim_next;
 
-  // lookups are taken on the free clock and the bank acts one cycle later
-  always_ff @(posedge clk) begin
+  // lookups are taken on the edge that obs_valid opens, and the bank acts one cycle later
+  always_ff @(posedge gclk) begin
     if (rst) begin
       seen_valid <= 1'b0;
     end else begin
@@ -40,7 +39,7 @@ module ospi_tracker_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (obs_valid) begin
       seen_port <= obs_port;
       seen_line <= obs_line;
