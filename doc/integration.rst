@@ -1,22 +1,23 @@
 Warrigal-OSPI integration notes
 ===============================
 
-Warrigal-OSPI is delivered as one hard block, ``ospi``, of 229.068 um by 154.17 um in
-ASAP7. It holds its ten memory macros (nine ``fakeram_256x128`` and one
-``fakeregfile_64x64``), uses signal layers M1 to M7 and has a single supply. The chip
-carries two copies, one for each flash device, and each copy is placed as the same
-abstract. Everything seen at the pins is specified in the interface document.
+Warrigal-OSPI is delivered as one hard block, ``ospi``, in ASAP7. The chip carries two
+instances, one for each flash device, and both are placed from the same views. The block
+holds its ten memory macros (nine ``fakeram_256x128`` and one ``fakeregfile_64x64``),
+routes signals on M1 to M7 and has a single supply. Everything seen at the pins is
+specified in the interface document.
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed and extracted
-database of the last layout run. It then checks that every view exists, is not empty
-and names each port of ``ospi``, and fails otherwise.
+``make handoff`` builds the views from the routed and extracted database in ``BUILD``
+into ``HANDOFF`` (``build/handoff`` unless given). It fails unless every view exists,
+names every port of ``ospi``, and every timing model matches the block's flat timing
+within the tolerance given under `Timing models`_.
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - File
      - Content
@@ -25,76 +26,40 @@ Views
        named after their masters, because the kit has no layout for them, so the chip's
        GDS merge must supply them.
    * - ``ospi.lef``
-     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` pins, and a blockage over the
-       whole die on M1 to M7 and on the threshold implant layers.
-   * - ``ospi_SS.lib``, ``ospi_TT.lib``, ``ospi_FF.lib``
-     - Timing models of the functional mode, one for each corner (library names
-       ``ospi_SS``, ``ospi_TT``, ``ospi_FF``, cell ``ospi``), in ps and fF.
+     - Abstract with the outline, every signal pin, the ``VDD`` and ``VSS`` pins, and a
+       blockage over the whole block on M1 to M7 and on the threshold implant layers.
+   * - ``ospi_func_SS.lib``, ``ospi_func_TT.lib``, ``ospi_func_FF.lib``
+     - Timing models of the functional mode (libraries ``ospi_func_SS`` and so on, cell
+       ``ospi``), in ps and fF.
+   * - ``ospi_shift_SS.lib``, ``ospi_shift_FF.lib``
+     - Timing models of scan shift, clocked by ``scan_clk``.
    * - ``ospi.v``
      - Routed netlist, with the tap, fill and decap cells.
    * - ``ospi.spef``
      - Parasitics of the routed layout, in ns and pF.
    * - ``ospi_func.sdc``, ``ospi_shift.sdc``
-     - The block's constraints for each mode, written out in full against ``ospi.v``
-       with every port and pin named.
-   * - ``schedule.rst``
-     - The skew schedule table, with the intended and achieved offset of every group.
+     - The block's constraints for each mode, written out against ``ospi.v`` with every
+       port and pin named and each reference pin resolved.
+   * - ``model_arcs.rpt``
+     - Every model against flat timing, port by port (see `Timing models`_).
+   * - ``skew_schedule.txt``
+     - Insertion delay, skew and the offset of each group of the clock skew schedule,
+       intended and achieved, as the skew check reports them for this layout.
+   * - ``scan_chains.txt``
+     - Domain, length and flops of each scan chain, from ``scan_in`` to ``scan_out``.
+   * - ``power.rst``
+     - The power report of the block.
 
-Corners
-~~~~~~~
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 18 54
+The die is 229.068 um by 154.17 um, with a core of 224.748 um by 149.850 um that was
+frozen with the RTL (run r009). Both instances are placed with ``place_macro``, which puts
+them on the routing tracks, in R0 or MY. MY puts the PHY pins on the west edge.
 
-   * - Corner
-     - Supply
-     - Temperature
-     - Use
-   * - SS
-     - 0.63 V
-     - 100 C
-     - setup, and the corner of every budget below
-   * - TT
-     - 0.70 V
-     - 25 C
-     - power
-   * - FF
-     - 0.77 V
-     - 0 C
-     - hold
-
-Each timing model is written in a session that loads its own corner only. With several
-corners loaded, the timer gives every model the slow corner's clock-to-output, which
-would hide hold misses at the top. The models are also written from the functional
-constraints with their ``set_driving_cell`` line removed, so that no arc holds the delay
-of an assumed driver and the top's own drivers are counted once. They keep the derates
-of the constraints, 5% on cells and wires and 10% on the macros, whose views are typical
-only.
-
-The kit has one set of extraction rules, so the flow extracts once and all three models
-read the same SPEF. Wire resistance and capacitance therefore do not change with the
-corner.
-
-The timer leaves exceptions given with ``-to`` or ``-through`` out of the models. The
-exceptions on ``scan_out`` (a 1250 ps bound and no hold check in the functional mode)
-are therefore missing, and those arcs are tighter in the models than in the block's own
-constraints.
-
-``scan_clk`` is held at 0 in the functional mode and has no arcs. Shift mode has no
-model, and the top times it from ``ospi.v`` and ``ospi.spef`` with ``ospi_shift.sdc``.
-
-The models carry the clock insertion delay of each clock as minimum and maximum
-clock-tree paths, which the top's clock tree must allow for. At SS the nominal insertion
-delay, the mean arrival at the registers, is 270 ps on core_clk, 237 ps on flash_clk and
-154 ps on apb_clk.
-
-Pins
-----
-
-Signal pins sit on the die edge, at least 4 um from each corner, on M5 on the north and
-south edges and on M4 on the east and west edges. Each pin is 0.024 um wide and 0.084 um
-deep.
+Signal pins sit on the die edge, at least 4 um from each corner. Each pin is 0.024 um wide
+and 0.084 um deep, on M5 on the north and south edges and on M4 on the east and west edges.
+The positions of every pin are in ``ospi.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -102,11 +67,11 @@ deep.
 
    * - Edge
      - Layer
-     - Pins
+     - Pins, west to east or south to north
    * - north
      - M5
-     - the four AHB ports (``ahb_i0_*``, ``ahb_i1_*``, ``ahb_d_*``, ``ahb_dma_*``),
-       ``core_clk``, ``core_rst_n``
+     - ``ahb_i0_*``, ``ahb_i1_*``, ``core_clk`` and ``core_rst_n``, ``ahb_d_*``,
+       ``ahb_dma_*`` (run RUNID)
    * - east
      - M4
      - ``phy_*``, ``flash_clk``, ``flash_rst_n``
@@ -117,23 +82,28 @@ deep.
      - M5
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
 
+The abstract blocks M1 to M7 over the whole block, so the top reaches each signal pin from
+outside the outline on the pin's own layer. M8 and M9 are left to the top, for signals
+routed across the block and for the power straps that feed it.
+
 Power
 -----
 
 The block has one supply, ``VDD`` with ground ``VSS``, and no power domains. Its grid has
 rails on M1 and M2 along the rows, straps on M5 (0.12 um at a 5.4 um pitch) and M6
-(0.288 um at 5.4 um), and straps on M7 (0.544 um at 21.6 um) that are the block's power
-pins. The abstract gives eleven vertical M7 straps for each net, running from y = 2.151
-um to y = 152.019 um, with ``VSS`` 0.128 um west of each ``VDD`` strap. The top feeds
-them from straps on M8 across the block, connected by vias from M8 to M7. The top routes
-signals across the block on M8 and M9 only.
+(0.288 um at 5.4 um), and vertical straps on M7 (0.544 um at 21.6 um) that are the block's
+power pins. The abstract gives eleven M7 straps for each net, from y = 2.151 um to
+y = 152.019 um, with each ``VSS`` strap 0.128 um west of a ``VDD`` strap. The top runs M8
+straps across the block and joins them to every M7 strap it crosses by vias.
 
-Static IR drop within the block, fed at its M7 straps, was 1.0% (7.1 mV) in the
-sign-off of run r007. The specification allows 3% in all, so about 2% is left for the
-chip's grid down to the M7 straps.
+Static IR drop inside the block, with ideal supplies at its M7 pins, was 1.01% (7.1 mV) on
+``VDD`` and 0.93% (6.5 mV) on ``VSS`` at TT (0.70 V) with 40.0 mW on the workload, in the
+sign-off of run r009. The specification allows 3% on each rail from the bumps to the cells,
+and the chip's drop down to the M7 pins adds to the block's. The chip's grid may therefore
+take at most 1.99% on ``VDD`` and 2.07% on ``VSS`` at each instance's pins.
 
-Clocks, resets and test
------------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -155,34 +125,73 @@ Clocks, resets and test
      - 10.0 ns
      - for every flop and macro in scan shift
 
-The three functional clocks are asynchronous to one another, and every crossing inside
-the block is synchronized. A multiplexer at the root of each functional clock selects
+The three functional clocks are asynchronous to one another, and every crossing inside the
+block is synchronized. A multiplexer at the root of each functional clock selects
 ``scan_clk`` when ``test_mode`` is 1.
 
-Each functional clock has an active-low reset pin. A reset is asserted asynchronously
-and released through two flops in its domain, so a domain leaves reset at the second
-or third rising edge of its clock after the pin rises. Each domain can be reset alone.
-The pins need no timing of their own beyond a 1250 ps bound to the synchronizers, and
-have no removal check. The top must give at least one rising edge of ``core_clk`` with
-``hready`` 1 on every AHB port while ``core_rst_n`` is low, because each port's
-``phase_open`` flop has no reset and is only defined after such an edge.
+The port budgets count from the mean arrival of each clock at the block's flops, so the
+top must clock its own registers on an interface at the block's clock pin arrival plus
+that mean, within its own skew. The models give the same latency as clock-tree arcs
+(earliest and latest register) and inside every setup, hold and clock-to-output arc, so
+a top timed with them sees any offset directly. The table gives the latency from each
+clock pin, with derates, at a pin transition of 20 ps (run r009).
 
-In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` should be
-held low. Scan shift needs both controls at 1. ``test_mode`` then keeps the reset
-synchronizers inactive and the macros idle, so the reset pins have no effect during
-shift. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]`` and never mix domains.
-In the current layout chain 0 is the APB chain of 267 flops, chain 3 is the flash chain
-of 849 flops and the other fourteen are core chains of 388 or 389 flops, so a pattern
-takes 849 shift cycles. Every scan flop passes its inverted output (QN) to the next
-one, so the pattern tool must take the chain's inversions from the netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 30 28
+
+   * - Clock
+     - Corner
+     - Mean over the flops
+     - Registers at the ports (early to late)
+     - All registers (early to late)
+   * - ``core_clk``
+     - SS
+     - 245.0 ps
+     - 200.0 to 274.6 ps
+     - 199.5 to 274.9 ps
+   * - ``core_clk``
+     - FF
+     - 165.4 ps
+     - 136.1 to 184.9 ps
+     - 135.6 to 189.1 ps
+   * - ``flash_clk``
+     - SS
+     - 220.8 ps
+     - 178.9 to 245.3 ps
+     - 178.3 to 246.4 ps
+   * - ``flash_clk``
+     - FF
+     - 149.9 ps
+     - 123.8 to 165.3 ps
+     - 123.2 to 166.8 ps
+   * - ``apb_clk``
+     - SS
+     - 139.6 ps
+     - 118.8 to 160.2 ps
+     - 118.2 to 160.5 ps
+   * - ``apb_clk``
+     - FF
+     - 87.8 ps
+     - 76.3 to 99.1 ps
+     - 75.6 to 99.4 ps
+   * - ``scan_clk``
+     - SS
+     - 367.5 ps
+     - 310.8 to 408.7 ps
+     - 310.3 to 409.0 ps
+   * - ``scan_clk``
+     - FF
+     - 243.0 ps
+     - 206.6 to 270.1 ps
+     - 206.1 to 274.3 ps
 
 Port budgets
 ------------
 
-In functional mode, input and output delays are counted from the clock's mean arrival at
-the block's registers, not from the clock pin, so the block's own insertion delay is not
-charged to the interface. The hand-off constraints express this with ``-reference_pin``
-on a register clock pin of each clock. Minimum input and output delays are 0 throughout.
+The block meets timing with the external delays below, counted from the mean arrival of
+the clock at its flops. ``ospi_func.sdc`` expresses this with ``-reference_pin`` on the
+register clock pin nearest that mean. Minimum input and output delays are 0 throughout.
 
 .. list-table::
    :header-rows: 1
@@ -213,20 +222,264 @@ on a register clock pin of each clock. Minimum input and output delays are 0 thr
      - BUFx2_ASAP7_75t_L
      - 10 fF
 
-The reset pins and ``scan_in`` are bounded to 1250 ps to their first flops, and
-``scan_out`` to 1250 ps from its last flop, without hold checks, since they are static
-in functional mode. In shift mode every port is counted from ``scan_clk``. The scan pins
-have a 1250 ps bound to and from their chains with hold checked, and the functional
-pins, which the tester holds, have the same bound without hold checks. Setup uncertainty
-is 40 ps on core_clk, 150 ps on flash_clk and 300 ps on apb_clk and scan_clk, and hold
-uncertainty is 10 ps on every clock.
+In functional mode the reset pins and ``scan_in`` are bounded to 1250 ps to their first
+flops, and ``scan_out`` to 1250 ps from its last flop, without hold checks. In shift mode
+every port counts from ``scan_clk``. The scan pins have the same 1250 ps bound with hold
+checked, and the functional pins, which the tester holds, have it without hold checks.
+Setup uncertainty is 40 ps on core_clk, 150 ps on flash_clk and 300 ps on apb_clk and
+scan_clk, and hold uncertainty is 10 ps on every clock.
 
-Power figures
+Timing models
 -------------
 
-The sign-off of run r007 gave 40.3 mW over the workload at TT, of which 36.6 mW is in
-the macros. The idle-power check on the same layout gives standard-cell power of
-1.485 mW with the ports idle against 3.996 mW at full load.
+There is one model for each corner of each mode, written in a session that loads that
+corner alone, since with several corners loaded the timer gives every model the slow
+corner's clock-to-output and would hide hold misses at the top. The models are written from
+each mode's constraints with the ``set_driving_cell`` lines removed, so that no arc holds
+the delay of an assumed driver. Setup and hold arcs include the constraints' derates (5% on
+cells and wires, 10% on the macros) and leave out the clock uncertainty, which is the top's.
+Clock-to-output and clock-tree arcs are written without derates. The top's own cell derate
+(``set_timing_derate -cell_delay``, 0.95 early and 1.05 late) applies to them as it does to
+any cell and then gives the block's flat timing. A top without that derate sees
+clock-to-output 5% short, about 43 ps on ``hrdata`` at SS.
+
+``make handoff`` compares every arc of every model with flat timing of the routed block at
+the same corner, in a session of its own. Setup and hold of an input count from the edge at
+its clock pin, clock-to-output counts to the pin with the load of the constraints, and every
+input is driven with a transition of 20 ps. An arc fails when it is more than 3 ps looser or
+more than 10 ps tighter than flat timing, or is missing. A loose arc hides a miss at the top,
+while a tight one only costs margin. ``model_arcs.rpt`` lists for each interface the input
+with the latest setup and the output with the latest clock-to-output. Run r009 gave the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 50 20
+
+   * - Model
+     - Arcs
+     - Largest difference (positive where the model is tighter)
+     - Faults
+   * - func SS
+     - 2178
+     - -1.76 ps, ``scan_in[0]`` setup
+     - 0
+   * - func TT
+     - 2178
+     - -1.77 ps, ``scan_in[0]`` setup
+     - 0
+   * - func FF
+     - 2178
+     - -1.78 ps, ``scan_in[0]`` setup
+     - 0
+   * - shift SS
+     - 1802
+     - +7.03 ps, ``ahb_dma_haddr[6]`` setup
+     - 0
+   * - shift FF
+     - 1802
+     - +3.28 ps, ``ahb_dma_haddr[6]`` setup
+     - 0
+
+The arcs of the functional model at SS that bind each interface, worst edge, were as
+follows (run r009).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 12 16 16 18
+
+   * - Interface
+     - Port
+     - Arc
+     - Flat
+     - Model
+     - Difference
+   * - AHB i0
+     - ``ahb_i0_haddr[15]``
+     - setup
+     - 310.1 ps
+     - 309.9 ps
+     - -0.27 ps
+   * - AHB i0
+     - ``ahb_i0_hrdata[19]``
+     - max
+     - 903.9 ps
+     - 904.0 ps
+     - +0.17 ps
+   * - AHB i1
+     - ``ahb_i1_haddr[9]``
+     - setup
+     - 321.0 ps
+     - 321.0 ps
+     - +0.04 ps
+   * - AHB i1
+     - ``ahb_i1_hrdata[36]``
+     - max
+     - 882.5 ps
+     - 882.6 ps
+     - +0.18 ps
+   * - AHB d
+     - ``ahb_d_haddr[27]``
+     - setup
+     - 343.6 ps
+     - 343.6 ps
+     - -0.03 ps
+   * - AHB d
+     - ``ahb_d_hrdata[48]``
+     - max
+     - 886.6 ps
+     - 886.7 ps
+     - +0.40 ps
+   * - AHB dma
+     - ``ahb_dma_haddr[27]``
+     - setup
+     - 333.8 ps
+     - 333.5 ps
+     - -0.34 ps
+   * - AHB dma
+     - ``ahb_dma_hrdata[23]``
+     - max
+     - 908.9 ps
+     - 908.9 ps
+     - +0.19 ps
+   * - PHY
+     - ``phy_dq_in_valid``
+     - setup
+     - 271.0 ps
+     - 270.9 ps
+     - -0.10 ps
+   * - PHY
+     - ``phy_dq_out[7]``
+     - max
+     - 758.5 ps
+     - 758.6 ps
+     - +0.18 ps
+   * - APB
+     - ``apb_paddr[4]``
+     - setup
+     - 296.0 ps
+     - 296.0 ps
+     - +0.22 ps
+   * - APB
+     - ``irq``
+     - max
+     - 718.0 ps
+     - 718.3 ps
+     - +0.38 ps
+   * - scan
+     - ``scan_in[7]``
+     - setup
+     - 48.4 ps
+     - 48.2 ps
+     - -0.17 ps
+   * - scan
+     - ``scan_out[4]``
+     - max
+     - 749.3 ps
+     - 749.7 ps
+     - +0.39 ps
+
+The hold arcs of the same inputs matched flat timing within 0.01 ps, and the early
+clock-to-output arcs of the same outputs within 0.7 ps.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bounds of 1250 ps that the constraints put on the scan pins and the reset pins in
+  functional mode, and on every port in shift mode. A model times these ports as ordinary
+  setup arcs and clock-to-output arcs against the clock pin. The top takes the bounds from
+  ``ospi_func.sdc`` and ``ospi_shift.sdc`` where it needs them.
+* Hold checks that the constraints remove. There is no hold arc on the reset pins, on
+  ``scan_in`` in functional mode or on the functional inputs in shift mode. The early
+  clock-to-output arcs of outputs whose hold the constraints remove are kept.
+* ``test_mode`` and ``scan_en``, which have no arcs. The top must hold both at 0 with
+  ``scan_clk`` at 0 in functional mode, and both at 1 with the functional clocks at 0 in
+  shift mode, by case analysis as the block's constraints do.
+* The clock uncertainty of the block, and its paths between registers and across clock
+  domains. The reset pins carry only the recovery check of their synchronizers, written as a
+  setup arc.
+* Any difference between corners in the wires, since the kit has one set of extraction
+  rules and every model reads the same SPEF.
+* The macros' own variation, since their views are typical only and the models carry them
+  with the 10% derate.
+
+In shift mode the setup arc of ``ahb_dma_haddr[6]`` is 7.0 ps tighter than flat timing at
+SS and 3.3 ps at FF (run r009). Every other arc of both shift models is within 1 ps. The
+cause has not been traced. The arc is safe, and the input has a 10 ns shift cycle.
+
+Resets
+------
+
+Each functional clock has an active-low reset pin. A reset is asserted asynchronously and
+released through two flops in its domain, so a domain leaves reset at the second or third
+rising edge of its own clock after the pin rises, and its clock must run for it to do so.
+The pins need no timing of their own beyond the 1250 ps bound to the synchronizers, and have
+no removal check.
+
+The three resets can be released in any order and at any time relative to one another, and
+each domain can be reset alone while the others run. The block is ready for traffic once
+the STATUS register reads 0x0000000C, which follows the last of the three releases by the
+core's reset walk (256 core cycles) and the reload of the shadows. While ``core_rst_n`` is
+low the top must give at least one rising edge of ``core_clk`` with ``hready`` 1 on every
+AHB port, because each port's ``phase_open`` flop has no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect of a reset of that domain alone
+   * - ``core_rst_n``
+     - Every port drives ``hreadyout`` 0, and a data phase still open at release ends with
+       ERROR. A running flash command ends and the command queue and ring are emptied. After
+       release the cache is written invalid, the core shadow reloads and reads are served
+       from an empty cache. APB accesses continue, with CORE_READY 0 until the walk ends.
+   * - ``flash_rst_n``
+     - ``phy_cs_n`` rises and the flash side stops. Hits are still served, and misses wait
+       until the flash domain is out of reset and its shadow has reloaded. FLASH_READY is 0
+       until then.
+   * - ``apb_rst_n``
+     - The registers return to their reset values and ``irq`` falls. Traffic continues
+       with the configuration applied before the reset, and the ready flags keep their
+       values.
+
+Test mode and scan
+------------------
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` should be held
+low. Scan shift needs both controls at 1. ``test_mode`` then keeps the reset synchronizers
+inactive and the macros idle, so the reset pins have no effect during shift. Every flop
+but the reset synchronizers is a scan flop, and every flop and macro is clocked by
+``scan_clk``.
+
+The 16 chains run from ``scan_in[n]`` to ``scan_out[n]`` and never mix domains, so no
+lockup latch is needed. They are stitched by location, with the chains of one domain
+within one flop of each other. Every scan flop passes its inverted output (QN) to the next
+one, so the pattern tool must take each chain's inversions from ``ospi.v``, and
+``scan_chains.txt`` gives the order of the flops in every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Domain
+     - Chains
+     - Flops in each chain
+     - Flops in the domain
+   * - core
+     - 13
+     - 418 or 419 (run RUNID)
+     - 5,445 (run RUNID)
+   * - flash
+     - 2
+     - 424 and 425 (run RUNID)
+     - 849 (run RUNID)
+   * - APB
+     - 1
+     - 267 (run RUNID)
+     - 267 (run RUNID)
+
+A pattern takes 425 shift cycles (run RUNID), 4.25 us at 10 ns.
 
 Open items
 ----------
@@ -237,16 +490,11 @@ Open items
 
    * - Item
      - State
-   * - Idle power
-     - Idle standard-cell power is 37.2% of full load, against a target of at most 15%.
-       Some port and refill registers stay on ungated clocks.
-   * - Testbench mutants
-     - The testbench catches 53% of the drawn mutants (85% required) and 40% of those in
-       control logic (70% required).
-   * - Sign-off of run r007
-     - The structure, crossings and record checks failed. Every layout check passed.
+   * - Power report
+     - ``make handoff`` fails until the power report of the block is in place.
+   * - Skew schedule
+     - The skew check fails on the layout of run r009 against the current schedule, whose
+       intended offsets that layout was not built for, so ``make handoff`` does too.
    * - Macros
      - The macros are black boxes in the GDS, in DRC and in LVS, and their timing views
        are typical only.
-   * - Shift-mode model
-     - No timing model of the shift mode is delivered.

@@ -52,9 +52,12 @@ switch $view {
     write_sdc -no_timestamp $out
   }
   lib {
-    write_timing_model -corner $corner -library_name ospi_$corner -cell_name ospi $out
+    write_timing_model -corner $corner -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_CELL) $out
+  }
+  flat {
+    source [file join [file dirname [info script]] handoff_flat.tcl]
   }
   default {
-    error "handoff: unknown view $view, expected lef, lib or sdc"
+    error "handoff: unknown view $view, expected lef, sdc, lib or flat"
   }
 }
