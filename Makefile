@@ -129,21 +129,70 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 
 gds: $(BUILD)/final.gds
 
-# insertion delay, skew and the schedule of the routed design
-skew: $(BUILD)/final.def
-	$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --schedule doc/schedule.rst | tee $(BUILD)/check_skew.txt
+# worst slack into and out of each scheduled group, one corner a session, since a
+# session with both corners mixes them in some figures
+SKEW_SLACK_SCRIPTS := flow/settings.tcl flow/skew_slack.tcl
+SKEW_SLACK := $(BUILD)/skew_slack_slow.txt $(BUILD)/skew_slack_fast.txt
 
-# the check passes a good report and must fail each bad one under tests/cases
+$(BUILD)/skew_slack_%.txt: $(BUILD)/final.def $(SKEW_SLACK_SCRIPTS) $(FUNC_SDC)
+	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC) SKEW_CORNER=$* $(PNR) flow/skew_slack.tcl > $(BUILD)/skew_slack_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/skew_slack_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/skew_slack_$*.log
+
+.PHONY: skew-slack
+skew-slack: $(SKEW_SLACK)
+
+# insertion delay, skew and the schedule of the routed design, with each group's balance point
+skew: $(BUILD)/final.def $(SKEW_SLACK)
+	@$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule doc/schedule.rst \
+	  > $(BUILD)/check_skew.txt; status=$$?; cat $(BUILD)/check_skew.txt; exit $$status
+
+# The check passes a good report and must fail each bad one under tests/cases. A bad
+# arrival report is read with the good slack report, and a bad slack report with the
+# good arrivals.
 skew-fails:
 	@mkdir -p $(BUILD)/cases
-	@$(PYTHON) scripts/check_skew.py tests/cases/skew_good.txt --schedule doc/schedule.rst > $(BUILD)/cases/skew_good.txt \
+	@$(PYTHON) scripts/check_skew.py tests/cases/skew_good.txt --slack tests/cases/skew_slack_good.txt --schedule doc/schedule.rst \
+	  > $(BUILD)/cases/skew_good.txt \
 	  || { cat $(BUILD)/cases/skew_good.txt; echo "skew_good: rejected, but it must pass"; exit 1; }
-	@for case in tests/cases/skew_bad_*.txt; do \
-	  name=$$(basename $$case .txt); \
-	  if $(PYTHON) scripts/check_skew.py $$case --schedule doc/schedule.rst > $(BUILD)/cases/$$name.txt; then \
-	    cat $(BUILD)/cases/$$name.txt; echo "$$name: accepted, but it must fail"; exit 1; \
+	@rm -f $(BUILD)/cases/skew_slack_missing.txt
+	@for report in tests/cases/skew_bad_*.txt tests/cases/skew_slack_bad_*.txt $(BUILD)/cases/skew_slack_missing.txt; do \
+	  name=$$(basename $$report .txt); \
+	  arrivals=tests/cases/skew_good.txt; \
+	  slack=tests/cases/skew_slack_good.txt; \
+	  case $$name in skew_slack_*) slack=$$report ;; *) arrivals=$$report ;; esac; \
+	  if $(PYTHON) scripts/check_skew.py $$arrivals --slack $$slack --schedule doc/schedule.rst > $(BUILD)/cases/$$name.out; then \
+	    cat $(BUILD)/cases/$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.txt | sed "s/^/$$name: /"; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
+	done
+
+# setup and hold into every clock gate's enable, one corner a session
+GATING_SLACK := $(BUILD)/gating_slack_slow.txt $(BUILD)/gating_slack_fast.txt
+
+$(BUILD)/gating_slack_%.txt: $(BUILD)/final.def flow/settings.tcl flow/gating_slack.tcl $(FUNC_SDC)
+	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC) GATING_CORNER=$* $(PNR) flow/gating_slack.tcl > $(BUILD)/gating_slack_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/gating_slack_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/gating_slack_$*.log
+
+.PHONY: gating gating-fails
+gating: $(GATING_SLACK)
+	@$(PYTHON) scripts/check_gating.py $(GATING_SLACK) > $(BUILD)/check_gating.txt; status=$$?; \
+	  cat $(BUILD)/check_gating.txt; exit $$status
+
+# the check passes the good reports and must fail each bad one
+gating-fails:
+	@mkdir -p $(BUILD)/cases
+	@$(PYTHON) scripts/check_gating.py tests/cases/gating_good_slow.txt tests/cases/gating_good_fast.txt > $(BUILD)/cases/gating_good.out \
+	  || { cat $(BUILD)/cases/gating_good.out; echo "gating_good: rejected, but it must pass"; exit 1; }
+	@for report in tests/cases/gating_bad_*.txt; do \
+	  name=$$(basename $$report .txt); \
+	  slow=tests/cases/gating_good_slow.txt; fast=tests/cases/gating_good_fast.txt; \
+	  case $$name in *_slow) slow=$$report ;; *) fast=$$report ;; esac; \
+	  if $(PYTHON) scripts/check_gating.py $$slow $$fast > $(BUILD)/cases/$$name.out; then \
+	    cat $(BUILD)/cases/$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
 	done
 
 # sign-off of the routed layout alone, then the whole run with the project's own checks
@@ -155,7 +204,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory -k skew check checks idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(MAKE) --no-print-directory -k skew gating check checks idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  exit $$status
 
 # the shift constraints on the placed design

@@ -153,14 +153,15 @@ foreach tag $vt_tags {
 }
 
 # skew schedule: group, clock, intended offset from the clock's nominal insertion in ps,
-# and the clock pins of the group; doc/schedule.rst gives the reasons
+# and the clock pins of the group, each offset at the balance point that the clock skew
+# schedule derives
 set skew_schedule {
-  macros_ways01_low   core_clk    0 {u_cache.u_data0.u_macro/clk u_cache.u_data2.u_macro/clk}
-  macros_ways23_low   core_clk    0 {u_cache.u_data4.u_macro/clk u_cache.u_data6.u_macro/clk}
-  macro_tag           core_clk    0 {u_cache.u_tag.u_macro/clk}
-  macros_ways01_high  core_clk    0 {u_cache.u_data1.u_macro/clk u_cache.u_data3.u_macro/clk}
-  macros_ways23_high  core_clk    0 {u_cache.u_data5.u_macro/clk u_cache.u_data7.u_macro/clk}
-  prefetch_read       core_clk    0 {u_prefetch.u_macro/rclk}
+  macros_ways01_low   core_clk  -45 {u_cache.u_data0.u_macro/clk u_cache.u_data2.u_macro/clk}
+  macros_ways23_low   core_clk  -45 {u_cache.u_data4.u_macro/clk u_cache.u_data6.u_macro/clk}
+  macro_tag           core_clk  -59 {u_cache.u_tag.u_macro/clk}
+  macros_ways01_high  core_clk  -45 {u_cache.u_data1.u_macro/clk u_cache.u_data3.u_macro/clk}
+  macros_ways23_high  core_clk  -45 {u_cache.u_data5.u_macro/clk u_cache.u_data7.u_macro/clk}
+  prefetch_read       core_clk   25 {u_prefetch.u_macro/rclk}
   prefetch_write      flash_clk   0 {u_prefetch.u_macro/wclk}
 }
 # the nine 256x128 macros share the gate of the macro group, which the schedule moves
@@ -168,17 +169,24 @@ set macro_gate u_cache.u_gate_macro.u_icg
 set macro_trunk_buffer BUFx16f_ASAP7_75t_SL
 # branch buffer by the number of macro clock pins that it drives
 set macro_branch_buffers {{} BUFx4f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set skew_tap_buffer BUFx16f_ASAP7_75t_SL
-# abort-loop registers stay at the nominal insertion of core_clk
+# tap buffers, the strongest first
+set skew_tap_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+# slowest edge in ps that a weaker tap may give its pins, a little over the 111 ps of the
+# strongest tap on the 140 um wire of the prefetch write port
+set skew_tap_slew_limit 120
+# abort-loop registers, on the register tree of core_clk unless a tap is needed
 set abort_loop_groups {
-  loop_lookup_miss  core_clk 0 {u_cache.u_lookup.l3_miss*/CLK}
-  loop_fetch_epoch  core_clk 0 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
-  loop_trackers     core_clk 0 {u_link.u_trackers.g_tracker*.u_tracker.confidence*/CLK u_link.u_trackers.g_tracker*.u_tracker.ahead*/CLK u_link.u_trackers.g_tracker*.u_tracker.valid*/CLK}
-  loop_command_fifo core_clk 0 {u_link.u_cmd_fifo.write_*/CLK}
+  loop_lookup_miss  core_clk  25 {u_cache.u_lookup.l3_miss*/CLK}
+  loop_fetch_epoch  core_clk -32 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
+  loop_trackers     core_clk   0 {u_link.u_trackers.g_tracker*.u_tracker.confidence*/CLK u_link.u_trackers.g_tracker*.u_tracker.ahead*/CLK u_link.u_trackers.g_tracker*.u_tracker.valid*/CLK}
+  loop_command_fifo core_clk   0 {u_link.u_cmd_fifo.write_*/CLK}
 }
 set skew_tap_candidates 12
+# nets that are tried again with the other tap sizes
+set skew_tap_resized 3
 # ps per um of tap wire, which extraction reads up to 25 ps off the estimate at 150 um
 set skew_tap_distance_cost 0.1
-# an abort-loop group of one register gets its own tap when 10 ps off nominal
+# an abort-loop group of one register gets its own tap when 10 ps off its offset
 set skew_loop_tap_pins 1
 set skew_loop_tolerance 10

@@ -74,7 +74,7 @@ proc driver_pin {net} {
 # it stands at each net's driver, so that the long wire to the pins loads no tree net.
 proc choose_tap {name tap_iterms groups clock nominal} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::skew_tap_buffer] skew_${name}_tap]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::skew_tap_buffers 0]] skew_${name}_tap]
   set tap_net [odb::dbNet_create $block skew_${name}_clock]
   [$buffer findITerm Y] connect $tap_net
   foreach iterm $tap_iterms {
@@ -118,29 +118,52 @@ proc tune_tap {name buffer groups clock nominal} {
     set gap [expr {double([distance $place [centroid [list [net_driver_iterm $net]]]]) / $dbu}]
     lappend candidates [list [expr {abs([clock_arrival [driver_pin $net]] - $want) + $::skew_tap_distance_cost * $gap}] $net $gap]
   }
-  set best ""
   set tried [concat [list [list 0 [$input getNet]]] [lrange [lsort -real -index 0 $candidates] 0 [expr {$::skew_tap_candidates - 1}]]]
+
+  # Where no tree net comes near, a weaker tap adds a few ps, so the best nets are
+  # tried again with each of the other tap sizes.
+  set results {}
   foreach candidate $tried {
-    set net [lindex $candidate 1]
-    $input disconnect
-    $input connect $net
-    $buffer setLocation {*}[centroid [list [net_driver_iterm $net]]]
-    estimate_parasitics -placement
-    set worst 0.0
-    foreach {group offset pins} $groups {
-      set worst [expr {max($worst, abs([group_offset $pins $nominal] - $offset))}]
-    }
-    set gap [expr {double([distance $place [centroid [list [net_driver_iterm $net]]]]) / $dbu}]
-    set score [expr {$worst + $::skew_tap_distance_cost * $gap}]
-    if {$best eq "" || $score < [lindex $best 2]} {
-      set best [list $worst $net $score]
+    lappend results [try_tap $buffer [lindex $candidate 1] [lindex $::skew_tap_buffers 0] $groups $nominal $place]
+  }
+  foreach result [lrange [lsort -real -index 2 $results] 0 [expr {$::skew_tap_resized - 1}]] {
+    foreach master [lrange $::skew_tap_buffers 1 end] {
+      lappend results [try_tap $buffer [lindex $result 1] $master $groups $nominal $place]
     }
   }
+  lassign [lindex [lsort -real -index 2 $results] 0] worst net score master
+  try_tap $buffer $net $master $groups $nominal $place
+  puts [format "skew: %s tap %s on %s, worst group %.1f ps from its offset" $name $master [$net getName] $worst]
+}
+
+# the tap on one tree net with one master: the worst group's distance from its offset,
+# and that plus the price of the tap's distance from its pins and of a slow edge
+proc try_tap {buffer net master groups nominal place} {
+  set input [$buffer findITerm A]
   $input disconnect
-  $input connect [lindex $best 1]
-  $buffer setLocation {*}[centroid [list [net_driver_iterm [lindex $best 1]]]]
+  $input connect $net
+  if {[[$buffer getMaster] getName] ne $master} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  $buffer setLocation {*}[centroid [list [net_driver_iterm $net]]]
   estimate_parasitics -placement
-  puts [format "skew: %s tap on %s, worst group %.1f ps from its offset" $name [[lindex $best 1] getName] [lindex $best 0]]
+  set worst 0.0
+  foreach {group offset pins} $groups {
+    set worst [expr {max($worst, abs([group_offset $pins $nominal] - $offset))}]
+  }
+  set gap [expr {double([distance $place [centroid [list [net_driver_iterm $net]]]]) / [[ord::get_db_block] getDefUnits]}]
+  set score [expr {$worst + $::skew_tap_distance_cost * $gap}]
+
+  # a weaker tap on a long wire is kept off by the slew at its pins
+  if {$master ne [lindex $::skew_tap_buffers 0]} {
+    foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $::skew_tap_slew_limit} {
+        set score [expr {$score + 1e6}]
+        break
+      }
+    }
+  }
+  return [list $worst $net $score $master]
 }
 
 # taps again once repairs have changed the tree, on the nominal insertion as it then is
