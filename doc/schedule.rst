@@ -22,45 +22,45 @@ the functional mode. The worst setup and hold slack is timed into the group's cl
 not move with its offset, and neither do the crossings, which are timed without clock
 latency, so both are left out. Each corner is timed in a session of its own, because
 with both corners loaded the worst FF setup slack out of the tag macro read higher than
-with FF alone (549.5 ps against 548.6 ps in run RUNID, and 527.3 ps against 525.2 ps in
-run r009, where it was reported on another path).
+with FF alone (549.5 ps against 548.6 ps on the r009 floorplan, and 527.3 ps against
+525.2 ps in run r009, where it was reported on another path).
 
 A later clock at a group adds to the setup slack of the paths into it and to the hold
 slack of the paths out of it, and takes as much from the other two. The balance point
 is the achieved offset plus half the difference between the setup slack out and the
-setup slack in, each the worse of SS and FF. It is bounded to 150 ps from nominal and by
-the FF hold slack, so that hold stays non-negative on both sides: hold into the group
-bounds a later clock, and hold out of it an earlier one. A group with paths on one side
-only moves toward that side as far as a bound allows.
+setup slack in, each the worse of SS and FF. It is bounded to 150 ps from nominal, by the
+FF hold slack less the 15 ps margin that hold repair works to, so that a move does not
+eat the margin that repair would only restore (hold into the group bounds a later clock,
+and hold out of it an earlier one), and by the earliest offset that the tree can build
+for the group, where the schedule gives one. A group with paths on one side only moves
+toward that side as far as a bound allows.
 
 Where the balance point lies within 20 ps of nominal, the group stays at nominal.
 Elsewhere the point, rounded toward nominal to the whole picosecond, becomes the
-intended offset, so that a point set by hold keeps hold non-negative. The intended
-offsets below were derived from run r009, in which every group was intended at nominal.
-The schedule check recomputes each balance point from the run at hand, and fails a group
+intended offset, so that a point set by hold keeps its margin. The schedule check recomputes each balance point from the run at hand, and fails a group
 whose balance point lies outside the nominal band and more than 20 ps from its intended
 offset.
 
 Schedule
 --------
 
-==================  =========  ======  ======  ======  ======  ======  ======  ======  ======  =======  ===========  =====  ========  ========  ======
-Group               Clock      SS      SS      SS      SS      FF      FF      FF      FF      Balance  Set by       Reach  Intended  Achieved  Margin
-                               setup   setup   hold    hold    setup   setup   hold    hold                                 
-                               in      out     in      out     in      out     in      out                                  
-==================  =========  ======  ======  ======  ======  ======  ======  ======  ======  =======  ===========  =====  ========  ========  ======
-macros_ways01_low   core_clk   447.2   87.0    123.6   237.9   812.7   516.3   41.6    201.3   -150.0   range        -45    -45       -46.9     -83.1
-macros_ways23_low   core_clk   432.3   120.9   82.7    214.3   803.8   537.6   19.4    189.1   -150.0   range        -45    -45       -48.8     -81.2
-macro_tag           core_clk   145.2   117.7   104.3   130.7   637.1   548.6   28.5    139.3   -69.0    setup        none   -59       -55.2     16.2
-macros_ways01_high  core_clk   455.4   151.9   114.8   216.7   820.0   549.5   29.7    190.4   -150.0   range        -45    -45       -49.7     -80.3
-macros_ways23_high  core_clk   431.8   178.2   114.6   219.1   803.7   552.3   31.7    188.8   -150.0   range        -45    -45       -47.6     -82.4
-prefetch_read       core_clk   734.8   764.4   103.0   223.0   972.7   828.8   9.4     218.3   +33.3    FF hold in   none   +25       +23.9     18.9
-prefetch_write      flash_clk  4443.3  none    115.7   none    4650.6  none    15.7    none    +16.9    FF hold in   none   0         +1.2      18.8
-loop_lookup_miss    core_clk   204.7   523.1   54.4    132.4   599.4   864.8   12.3    59.1    +28.9    FF hold in   none   +25       +16.6     11.6
-loop_fetch_epoch    core_clk   512.2   326.0   63.3    64.2    875.1   792.4   17.8    13.4    -31.3    FF hold out  none   -32       -17.9     5.9
-loop_trackers       core_clk   47.4    82.3    44.9    56.9    587.3   576.9   15.8    16.3    +14.2    FF hold in   none   0         -1.6      18.4
-loop_command_fifo   core_clk   512.5   262.5   58.6    60.2    881.1   732.8   16.6    19.6    -13.6    FF hold out  none   0         +6.0      14.0
-==================  =========  ======  ======  ======  ======  ======  ======  ======  ======  =======  ===========  =====  ========  ========  ======
+==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
+Group               Clock      SS      SS     SS     SS     FF      FF     FF    FF     Balance  Set by       Reach  Intended  Achieved  Margin
+                               setup   setup  hold   hold   setup   setup  hold  hold
+                               in      out    in     out    in      out    in    out
+==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
+macros_ways01_low   core_clk   395.7   146.5  116.7  256.3  796.6   529.9  34.7  213.2  -30.0    tree reach   -30    -30       -28.6     18.6
+macros_ways23_low   core_clk   313.9   217.5  112.1  226.6  759.1   568.0  30.4  195.9  -30.0    tree reach   -30    -30       -30.5     19.5
+macro_tag           core_clk   189.6   152.8  90.9   146.4  653.9   530.7  21.6  155.0  -54.6    setup        none   -35       -36.2     18.8
+macros_ways01_high  core_clk   402.9   200.8  87.5   253.5  803.4   565.7  24.6  203.6  -30.0    tree reach   -30    -30       -30.9     19.1
+macros_ways23_high  core_clk   310.3   239.6  86.1   241.3  755.7   578.7  23.2  202.8  -30.0    tree reach   -30    -30       -29.0     19.0
+prefetch_read       core_clk   732.8   782.7  112.9  221.8  967.7   833.5  12.5  217.2  +23.8    FF hold in   none   +25       +26.3     18.7
+prefetch_write      flash_clk  4423.1  none   139.7  none   4637.8  none   11.2  none   +1.9     FF hold in   none   0         +5.7      14.3
+loop_lookup_miss    core_clk   140.2   555.9  83.1   84.9   586.2   893.4  21.9  32.8   +7.1     FF hold in   none   0         +0.2      19.8
+loop_fetch_epoch    core_clk   477.9   388.0  56.5   55.3   848.1   794.0  16.7  17.3   -8.5     FF hold out  none   0         -6.2      13.8
+loop_trackers       core_clk   97.2    80.7   42.1   38.1   601.4   560.4  15.5  15.8   +7.3     FF hold out  none   0         +8.1      11.9
+loop_command_fifo   core_clk   430.5   255.9  61.7   62.7   817.0   748.1  17.5  19.3   -3.8     FF hold out  none   0         +0.5      19.5
+==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
 
 All figures are in picoseconds and come from run RUNID. Slack is the worst over the
 group's paths, and "none" means that the group has no path on that side. The margin is
@@ -68,18 +68,18 @@ what is left of the 20 ps once the achieved offset is compared with the intended
 The clock pins of each group are listed in the flow settings (``skew_schedule`` and
 ``abort_loop_groups``).
 
-In run r009 the balance points were -150 ps for the four data macro groups (the range
-bound), -59.4 ps for the tag macro (setup), +25.1 ps for the prefetch read port and
-+25.4 ps for the L3 miss register (both FF hold in), and -32.7 ps for the fetch epoch
-group (FF hold out). The prefetch write port (+13.6 ps), the trackers (+13.0 ps) and the
-command FIFO (-13.4 ps) lay inside the nominal band and stay at nominal. In run RUNID
-every balance point lies within 20 ps of its intended offset or inside the band.
+The intended offsets come from the balance points of the run before run RUNID, on the
+same floorplan, and run RUNID confirms them. The four data macro groups balance beyond
+the tree's reach and are intended at it. The tag macro balances at -54.6 ps (setup) and is
+intended 35 ps early, which the tap that it shares with the data macros reaches. The
+prefetch read port is intended 25 ps late, where its FF hold in sets the point. Every
+other group balances inside the 20 ps band and stays at nominal.
 
-The data macros come out 100 to 103 ps later than intended, and the check fails them. The
-paths out of them carry the read access time into the port buffers, while the paths into
-them keep over 400 ps of setup slack at SS, so their balance points lie beyond the 150 ps
-bound. The tree reaches no further than 47 to 50 ps early (see below). The offset is
-kept as the timing gives it, so that the miss stays visible.
+A group set by hold drifts from run to run as hold repair pads its paths again, and a
+group set by setup drifts as repair sizes the paths out of it only to its margin. In run
+r009, on the floorplan with the clock root at the north-east corner, the same rule gave
+-59 ps for the tag macro, +25 ps for the L3 miss register and -32 ps for the fetch epoch
+group, which the move of the root took back inside the band.
 
 Macro groups
 ------------
@@ -92,25 +92,21 @@ macro row and drives a trunk buffer, and the trunk drives one branch buffer for 
 group. A tap buffer feeds the gate from the register tree. One tap serves all five
 groups, so that they move together and differ only by their branches.
 
-The root multiplexer of core_clk stands beside its pin at the north-east corner, and
-the macro row lies along the south edge, 200 um away. The tap, the gate, the trunk and
-the branch make four cells and a long wire between the multiplexer and the macro pins,
-against four to five buffer levels on the register tree. With the tap on the
-multiplexer's own output, the earliest net there is, the data macros came out 47 to
-50 ps early and the tag macro 55 ps early in run RUNID, as run r004 had found 45 to
-51 ps at global route. The clock reaches the multiplexer's output at 72.5 ps and the tag
-macro at 222.9 ps, so that the macro branch takes 150 ps. An offset of 150 ps would
-leave it about 55 ps.
-
-The tap on the multiplexer's output drives 169 um of wire to the gate, and this wire
-runs in idle. It holds about 21 fF in run RUNID, against 4.7 fF for the tap on
-``clknet_leaf_0`` in run r009.
+The paths out of the data macros carry the read access time into the port buffers, while
+the paths into them keep over 300 ps of setup slack at SS, so the two sides balance 115 to
+150 ps early, at or beyond the 150 ps bound. The tree cannot build that. The root
+multiplexer of core_clk stands beside its pin in the middle of the north edge, and the
+macro gate about 63 um south of it. The tap on the multiplexer's own output, the earliest
+net there is, the gate, the trunk and the branch make four cells and a long wire between
+the multiplexer and the macro pins, against four to five buffer levels on the register
+tree, and bring the data macros 29 to 31 ps early in run RUNID. That is the tree's reach,
+and the schedule takes it as the bound of the balance point (the Reach column). Run r004
+and run r009, with the root at the north-east corner 200 um from the row, reached 45 to
+51 ps, against a later nominal insertion.
 
 Paths that gain slack from the schedule lose it again to repair, which works to its
-setup margin and sizes no further. ``macros_ways01_low`` came 48 ps earlier in run
-RUNID than in run r009, but the setup slack of the paths out of it at SS went from
-127.1 ps to 87.0 ps. The balance points of the macro groups therefore move little as
-the macros are moved.
+setup margin and sizes no further, so the balance points of the macro groups move little
+as the macros are moved.
 
 Ungated groups
 --------------
@@ -121,17 +117,14 @@ the write port came out 27 ps late, because its tap wire of 150 um was priced at
 double width of the clock rule, which the router wrote at single width. With a rule of
 double spacing at single width the estimate and the extraction agree.
 
-The read port is intended 25 ps late. Its paths in and out both have over 700 ps of
-setup slack at SS, so the point is set by the FF hold of its address inputs, which is
-9.4 ps in run RUNID. The write port has only paths into it, which start in the flash
-engine, and its balance point lies inside the band.
+The read port's paths in and out both have over 700 ps of setup slack at SS, so its point
+is set by the FF hold of its address inputs. The write port has only paths into it, which
+start in the flash engine, and its balance point lies inside the band.
 
 The abort-loop groups stay on the register tree. A group of one register that the
 repairs leave more than 10 ps off its intended offset gets a tap of its own, as the L3
-miss register does. That register is intended 25 ps late, which is set by its FF hold
-in, and the latest tree nets, with the weakest tap, bring it to +16.6 ps. The fetch
-epoch group (35 registers) is intended 32 ps early and has no tap: the register tree
-puts it 18 ps early. The trackers and the command FIFO stay at nominal.
+miss register does in run RUNID. The fetch epoch group, the trackers and the command FIFO
+have no tap.
 
 Taps
 ----
@@ -144,5 +137,5 @@ weaker taps, down to BUFx3, since a weaker tap adds a few picoseconds where no t
 comes near. A weaker tap is refused if it gives its pins an edge slower than 120 ps,
 which keeps it off a long wire. This is done once after the tree and again after each
 repair, so that the schedule follows the tree as it is sized. With the tap sizes the
-prefetch write port came out 1.2 ps off its offset in run RUNID, against 7.6 ps in run
-r009.
+prefetch write port came out 1.2 ps off its offset in a run on the r009 floorplan,
+against 7.6 ps with the strongest tap alone.

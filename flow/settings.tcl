@@ -156,11 +156,11 @@ foreach tag $vt_tags {
 # and the clock pins of the group, each offset at the balance point that the clock skew
 # schedule derives
 set skew_schedule {
-  macros_ways01_low   core_clk  -45 {u_cache.u_data0.u_macro/clk u_cache.u_data2.u_macro/clk}
-  macros_ways23_low   core_clk  -45 {u_cache.u_data4.u_macro/clk u_cache.u_data6.u_macro/clk}
-  macro_tag           core_clk  -59 {u_cache.u_tag.u_macro/clk}
-  macros_ways01_high  core_clk  -45 {u_cache.u_data1.u_macro/clk u_cache.u_data3.u_macro/clk}
-  macros_ways23_high  core_clk  -45 {u_cache.u_data5.u_macro/clk u_cache.u_data7.u_macro/clk}
+  macros_ways01_low   core_clk  -30 {u_cache.u_data0.u_macro/clk u_cache.u_data2.u_macro/clk}
+  macros_ways23_low   core_clk  -30 {u_cache.u_data4.u_macro/clk u_cache.u_data6.u_macro/clk}
+  macro_tag           core_clk  -35 {u_cache.u_tag.u_macro/clk}
+  macros_ways01_high  core_clk  -30 {u_cache.u_data1.u_macro/clk u_cache.u_data3.u_macro/clk}
+  macros_ways23_high  core_clk  -30 {u_cache.u_data5.u_macro/clk u_cache.u_data7.u_macro/clk}
   prefetch_read       core_clk   25 {u_prefetch.u_macro/rclk}
   prefetch_write      flash_clk   0 {u_prefetch.u_macro/wclk}
 }
@@ -177,8 +177,8 @@ set skew_tap_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t
 set skew_tap_slew_limit 120
 # abort-loop registers, on the register tree of core_clk unless a tap is needed
 set abort_loop_groups {
-  loop_lookup_miss  core_clk  25 {u_cache.u_lookup.l3_miss*/CLK}
-  loop_fetch_epoch  core_clk -32 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
+  loop_lookup_miss  core_clk   0 {u_cache.u_lookup.l3_miss*/CLK}
+  loop_fetch_epoch  core_clk   0 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
   loop_trackers     core_clk   0 {u_link.u_trackers.g_tracker*.u_tracker.confidence*/CLK u_link.u_trackers.g_tracker*.u_tracker.ahead*/CLK u_link.u_trackers.g_tracker*.u_tracker.valid*/CLK}
   loop_command_fifo core_clk   0 {u_link.u_cmd_fifo.write_*/CLK}
 }

@@ -7,6 +7,8 @@ INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
 OFFSET_TOLERANCE = 20.0
 OFFSET_RANGE = 150.0
+# hold that a move must leave on each side at FF: the margin that hold repair works to
+HOLD_MARGIN = 15.0
 SLACK_COLUMNS = ["group", "clock", "corner", "setup_in", "setup_out", "hold_in", "hold_out"]
 CORNERS = ("SS", "FF")
 
@@ -148,12 +150,12 @@ def balance_point(achieved, corners, reach=None):
     latest, latest_bound = OFFSET_RANGE - achieved, "range"
     hold_in = corners["FF"]["hold_in"]
     hold_out = corners["FF"]["hold_out"]
-    if hold_out is not None and -hold_out > earliest:
-        earliest, earliest_bound = -hold_out, "FF hold out"
+    if hold_out is not None and HOLD_MARGIN - hold_out > earliest:
+        earliest, earliest_bound = HOLD_MARGIN - hold_out, "FF hold out"
     if reach is not None and reach - achieved > earliest:
         earliest, earliest_bound = reach - achieved, "tree reach"
-    if hold_in is not None and hold_in < latest:
-        latest, latest_bound = hold_in, "FF hold in"
+    if hold_in is not None and hold_in - HOLD_MARGIN < latest:
+        latest, latest_bound = hold_in - HOLD_MARGIN, "FF hold in"
     if earliest > latest:
         return None, None
     if shift < earliest:
