@@ -85,13 +85,13 @@
       "+test=hits",
       "+test=core_reset",
       "+test=flash_reset",
-      "+test=apb_reset",
-      "+test=checks",
+      "+test=apb_reset,checks",
       "+test=invalidate",
       "+test=cancel",
       "+test=contention",
       "+test=config",
-      "+test=errors"
+      "+test=errors",
+      "+test=fullload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,8 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
 
+# full load, as the specification defines it, over its steady window
 [power]
-workload = "test=workload"
+workload = "test=fullload"
+from_ns = "fullload_from_ns"
+to_ns = "fullload_to_ns"
 
 # pins that the limits leave without a budget: driver and load as for the neighbouring interface
 [[timing.port]]

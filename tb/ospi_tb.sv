@@ -388,13 +388,22 @@ module ospi_tb;
   // an uncontended burst over cached lines: one beat per cycle after the first
   int stalled_bursts = 0;
 
-  task automatic hit_burst(logic [31:0] addr, logic [2:0] kind, int beats, int busy_pct);
-    port_burst(0, addr, kind, beats, busy_pct);
-    if (u_i0.late_waits != 0) begin
+  function automatic int late_waits_of(int p);
+    case (p)
+      0: return u_i0.late_waits;
+      1: return u_i1.late_waits;
+      2: return u_d.late_waits;
+      default: return u_dma.late_waits;
+    endcase
+  endfunction
+
+  task automatic hit_burst(logic [31:0] addr, logic [2:0] kind, int beats, int busy_pct, int p = 0);
+    port_burst(p, addr, kind, beats, busy_pct);
+    if (late_waits_of(p) != 0) begin
       stalled_bursts++;
       if (stalled_bursts <= 4)
-        fail($sformatf("%s hit burst of %0d beats from %h (BUSY %0d%%): %0d wait states after the first beat",
-                       burst_name(kind), burst_beats(kind, beats), addr, busy_pct, u_i0.late_waits));
+        fail($sformatf("port %s: %s hit burst of %0d beats from %h (BUSY %0d%%): %0d wait states after the first beat",
+                       port_name(p), burst_name(kind), burst_beats(kind, beats), addr, busy_pct, late_waits_of(p)));
     end
   endtask
 
@@ -817,6 +826,72 @@ module ospi_tb;
     end
   end
 
+  // scan_clk runs with core_clk while the core is tested in capture
+  bit scan_follow = 1'b0;
+  always @(core_clk) if (scan_follow) scan_clk = core_clk;
+
+  // In test mode the macro wrappers hold chip enable low, so a lookup in capture (scan_en
+  // 0, every domain on scan_clk) sees the tag word and the lines that the macros put out
+  // last. Sets d0 and d8 hold lines of the same four tags in the same ways, and set d8 was
+  // read last, so a read of way w in set d0 returns the line of way w in set d8.
+  task automatic capture_reads();
+    logic [31:0] set_a [4];
+    logic [31:0] set_b [4];
+    bit          hung;
+    apply(CFG_RESET, 4'h0);
+    for (int w = 0; w < 4; w++) begin
+      set_a[w] = 32'h0d00_1a00 + 32'(w * 32'h10_0000);
+      set_b[w] = 32'h0d00_1b00 + 32'(w * 32'h10_0000);
+    end
+    for (int w = 0; w < 4; w++) port_read(0, set_a[w]);
+    for (int w = 0; w < 4; w++) port_read(0, set_b[w]);
+    flash_quiet();
+    for (int w = 0; w < 4; w++) port_read(1, set_b[w]);
+    core_cycles(8);
+
+    // the clock muxes switch while both clocks are low
+    scan_follow = 1'b1;
+    @(negedge core_clk);
+    #(0.1);
+    test_mode = 1'b1;
+    core_cycles(4);
+    hung = 1'b0;
+    for (int w = 0; w < 4 && !hung; w++) begin
+      for (int half = 0; half < 2 && !hung; half++) begin
+        logic [31:0] addr;
+        logic [63:0] data;
+        logic [63:0] expected;
+        bit          answered;
+        addr = set_a[w] + 32'(16 * half + 8 * (w % 2));
+        expected = flash_dword(set_b[w] + 32'(addr[4:0]), gen_new);
+        answered = 1'b0;
+        fork
+          begin
+            if (half == 0) u_d.raw_read(addr);
+            else u_dma.raw_read(addr);
+            answered = 1'b1;
+          end
+          core_cycles(200);
+        join_any
+        if (!answered) begin
+          fail($sformatf("capture: read of %h in test mode not answered", addr));
+          hung = 1'b1;
+          continue;
+        end
+        data = half == 0 ? u_d.raw_data[0] : u_dma.raw_data[0];
+        if (data !== expected)
+          fail($sformatf("capture: read of %h in test mode returned %h, expected %h from the macros' last read of %h",
+                         addr, data, expected, set_b[w]));
+        else
+          pass_check();
+      end
+    end
+    @(negedge core_clk);
+    #(0.1);
+    test_mode = 1'b0;
+    scan_follow = 1'b0;
+  endtask
+
   // demand miss timing on i0 in a quiet system
   bit          miss_probe = 1'b0;
   bit          miss_taken;
@@ -931,6 +1006,7 @@ module ospi_tb;
     miss_timing();
     install_timing();
     check_counters(0, 0);
+    capture_reads();
 
     // shift mode runs every flop on scan_clk, and only the timing of the apb outputs
     // is checked
@@ -1012,7 +1088,14 @@ module ospi_tb;
       hit_burst(a + 8, INCR8, 8, 30);
     end
 
-    if (stalled_bursts > 0) $display("hits: %0d of 56 hit bursts had wait states after the first beat", stalled_bursts);
+    // the other ports from each start beat, each burst in a slot of five lines
+    for (int p = 1; p < 4; p++)
+      for (int b = 1; b < 4; b++) begin
+        hit_burst(base + 32'(p * 512 + (b - 1) * 160 + b * 8), INCR16, 16, 0, p);
+        hit_burst(base + 32'(p * 512 + (b - 1) * 160 + b * 8), INCR8, 8, 0, p);
+      end
+
+    if (stalled_bursts > 0) $display("hits: %0d of 74 hit bursts had wait states after the first beat", stalled_bursts);
 
     // a burst whose first line replaces the buffer that holds its next line
     for (int k = 0; k < 6; k++) begin
@@ -1484,7 +1567,47 @@ module ospi_tb;
       for (int k = 0; k < 6; k++) port_read(1, stream + 32'(k * 32 + 8));
       port_read(3, far);
     end
+    ring_after_invalidate();
     check_counters(0, 0);
+  endtask
+
+  // After an invalidate with no port reading, the trackers' probes fill the ring and the
+  // flash stops at 16 lines, because only a demand line or one that a port waits for lets
+  // the oldest unread line be dropped. Eight trackers of i0, i1 and d probe first. The one
+  // dma tracker left trained probes last, and its first line is the one that the last
+  // lookup before the invalidate read, so a waited mark kept from that lookup would drop
+  // a line and let the flash go on.
+  task automatic ring_after_invalidate();
+    logic [31:0] region;
+    logic [31:0] last;
+    int unsigned since;
+    region = 32'h08a0_0000;
+    for (int p = 0; p < 3; p++)
+      for (int s = 0; s < 3; s++)
+        for (int k = 0; k < 3; k++) line_read(p, region + 32'(p * 32'h4000 + s * 32'h1000 + k * 32));
+    // every dma tracker restarts, then one learns a stream
+    for (int s = 0; s < 3; s++) line_read(3, region + 32'h0000_c000 + 32'(s * 32'h1000));
+    for (int k = 0; k < 3; k++) line_read(3, region + 32'h0000_f000 + 32'(k * 32));
+    last = region + 32'h0000_f000 + 32'(3 * 32);
+    line_read(0, last);
+    flash_quiet();
+
+    u_apb.write(REG_CTRL, 32'h2);
+    wait_status(32'h2, 32'h0);
+    since = u_flash.lines;
+    flash_quiet(400);
+    $display("invalidate: %0d lines prefetched after the invalidate with no port reading", u_flash.lines - since);
+    if (u_flash.lines - since != 16)
+      fail($sformatf("%0d lines prefetched after an invalidate with no port reading, expected 16 to fill the ring",
+                     u_flash.lines - since));
+    else
+      pass_check();
+
+    // the next invalidate ends the stopped read and empties the ring
+    u_apb.write(REG_CTRL, 32'h2);
+    wait_status(32'h2, 32'h0);
+    u_apb.write(REG_INT_STATUS, 32'h2);
+    flash_quiet();
   endtask
 
   task automatic test_cancel();
@@ -1707,114 +1830,240 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
-  // each test runs in a process of its own
-  bit start_test = 1'b0;
-  bit test_done = 1'b0;
+  // Full load: both instruction ports loop over code that the warm-up made resident,
+  // while the data and dma ports read alternate lines of one ascending region. The data
+  // port's INCR bursts also fetch the line after each, which the dma port reads, so one
+  // tracker sees every line and queues continuous reads in order, and chip select stays
+  // low. Two trackers at a stride of two would probe in the order of their ports'
+  // priority, out of line order, and end the held read at every swap.
+  localparam int CODE_LINES = 32;
+  localparam logic [31:0] CODE_BASE [2] = '{32'h0e10_0000, 32'h0e10_0800};
+  localparam logic [31:0] STREAM_BASE = 32'h0e40_0000;
+  localparam logic [31:0] BRANCH_TARGET = 32'h0e20_0000;
 
-  initial begin
-    wait (start_test);
-    if (test == "workload") begin
-      test_workload();
-      test_done = 1'b1;
+  int unsigned fullload_cycles = 10000;  // length of the steady phase in core cycles
+  bit          fullload_steady = 1'b0;
+  int unsigned steady_cs_high = 0;
+  int unsigned steady_sck_stop = 0;
+  int unsigned steady_gaps [4] = '{0, 0, 0, 0};
+
+  always @(posedge flash_clk) begin
+    if (fullload_steady) begin
+      if (phy_cs_n !== 1'b0) steady_cs_high++;
+      else if (phy_sck_en !== 1'b1) steady_sck_stop++;
     end
   end
 
-  initial begin
-    wait (start_test);
-    if (test == "idle") begin
-      test_idle();
-      test_done = 1'b1;
-    end
+  // every port presents an address phase in every cycle of the steady phase
+  always @(posedge core_clk) begin
+    if (fullload_steady)
+      for (int p = 0; p < 4; p++)
+        if (hsel[p] !== 1'b1 || htrans[p][1] !== 1'b1) steady_gaps[p]++;
   end
 
-  initial begin
-    wait (start_test);
-    if (test == "hits") begin
-      test_hits();
-      test_done = 1'b1;
+  // lines the instruction ports read, with the target of the bad-input branch
+  function automatic bit in_code(int line);
+    for (int p = 0; p < 2; p++)
+      if (line >= int'(CODE_BASE[p][27:5]) && line <= int'(CODE_BASE[p][27:5]) + CODE_LINES) return 1'b1;
+    return line >= int'(BRANCH_TARGET[27:5]) && line <= int'(BRANCH_TARGET[27:5]) + 4;
+  endfunction
+
+  task automatic wind_down(bit value);
+    u_i0.wind_down = value;
+    u_i1.wind_down = value;
+    u_d.wind_down = value;
+    u_dma.wind_down = value;
+  endtask
+
+  task automatic fullload_steady_phase();
+    int unsigned held;
+    int unsigned lines_from, lines_to;
+    int unsigned cycle_from, cycle_to;
+    int unsigned commands_from, wraps_from;
+    int unsigned beats_from [2];
+    int unsigned beats [2];
+    int unsigned wait_max [2];
+    int          misses;
+    real         per_line;
+
+    // steady once chip select has been held over eight more lines
+    held = u_flash.held_lines;
+    for (int n = 0; u_flash.held_lines < held + 8; n++) begin
+      @(posedge flash_clk);
+      if (n > 20000) begin
+        fail("full load: the flash never streamed held continuous reads");
+        wind_down(1'b1);
+        return;
+      end
     end
-  end
+
+    @(posedge core_clk);
+    u_flash.clear_counts();
+    lines_from = u_flash.lines;
+    cycle_from = u_flash.line_cycle;
+    commands_from = u_flash.commands;
+    wraps_from = u_flash.wrap_commands;
+    beats_from[0] = u_i0.reads_done;
+    beats_from[1] = u_i1.reads_done;
+    u_i0.max_wait = 0;
+    u_i1.max_wait = 0;
+    fullload_steady = 1'b1;
+    $display("FIGURE fullload_from_ns %0.1f", $realtime);
+    repeat (fullload_cycles) @(posedge core_clk);
+    fullload_steady = 1'b0;
+    $display("FIGURE fullload_to_ns %0.1f", $realtime);
+    lines_to = u_flash.lines;
+    cycle_to = u_flash.line_cycle;
+    beats[0] = u_i0.reads_done - beats_from[0];
+    beats[1] = u_i1.reads_done - beats_from[1];
+    wait_max[0] = u_i0.max_wait;
+    wait_max[1] = u_i1.max_wait;
+    wind_down(1'b1);
+
+    // line rate of the flash between the first and the last line of the phase
+    per_line = lines_to > lines_from ? real'(cycle_to - cycle_from) / real'(lines_to - lines_from) : 0.0;
+    $display("FIGURE fullload_flash_cycles_per_line %0.2f", per_line);
+    $display("fullload: %0d lines in %0d flash cycles over %0d core cycles, %0d new commands (%0d wrap), chip select high %0d cycles, clock stopped %0d cycles",
+             lines_to - lines_from, cycle_to - cycle_from, fullload_cycles, u_flash.commands - commands_from,
+             u_flash.wrap_commands - wraps_from, steady_cs_high, steady_sck_stop);
+    $display("fullload: i0 %0.3f and i1 %0.3f beats per cycle, longest wait %0d and %0d cycles",
+             real'(beats[0]) / real'(fullload_cycles), real'(beats[1]) / real'(fullload_cycles), wait_max[0], wait_max[1]);
+    if (lines_to - lines_from < 2 || per_line < 15.5 || per_line > 16.5)
+      fail($sformatf("full load: %0.2f flash cycles per line, expected 16 within 3%%", per_line));
+    else
+      pass_check();
+
+    // a miss of an instruction port needs a flash command for its line
+    misses = 0;
+    foreach (u_flash.command_count[line]) if (in_code(line)) misses += u_flash.command_count[line];
+    if (misses != 0 || wait_max[0] > 24 || wait_max[1] > 24)
+      fail($sformatf("full load: instruction ports missed, %0d flash commands for code lines, waits up to %0d and %0d cycles",
+                     misses, wait_max[0], wait_max[1]));
+    else
+      pass_check();
+
+    for (int p = 0; p < 4; p++)
+      if (steady_gaps[p] != 0)
+        fail($sformatf("full load: port %s idle in %0d cycles of the steady phase", port_name(p), steady_gaps[p]));
+  endtask
+
+  // +fullload_prefetch and +fullload_branch are bad inputs that each check must fail on:
+  // other tracker enables break the held read, and a branch to cold code makes i0 miss
+  task automatic test_fullload();
+    ahb_item_t   list [4][$];
+    int          loops;
+    int          lines;
+    int          branch_loop;
+    logic [3:0]  prefetch;
+    prefetch = 4'b0100;
+    branch_loop = -1;
+    void'($value$plusargs("fullload_cycles=%d", fullload_cycles));
+    void'($value$plusargs("fullload_prefetch=%d", prefetch));
+    if ($test$plusargs("fullload_branch")) branch_loop = (1000 + int'(fullload_cycles) / 2) / 140;
+
+    // Probes of the instruction ports come first and would take every probe slot, so
+    // only the data port's trackers are enabled. The code loops and the line after each
+    // are made resident.
+    apply(CFG_RESET, prefetch);
+    fork
+      for (int k = 0; k <= CODE_LINES; k++) port_burst(0, CODE_BASE[0] + 32'(k * 32), INCR4);
+      for (int k = 0; k <= CODE_LINES; k++) port_burst(1, CODE_BASE[1] + 32'(k * 32), INCR4);
+    join
+    flash_quiet();
+
+    // INCR bursts of 16 beats fetch the line after their last beat, so one runs into the next
+    loops = (int'(fullload_cycles) + 8000) / (CODE_LINES * 4) + 1;
+    for (int p = 0; p < 2; p++)
+      for (int n = 0; n < loops; n++) begin
+        if (p == 0 && n == branch_loop) u_i0.add_burst(list[p], BRANCH_TARGET, INCR, 16, 0);
+        for (int b = 0; b < CODE_LINES / 4; b++)
+          u_i0.add_burst(list[p], CODE_BASE[p] + 32'(b * 128), INCR, 16, 0);
+      end
+    lines = (int'(fullload_cycles) + 8000) / 64 + 16;
+    for (int k = 0; k < lines; k += 2) begin
+      u_d.add_burst(list[2], STREAM_BASE + 32'(k * 32), INCR, 4, 0);
+      u_dma.add_burst(list[3], STREAM_BASE + 32'((k + 1) * 32), INCR4, 4, 0);
+    end
+
+    fork
+      u_i0.run(list[0]);
+      u_i1.run(list[1]);
+      u_d.run(list[2]);
+      u_dma.run(list[3]);
+      fullload_steady_phase();
+    join
+    wind_down(1'b0);
+    for (int p = 0; p < 4; p++)
+      if (beats_done(p) >= list[p].size())
+        fail($sformatf("full load: port %s ran out of bursts before the steady phase ended", port_name(p)));
+    check_counters(0, 0);
+  endtask
+
+  // +test takes one name or several joined by commas, run in turn after one power-up
+  bit    start_test = 1'b0;
+  bit    test_done = 1'b0;
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int from;
+    from = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        tests.push_back(list.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  function automatic int latency_of(string name);
+    case (name)
+      "workload": return 2;
+      "idle": return 1;
+      "hits": return 3;
+      "core_reset": return 4;
+      "flash_reset": return 1;
+      "apb_reset": return 2;
+      "checks": return 3;
+      "invalidate": return 4;
+      "cancel": return 1;
+      "contention": return 2;
+      "config": return 3;
+      "fullload": return 2;
+      default: return 4;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "hits": test_hits();
+      "core_reset": test_core_reset();
+      "flash_reset": test_flash_reset();
+      "apb_reset": test_apb_reset();
+      "checks": test_checks();
+      "invalidate": test_invalidate();
+      "cancel": test_cancel();
+      "contention": test_contention();
+      "config": test_config();
+      "errors": test_errors();
+      "fullload": test_fullload();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
+    int unsigned latency;
     wait (start_test);
-    if (test == "core_reset") begin
-      test_core_reset();
-      test_done = 1'b1;
+    foreach (tests[k]) begin
+      // the round trip changes only while no beat is on its way
+      if (k > 0 && !$value$plusargs("phy_latency=%d", latency)) begin
+        flash_quiet();
+        phy_latency = latency_of(tests[k]);
+        $display("bench: test %s, phy round trip %0d flash cycles", tests[k], phy_latency);
+      end
+      run_test(tests[k]);
     end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "flash_reset") begin
-      test_flash_reset();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "apb_reset") begin
-      test_apb_reset();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "checks") begin
-      test_checks();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "invalidate") begin
-      test_invalidate();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "cancel") begin
-      test_cancel();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "contention") begin
-      test_contention();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "config") begin
-      test_config();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    if (test == "errors") begin
-      test_errors();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (start_test);
-    #1;
-    if (!(test inside {"workload", "idle", "hits", "core_reset", "flash_reset", "apb_reset",
-                       "checks", "invalidate", "cancel", "contention", "config", "errors"})) begin
-      fail($sformatf("unknown test %s", test));
-      test_done = 1'b1;
-    end
+    test_done = 1'b1;
   end
 
   final begin
@@ -1837,20 +2086,8 @@ module ospi_tb;
     void'($value$plusargs("fail_limit=%d", fail_limit));
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
-    case (test)
-      "workload": latency = 2;
-      "idle": latency = 1;
-      "hits": latency = 3;
-      "core_reset": latency = 4;
-      "flash_reset": latency = 1;
-      "apb_reset": latency = 2;
-      "checks": latency = 3;
-      "invalidate": latency = 4;
-      "cancel": latency = 1;
-      "contention": latency = 2;
-      "config": latency = 3;
-      default: latency = 4;
-    endcase
+    split_tests(test);
+    latency = latency_of(tests[0]);
     if ($value$plusargs("phy_latency=%d", latency)) ;
     if (latency < 1 || latency > 4) latency = 2;
     phy_latency = latency;
@@ -1873,7 +2110,7 @@ module ospi_tb;
       end
       begin
         #(7.11);
-        forever #(5.0) scan_clk = ~scan_clk;
+        forever #(5.0) if (!scan_follow) scan_clk = ~scan_clk;
       end
       begin
         #(real'(watchdog_us) * 1000.0);

@@ -71,10 +71,12 @@ module ospi_tb_ahb_master (
   int          done_cycle[$];
   int          accept_cycle[$];
   logic [31:0] done_addr[$];
+  logic [63:0] raw_data[$];
   int unsigned reads_done = 0;
   int unsigned errors_done = 0;
   int unsigned reset_errors = 0;
   bit          stop = 1'b0;
+  bit          wind_down = 1'b0;  // end a long list at its next burst boundary
   bit          busy = 1'b0;
   int unsigned max_wait = 0;
   int unsigned late_waits = 0;     // wait states after the first beat of the last sequence
@@ -141,6 +143,7 @@ module ospi_tb_ahb_master (
     done_cycle.delete();
     accept_cycle.delete();
     done_addr.delete();
+    raw_data.delete();
     late_waits = 0;
     next = 0;
     dp_valid = 1'b0;
@@ -215,6 +218,13 @@ module ospi_tb_ahb_master (
               accept_cycle.push_back(dp_accept);
               done_addr.push_back(dp.addr);
             end
+            EXP_RAW: begin
+              if (s_resp) fail($sformatf("port %s: read of %h ended with ERROR", port_name(index), dp.addr));
+              raw_data.push_back(s_rdata);
+              done_cycle.push_back(s_cycle);
+              accept_cycle.push_back(dp_accept);
+              done_addr.push_back(dp.addr);
+            end
             EXP_NONE: begin
               if (s_resp || waits != 0)
                 fail($sformatf("port %s: IDLE or BUSY data phase got s_resp %b after %0d wait states",
@@ -243,6 +253,7 @@ module ospi_tb_ahb_master (
           dp_old_ok = old_ok;
           dp_gen = gen_new;
           next++;
+          if (wind_down && next < job.size() && job[next].trans == NONSEQ) next = job.size();
           if (next < job.size()) present(job[next]);
           else present_idle();
         end else if (next >= job.size()) begin
@@ -322,6 +333,13 @@ module ospi_tb_ahb_master (
   task automatic burst(logic [31:0] addr, logic [2:0] kind, int incr_beats = 4, int busy_pct = 0);
     ahb_item_t items[$];
     add_burst(items, addr, kind, incr_beats, busy_pct);
+    run(items);
+  endtask
+
+  task automatic raw_read(logic [31:0] addr);
+    ahb_item_t items[$];
+    items.push_back(item(addr, NONSEQ, SINGLE));
+    items[0].expect_kind = EXP_RAW;
     run(items);
   endtask
 

@@ -41,6 +41,7 @@ module ospi_tb_flash (
   int unsigned cont_commands = 0;
   int unsigned held_lines = 0;      // lines that followed another without a new command
   int unsigned lines = 0;
+  int unsigned line_cycle = 0;      // flash cycle of the last data cycle of the last line
   int unsigned aborted = 0;
   int unsigned stop_cycles = 0;
   int unsigned wrap_then_cont = 0;  // continuous reads of the line after a wrap read
@@ -216,6 +217,7 @@ module ospi_tb_flash (
               int line;
               line = wrap ? int'(start_addr[27:5]) : int'((addr - 28'd32) >> 5);
               lines++;
+              line_cycle = cycle;
               if (!wrap && data_count > 16) held_lines++;
               if (line_count.exists(line)) line_count[line]++;
               else line_count[line] = 1;

@@ -18,7 +18,8 @@ package ospi_tb_pkg;
   localparam logic [31:0] TIMING_RESET = 32'h0000_0108;
 
   // what the data phase of an address phase must end with
-  typedef enum logic [2:0] {EXP_READ, EXP_ERROR, EXP_EITHER, EXP_NONE, EXP_OTHER} expect_t;
+  // EXP_RAW keeps the data for the test to judge
+  typedef enum logic [2:0] {EXP_READ, EXP_ERROR, EXP_EITHER, EXP_NONE, EXP_OTHER, EXP_RAW} expect_t;
 
   typedef struct {
     logic [31:0] addr;

@@ -16,6 +16,10 @@ module power_dump;
     wait (bench.start_test);
     if (test == "workload") begin
       repeat (settle_cycles) @(posedge bench.core_clk);
+    end else if (test == "fullload") begin
+      // counted from the start of the steady phase, after the warm-up
+      wait (bench.fullload_steady);
+      repeat (settle_cycles) @(posedge bench.core_clk);
     end else if (test == "idle") begin
       // the idle loop begins once the flash clock has been still for 200 cycles
       wait (bench.u_flash.still >= 200 && bench.phy_cs_n === 1'b1);
@@ -33,12 +37,23 @@ module power_dump;
   always @(posedge bench.core_clk) begin
     if (dumping) begin
       if (test == "workload" && bench.apb_stop) phase_left = 1'b1;
+      if (test == "fullload") begin
+        if (!bench.fullload_steady) phase_left = 1'b1;
+        for (int p = 0; p < 4; p++)
+          if (bench.hsel[p] !== 1'b1 || bench.htrans[p][1] !== 1'b1) phase_left = 1'b1;
+      end
       if (test == "idle") begin
         if (bench.phy_cs_n !== 1'b1) phase_left = 1'b1;
         for (int p = 0; p < 4; p++)
           if (bench.hsel[p] === 1'b1 && bench.htrans[p][1] !== 1'b0) phase_left = 1'b1;
       end
     end
+  end
+
+  // full load keeps chip select low and the flash clock running
+  always @(posedge bench.flash_clk) begin
+    if (dumping && test == "fullload" && (bench.phy_cs_n !== 1'b0 || bench.phy_sck_en !== 1'b1))
+      phase_left = 1'b1;
   end
 
   // The netlist starts from a random state, so chip select can be low at the first flash
@@ -55,6 +70,8 @@ module power_dump;
     void'($value$plusargs("activity=%s", activity));
     void'($value$plusargs("settle_cycles=%d", settle_cycles));
     void'($value$plusargs("window_cycles=%d", window_cycles));
+    // the steady phase outlasts the window
+    if (test == "fullload") bench.fullload_cycles = settle_cycles + window_cycles + 500;
 
     wait_for_window();
     @(negedge bench.core_clk);
