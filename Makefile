@@ -207,6 +207,14 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory -k skew gating check checks idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  exit $$status
 
+# the power report, written from the idle-ratio and cell checks of a sign-off run;
+# RUN names its run record
+RUN ?= unrecorded
+.PHONY: power-report
+power-report:
+	$(PYTHON) scripts/power_report.py --power build/power --cells build/checks/cells.txt --run $(RUN) \
+	  --commit $$(git rev-parse --short HEAD) --out doc/power.rst
+
 # the shift constraints on the placed design
 $(BUILD)/placed_check_setup_shift.rpt: $(BUILD)/placed.def $(SHIFT_SDC) flow/check_mode.tcl
 	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(SHIFT_SDC) $(PNR) flow/check_mode.tcl > $(BUILD)/check_shift.log 2>&1 \

@@ -16,7 +16,9 @@ BENCH = ["tb/ospi_tb_pkg.sv", "tb/ospi_tb_ahb_master.sv", "tb/ospi_tb_apb_master
          "tb/ospi_tb.sv", "tests/power_dump.sv"]
 MODELS = ["sim/fakeram_256x128.v", "sim/fakeregfile_64x64.v", "sim/ICGx2_ASAP7_75t_L.v"]
 SCOPE = "power_dump/bench/dut"
-RUNS = ("idle", "workload")
+RUNS = ("idle", "fullload", "workload")
+# the ratio is judged against full load and given against the flash-bound workload too
+FULL_LOAD = "fullload"
 
 # latest stage first; only the final stage has extracted parasitics
 STAGES = [("final", "final.spef"), ("routed", None), ("grouted", None), ("cts", None), ("placed", None)]
@@ -253,7 +255,8 @@ def analyze(run, design, activity, out, analyzer):
     log_path = os.path.join(folder, "power.log")
     environment = dict(os.environ, POWER_DEF=os.path.abspath(definition), POWER_SPEF=os.path.abspath(spef) if spef else "",
                        POWER_SDC=os.path.join(ROOT, "constraints/func.sdc"), POWER_SCOPE=SCOPE,
-                       POWER_RUN=run, POWER_ACTIVITY=os.path.abspath(activity))
+                       POWER_RUN=run, POWER_ACTIVITY=os.path.abspath(activity),
+                       POWER_INSTANCES=os.path.abspath(os.path.join(folder, "instances.txt")))
     command = shlex.split(analyzer) + [os.path.join(ROOT, "scripts/check_idle_power.tcl")]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=folder).returncode
@@ -280,6 +283,8 @@ def main():
     parser.add_argument("--idle-netlist-script", help="sed script applied to the netlist of the idle simulation only")
     parser.add_argument("--idle-activity", help="net-level VCD used as the idle run instead of simulating")
     parser.add_argument("--workload-activity", help="net-level VCD used as the workload run instead of simulating")
+    parser.add_argument("--fullload-activity", help="net-level VCD used as the full-load run instead of simulating")
+    parser.add_argument("--fullload-window", type=int, nargs=2, default=[4000, 6000], metavar=("SETTLE", "CYCLES"))
     parser.add_argument("--idle-window", type=int, nargs=2, default=[200, 6000], metavar=("SETTLE", "CYCLES"))
     parser.add_argument("--workload-window", type=int, nargs=2, default=[8000, 12000], metavar=("SETTLE", "CYCLES"))
     parser.add_argument("--limit-pct", type=float, default=15.0)
@@ -313,10 +318,10 @@ def main():
             netlists["idle"] = edited
             print(f"power: idle run on a netlist edited by {args.idle_netlist_script}")
 
-        given = {"idle": args.idle_activity, "workload": args.workload_activity}
-        windows = {"idle": args.idle_window, "workload": args.workload_window}
+        given = {"idle": args.idle_activity, "workload": args.workload_activity, "fullload": args.fullload_activity}
+        windows = {"idle": args.idle_window, "workload": args.workload_window, "fullload": args.fullload_window}
         nets = {}
-        with ThreadPoolExecutor(max_workers=2) as pool:
+        with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
             jobs = {run: pool.submit(simulate, run, netlists[run], cells, args.out, args.simulator, windows)
                     for run in RUNS if not given[run]}
             for run in RUNS:
@@ -340,7 +345,7 @@ def main():
                     raise CheckError(f"{run}: {name} runs at {period:.3f} ns, not {CLOCKS[name]} ns at its source")
             activities[run] = activity
 
-        with ThreadPoolExecutor(max_workers=2) as pool:
+        with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
             jobs = {run: pool.submit(analyze, run, (definition, spef), activities[run], args.out, args.analyzer)
                     for run in RUNS}
             results = {run: jobs[run].result() for run in RUNS}
@@ -369,9 +374,25 @@ def main():
         print("idle power: FAIL")
         return 1
 
-    ratio = 100.0 * power["idle"] / power["workload"]
+    # where the idle power goes, by unit group and clock tree segment
+    for run in RUNS:
+        folder = os.path.join(args.out, run)
+        command = [sys.executable, os.path.join(ROOT, "scripts/power_breakdown.py"), netlist,
+                   os.path.join(folder, "instances.txt"), "--run", run, "--json", os.path.join(folder, "breakdown.json")]
+        with open(os.path.join(folder, "breakdown.txt"), "w") as handle:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            print(f"ERROR {run}: the power breakdown failed, see {os.path.join(folder, 'breakdown.txt')}")
+            failed = True
+    if failed:
+        print("idle power: FAIL")
+        return 1
+
+    ratio = 100.0 * power["idle"] / power[FULL_LOAD]
     print(f"FIGURE idle_power_mw {power['idle']:.3f}")
+    print(f"FIGURE fullload_power_mw {power[FULL_LOAD]:.3f}")
     print(f"FIGURE workload_power_mw {power['workload']:.3f}")
+    print(f"FIGURE idle_ratio_workload_pct {100.0 * power['idle'] / power['workload']:.2f}")
     print(f"FIGURE idle_ratio_pct {ratio:.2f}")
     if ratio > args.limit_pct:
         print(f"idle power: FAIL, idle is {ratio:.2f}% of full load, above {args.limit_pct:g}%")

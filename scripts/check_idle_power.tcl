@@ -37,3 +37,11 @@ read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation
 puts "power: run $::env(POWER_RUN)"
 report_power -digits 6
+
+# each instance's power for the breakdown by unit and clock segment
+set corner [sta::cmd_corner]
+set table [open $::env(POWER_INSTANCES) w]
+foreach inst [get_cells *] {
+  puts $table "[get_full_name $inst] [get_property $inst ref_name] [join [sta::instance_power $inst $corner] { }]"
+}
+close $table
