@@ -204,8 +204,13 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory -k skew gating check checks idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(MAKE) --no-print-directory -k skew gating check checks proofs idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  exit $$status
+
+# equivalence proofs of mutants that no test can catch
+.PHONY: proofs
+proofs:
+	@sh tests/proofs/refill_gate.sh $(CURDIR)/build/proofs/refill_gate
 
 # the power report, written from the idle-ratio and cell checks of a sign-off run;
 # RUN names its run record
