@@ -158,6 +158,62 @@ models). A named model fault is the fault switch whose counterexample is the cas
        its counter.
      - test=checks (pass)
 
+Closure findings
+----------------
+
+Four more cases came from the closure runs, each found by reading a report of the
+routed layout against the requirements. They are fixed in the specification, the RTL or
+the flow, and the last column names the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - In idle, the ungated branch of the core_clk tree ran from a root at the north-east
+       corner across the die to 237 registers that took every edge (request detection,
+       the sequencer's capture registers, the trackers' observation, the refill state
+       and the configuration copies), and 87 flash_clk registers did the same. The tree
+       took 0.37 mW of the 0.744 mW idle figure, so idle was 19.25% of the workload.
+     - medium
+     - The root stands in the middle of the north edge with the root gates beside it,
+       and every register whose next state cannot change while the ports, the flash and
+       the APB bus are quiet sits behind a gate whose enable comes from a registered
+       flop. 141 core_clk and 38 flash_clk registers stay clocked.
+     - idle power check and its breakdown by clock segment (run r010), gating check
+   * - C-2
+     - Full load was the workload run, whose ports wait on the flash most of the time.
+       A ratio against it judges idle against a light load, and IR drop was judged at
+       that activity too.
+     - medium
+     - Full load is defined in the specification (Power intent) as every port bursting
+       back to back, the instruction ports hitting and the flash streaming a line every
+       16 flash cycles. The fullload run builds it, and the sign-off power and IR-drop
+       analysis take its activity.
+     - test=fullload (pass), idle power check (run r010)
+   * - C-3
+     - One flash chain of 849 flops against fourteen core chains of about 380 set the
+       shift time of every pattern at about 8.5 us.
+     - low
+     - Thirteen core chains and two flash chains over the same 16 pin pairs. Every core
+       and flash chain lies within 10% of their mean, and the longest chain within 10% of
+       the mean of all 16.
+     - floorplan and scan check, scan shift through every chain (run r010)
+   * - C-4
+     - Every intended offset of the skew schedule was 0 with no figure behind it, and the
+       worst achieved offset was 18.8 ps against 20.
+     - low
+     - Each group's worst setup and hold slack into and out of its clock pins at SS and
+       FF gives the offset at which the two sides balance, bounded by 150 ps, by the
+       hold margin and by the tree's reach. That point becomes the intended offset
+       outside the 20 ps band around nominal.
+     - schedule check (run r010), the clock skew schedule
+
 The first review also recomputed the core area, the width of the macro row, the
 north-edge pin count, the stage budgets and the longest crossing, and found them to hold.
 The specification derives each of these figures.

@@ -71,7 +71,7 @@ The positions of every pin are in ``ospi.lef``.
    * - north
      - M5
      - ``ahb_i0_*``, ``ahb_i1_*``, ``core_clk`` and ``core_rst_n``, ``ahb_d_*``,
-       ``ahb_dma_*`` (run RUNID)
+       ``ahb_dma_*``
    * - east
      - M4
      - ``phy_*``, ``flash_clk``, ``flash_rst_n``
@@ -468,18 +468,18 @@ one, so the pattern tool must take each chain's inversions from ``ospi.v``, and
      - Flops in the domain
    * - core
      - 13
-     - 418 or 419 (run RUNID)
-     - 5,445 (run RUNID)
+     - 419 (run r010)
+     - 5,447 (run r010)
    * - flash
      - 2
-     - 424 and 425 (run RUNID)
-     - 849 (run RUNID)
+     - 424 and 425 (run r010)
+     - 849 (run r010)
    * - APB
      - 1
-     - 267 (run RUNID)
-     - 267 (run RUNID)
+     - 267 (run r010)
+     - 267 (run r010)
 
-A pattern takes 425 shift cycles (run RUNID), 4.25 us at 10 ns.
+A pattern takes 425 shift cycles (run r010), 4.25 us at 10 ns.
 
 Open items
 ----------

@@ -961,9 +961,9 @@ root multiplexer without passing a clock gate, and the reset synchronizers are i
    :widths: 16 16 34 34
 
    * - Domain
-     - Flops, run RUNID
+     - Flops, run r010
      - Clocked in idle, run r009
-     - Clocked in idle, run RUNID
+     - Clocked in idle, run r010
    * - core_clk
      - 5,449
      - 237
@@ -1115,23 +1115,27 @@ within 20 ps.
 
 The first intent put the tag and data macros 100 ps and 120 ps early, because L2 and L4
 start at a macro output with 240 ps of access time, while L1 and L3 end at a macro input
-with 50 ps of setup and carry less logic. That intent could not be built. The root
-multiplexer of core_clk stands beside its pin at the north-east corner and the macro row
-lies along the south edge, about 200 um away, so the macro branch (tap, gate, trunk and
-branch buffers) is as deep as the register tree. Tapped at the multiplexer's own output,
-the macros came out only 45 to 51 ps early at global route (run r004), and setup at SS was
-worse there (18 ps of slack) than with the macros at nominal (39 ps). The schedule
-therefore holds every group at nominal, and routed timing meets at SS and FF without the
-offset. The table of intended and achieved offsets after routing is in the clock skew
-schedule. Run r007 met every group within 20 ps.
+with 50 ps of setup and carry less logic. That intent could not be built: the macro
+branch (tap, gate, trunk and branch buffers) is as deep as the register tree, and tapped
+at the root multiplexer's own output the macros came out only 45 to 51 ps early (run
+r004, with the root at the north-east corner).
+
+The schedule now takes each group's offset from the timing. The worst setup and hold
+slack into and out of each group's clock pins at SS and FF gives the offset at which the
+two sides balance, bounded by 150 ps, by the FF hold slack less the 15 ps margin of hold
+repair, and by the earliest offset that the tree can build. A group whose balance point
+lies within 20 ps of nominal stays there. The clock skew schedule gives the figures, the
+balance points, the intended and achieved offsets and the margin of each group.
 
 Floorplan
 ---------
 
 The core is a rectangle 1.5 times as wide as it is tall, at 53% utilization counting
-standard cells after scan insertion and macros. Its size is derived from the synthesized
-netlist on every run until the outline is frozen into the limits, so the figures here,
-from run r002, are an estimate until then.
+standard cells after scan insertion and macros. Its size was derived from the synthesized
+netlist on every run until the RTL freeze, and is now fixed at 224.748 um by 149.850 um
+in the flow settings, so that a later netlist cannot move it. The die, with its 2.16 um
+margin, is 229.068 um by 154.170 um (35,315 um2), within the locked goal of 35,316 um2.
+The figures below, from run r002, show how the size was derived.
 
 .. list-table::
    :header-rows: 1
@@ -1188,7 +1192,9 @@ placed in the centre band above the tag macro, so that the abort loop stays with
 cluster. The flash engine, the read side of the command FIFO and the prefetch macro form
 an east column beside the PHY pins, with the prefetch macro 6 um above the row. The APB
 register file sits on the west edge beside its pins, and the test pins are on the south
-edge.
+edge. ``core_clk`` and ``core_rst_n`` stand in the middle of the north edge, between the
+i1 and d ports and over the lookup pipeline, so that the root multiplexer and the root
+gates beside it are close to the abort loop and the ungated branch of the tree is short.
 
 .. list-table::
    :header-rows: 1
@@ -1199,7 +1205,7 @@ edge.
      - Contents
    * - north
      - 454
-     - four AHB ports of 113 pins each, ``core_clk``, ``core_rst_n``
+     - four AHB ports of 113 pins each, with ``core_clk`` and ``core_rst_n`` between i1 and d
    * - east
      - 38
      - PHY (36), ``flash_clk``, ``flash_rst_n``
@@ -1240,10 +1246,10 @@ chain of the core and flash domains must be within 10% of the mean length of tho
 holds the whole APB domain and can't be lengthened without mixing domains. It is shorter
 than the mean and does not set the shift length, and the check reports it as such.
 
-The scan balance run at placement (run RUNID) stitched 6,561 scan flops, all 6,567
-registers but the six of the reset synchronizers. The core chains hold 418 or 419 flops
-and the flash chains 424 and 425, against a mean of 419.6. The longest chain is 3.6% over
-the mean of all 16 chains (410.1 flops), so a pattern shifts in about 4.3 us at 10 ns.
+Run r010 stitched 6,563 scan flops, all 6,569 registers but the six of the reset
+synchronizers. The thirteen core chains hold 419 flops each and the flash chains 424 and
+425, against a mean of 419.7 over those fifteen. The longest chain is 3.6% over the mean of
+all 16 chains (410.2 flops), so a pattern shifts in about 4.3 us at 10 ns.
 Run r002, with one flash chain of 849 flops and fourteen core chains of 379 to 386, took
 about 8.5 us. The chains take the scan pins from west to east.
 
@@ -1261,7 +1267,7 @@ about 8.5 us. The chains take the scan pins from west to east.
      - 424
    * - 2
      - core
-     - 418
+     - 419
    * - 3
      - core
      - 419
@@ -1272,17 +1278,17 @@ about 8.5 us. The chains take the scan pins from west to east.
      - core
      - 419
    * - 6
-     - flash
-     - 425
-   * - 7
      - core
      - 419
+   * - 7
+     - flash
+     - 425
    * - 8
      - core
      - 419
    * - 9
      - core
-     - 418
+     - 419
    * - 10
      - core
      - 419
@@ -1316,19 +1322,23 @@ are not cached, so the flash engine streams continuous reads with chip select he
 32-byte line per 16 flash cycles, and every line is installed. The APB bus is quiet. The
 testbench run ``fullload`` builds this state, and its steady window is the full-load
 activity for the power and IR-drop analysis. The flash-bound workload run is reported
-beside it. In idle every root gate is closed, and what remains is the
-clock tree up to the gates, about 170 ungated flops (request detection, synchronizers,
-gate enables and reset synchronizers, about 3% of all flops) and leakage. The estimate is
-about 5% of full load for the ungated clock and about 3% for leakage, about 8% in all,
-which leaves 7 points of margin. The idle run and the power report measure it.
+beside it.
 
-The measurement does not bear the estimate out. Run r007 gave 37.2%, with 671 flops
-clocked in idle. With the port, refill and lookup registers moved behind gates, run
-r009 gives 19.25%: 441 flops still take every edge (synchronizers, event counters,
-request-detect and gate-enable flops, the abort-loop registers of the sequencer and
-trackers, the APB register file), the ungated core_clk tree that reaches them takes
-0.32 mW of the 0.744 mW idle figure, and the workload run is bound by the flash, so
-full load is lower than the estimate assumed. The target is still open.
+In idle every root gate is closed, and what remains is the ungated part of each clock
+tree, the registers on it and leakage. The root gates stand beside their root
+multiplexer, and the core_clk root is in the middle of the north edge, so the ungated
+core_clk branch runs from there to the gates and to the 141 core_clk registers that stay
+clocked (request detection, synchronizers, gate enables and one-cycle strobes). 38
+flash_clk and 117 apb_clk registers stay clocked too. The first estimate was about 5%
+of full load for the ungated clock and about 3% for leakage.
+
+The measurement did not bear the estimate out at first. Run r007 gave 37.2% against the
+workload run, with 671 flops clocked in idle, and run r009 gave 19.25% with 441, the
+ungated core_clk tree taking 0.37 mW of the 0.744 mW idle figure from a root at the
+north-east corner. Run r010, with the gates and the root placement above, gives
+0.578 mW in idle, 7.22% of full load (8.005 mW) and 15.21% of the workload run. The
+ungated core_clk tree still takes most of the idle figure (0.308 mW). The power report gives the breakdown by clock domain, unit group and
+tree segment.
 
 LVT is the default threshold. SLVT is used only on paths that need it, such as L2, L4
 and the way multiplexer, and is held to at most 28% of cells. RVT is used where it saves

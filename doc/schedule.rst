@@ -62,14 +62,14 @@ loop_trackers       core_clk   97.2    80.7   42.1   38.1   601.4   560.4  15.5 
 loop_command_fifo   core_clk   430.5   255.9  61.7   62.7   817.0   748.1  17.5  19.3   -3.8     FF hold out  none   0         +0.5      19.5
 ==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
 
-All figures are in picoseconds and come from run RUNID. Slack is the worst over the
+All figures are in picoseconds and come from run r010. Slack is the worst over the
 group's paths, and "none" means that the group has no path on that side. The margin is
 what is left of the 20 ps once the achieved offset is compared with the intended one.
 The clock pins of each group are listed in the flow settings (``skew_schedule`` and
 ``abort_loop_groups``).
 
-The intended offsets come from the balance points of the run before run RUNID, on the
-same floorplan, and run RUNID confirms them. The four data macro groups balance beyond
+The intended offsets come from the balance points of unrecorded layout runs on the
+same floorplan, and run r010 confirms them. The four data macro groups balance beyond
 the tree's reach and are intended at it. The tag macro balances at -54.6 ps (setup) and is
 intended 35 ps early, which the tap that it shares with the data macros reaches. The
 prefetch read port is intended 25 ps late, where its FF hold in sets the point. Every
@@ -99,7 +99,7 @@ multiplexer of core_clk stands beside its pin in the middle of the north edge, a
 macro gate about 63 um south of it. The tap on the multiplexer's own output, the earliest
 net there is, the gate, the trunk and the branch make four cells and a long wire between
 the multiplexer and the macro pins, against four to five buffer levels on the register
-tree, and bring the data macros 29 to 31 ps early in run RUNID. That is the tree's reach,
+tree, and bring the data macros 29 to 31 ps early in run r010. That is the tree's reach,
 and the schedule takes it as the bound of the balance point (the Reach column). Run r004
 and run r009, with the root at the north-east corner 200 um from the row, reached 45 to
 51 ps, against a later nominal insertion.
@@ -123,7 +123,7 @@ start in the flash engine, and its balance point lies inside the band.
 
 The abort-loop groups stay on the register tree. A group of one register that the
 repairs leave more than 10 ps off its intended offset gets a tap of its own, as the L3
-miss register does in run RUNID. The fetch epoch group, the trackers and the command FIFO
+miss register does in run r010. The fetch epoch group, the trackers and the command FIFO
 have no tap.
 
 Taps
