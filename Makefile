@@ -217,7 +217,7 @@ proofs:
 RUN ?= unrecorded
 .PHONY: power-report
 power-report:
-	$(PYTHON) scripts/power_report.py --power build/power --cells build/checks/cells.txt --run $(RUN) \
+	$(PYTHON) scripts/power_report.py --power build/power --cells build/checks/cells.txt --signoff build/signoff-full/report.json --run $(RUN) \
 	  --commit $$(git rev-parse --short HEAD) --out doc/power.rst
 
 # the shift constraints on the placed design

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--cells", default="build/checks/cells.txt", help="output of the cell mix check")
     parser.add_argument("--run", required=True, help="run record that made the figures")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--signoff", help="report.json of the sign-off run, for its own power figures")
     parser.add_argument("--out", default="doc/power.rst")
     args = parser.parse_args()
 
@@ -98,6 +99,22 @@ def main():
         ["SLVT cells, share of standard cells", f"{cell_figures['slvt_pct']:.2f}%", "at most 28%"],
     ], [50, 20, 30]))
     out.append("\n")
+
+    if args.signoff:
+        try:
+            signoff = json.loads(read(args.signoff, "sign-off report"))["figures"]
+            total, macros = signoff["power_mw"], signoff["macro_power_mw"]
+        except (ReportError, ValueError, KeyError) as error:
+            print(f"ERROR {args.signoff}: no power figures ({error})")
+            return 1
+        full = breakdowns["fullload"]["total"]["total"] * 1e3
+        full_macros = breakdowns["fullload"]["tables"]["kinds"].get("macros", {"total": 0.0})["total"] * 1e3
+        out.append("The sign-off command's own power check, over the whole steady phase of the fullload run\n"
+                   "at TT, gives "
+                   f"{total:.1f} mW, of which {macros:.1f} mW in the macros and {total - macros:.2f} mW in the\n"
+                   f"standard cells, against {full:.1f}, {full_macros:.1f} and {full - full_macros:.2f} mW here. The\n"
+                   "standard-cell figures agree, and the macro figures, both from the typical-only views,\n"
+                   "do not; the IR-drop analysis of the sign-off takes its own, higher figure.\n")
 
     for key, title, note in (
             ("domains", "By clock domain", "Each register and macro belongs to the domain of its clock pin, each clock\n"
