@@ -133,7 +133,8 @@ module ospi_tb_flash (
     if (armed && !dq_oe && dq_out != 16'h0 && rst_low_edges == 0)
       protocol($sformatf("dq_out %h while dq_oe is 0", dq_out));
 
-    if (cs_n) begin
+    // before the first reset has acted, chip select is taken as high
+    if (cs_n || !armed) begin
       quiet <= quiet + 1;
       if (armed && (sck_en || dq_oe) && rst_low_edges == 0 && rst_n)
         protocol($sformatf("sck_en %b dq_oe %b with chip select high", sck_en, dq_oe));
