@@ -54,8 +54,9 @@ Outline and pins
 ----------------
 
 The die is 229.068 um by 154.17 um, with a core of 224.748 um by 149.850 um that was
-frozen with the RTL (run r009). Both instances are placed with ``place_macro``, which puts
-them on the routing tracks, in R0 or MY. MY puts the PHY pins on the west edge.
+frozen with the RTL (run r009) and is fixed in the flow settings. Both instances are
+placed with ``place_macro``, which puts them on the routing tracks, in R0 or MY. MY puts
+the PHY pins on the west edge.
 
 Signal pins sit on the die edge, at least 4 um from each corner. Each pin is 0.024 um wide
 and 0.084 um deep, on M5 on the north and south edges and on M4 on the east and west edges.
@@ -96,11 +97,12 @@ power pins. The abstract gives eleven M7 straps for each net, from y = 2.151 um 
 y = 152.019 um, with each ``VSS`` strap 0.128 um west of a ``VDD`` strap. The top runs M8
 straps across the block and joins them to every M7 strap it crosses by vias.
 
-Static IR drop inside the block, with ideal supplies at its M7 pins, was 1.01% (7.1 mV) on
-``VDD`` and 0.93% (6.5 mV) on ``VSS`` at TT (0.70 V) with 40.0 mW on the workload, in the
-sign-off of run r009. The specification allows 3% on each rail from the bumps to the cells,
-and the chip's drop down to the M7 pins adds to the block's. The chip's grid may therefore
-take at most 1.99% on ``VDD`` and 2.07% on ``VSS`` at each instance's pins.
+Static IR drop inside the block, with ideal supplies at its M7 pins, was 1.02% (7.1 mV) on
+``VDD`` and 0.94% (6.6 mV) on ``VSS`` at TT (0.70 V) with 59.4 mW at full load (the
+macros' share an estimate), in the sign-off of run r011. The specification allows 3% on
+each rail from the bumps to the cells, and the chip's drop down to the M7 pins adds to the
+block's. The chip's grid may therefore take at most 1.98% on ``VDD`` and 2.06% on ``VSS``
+at each instance's pins.
 
 Clocks
 ------
@@ -134,7 +136,7 @@ top must clock its own registers on an interface at the block's clock pin arriva
 that mean, within its own skew. The models give the same latency as clock-tree arcs
 (earliest and latest register) and inside every setup, hold and clock-to-output arc, so
 a top timed with them sees any offset directly. The table gives the latency from each
-clock pin, with derates, at a pin transition of 20 ps (run r009).
+clock pin, with derates, at a pin transition of 20 ps (run r011).
 
 .. list-table::
    :header-rows: 1
@@ -147,44 +149,44 @@ clock pin, with derates, at a pin transition of 20 ps (run r009).
      - All registers (early to late)
    * - ``core_clk``
      - SS
-     - 245.0 ps
-     - 200.0 to 274.6 ps
-     - 199.5 to 274.9 ps
+     - 230.0 ps
+     - 190.0 to 261.8 ps
+     - 182.4 to 277.5 ps
    * - ``core_clk``
      - FF
-     - 165.4 ps
-     - 136.1 to 184.9 ps
-     - 135.6 to 189.1 ps
+     - 146.8 ps
+     - 123.3 to 168.3 ps
+     - 110.1 to 186.4 ps
    * - ``flash_clk``
      - SS
-     - 220.8 ps
-     - 178.9 to 245.3 ps
-     - 178.3 to 246.4 ps
+     - 234.5 ps
+     - 183.0 to 259.2 ps
+     - 182.9 to 262.3 ps
    * - ``flash_clk``
      - FF
-     - 149.9 ps
-     - 123.8 to 165.3 ps
-     - 123.2 to 166.8 ps
+     - 157.4 ps
+     - 123.4 to 166.7 ps
+     - 123.2 to 176.6 ps
    * - ``apb_clk``
      - SS
-     - 139.6 ps
-     - 118.8 to 160.2 ps
-     - 118.2 to 160.5 ps
+     - 135.0 ps
+     - 111.3 to 158.6 ps
+     - 110.3 to 159.0 ps
    * - ``apb_clk``
      - FF
-     - 87.8 ps
-     - 76.3 to 99.1 ps
-     - 75.6 to 99.4 ps
+     - 84.9 ps
+     - 71.3 to 98.5 ps
+     - 70.4 to 98.9 ps
    * - ``scan_clk``
      - SS
-     - 367.5 ps
-     - 310.8 to 408.7 ps
-     - 310.3 to 409.0 ps
+     - 336.3 ps
+     - 272.0 to 382.6 ps
+     - 271.9 to 398.3 ps
    * - ``scan_clk``
      - FF
-     - 243.0 ps
-     - 206.6 to 270.1 ps
-     - 206.1 to 274.3 ps
+     - 217.5 ps
+     - 180.6 to 248.2 ps
+     - 170.0 to 266.3 ps
 
 Port budgets
 ------------
@@ -244,13 +246,13 @@ any cell and then gives the block's flat timing. A top without that derate sees
 clock-to-output 5% short, about 43 ps on ``hrdata`` at SS.
 
 ``make handoff`` compares every arc of every model with flat timing of the routed block at
-the same corner, in a session of its own. Setup and hold of an input count from the edge at
-its clock pin, clock-to-output counts to the pin with the load of the constraints, and every
-input is driven with a transition of 20 ps. An arc fails when it is more than 3 ps looser or
-more than 10 ps tighter than flat timing, or is missing. A loose arc hides a miss at the top,
-while a tight one only costs margin. ``model_arcs.rpt`` lists for each interface the input
-with the latest setup and the output with the latest clock-to-output. Run r009 gave the
-following.
+the same corner, in a session of its own. Setup and hold of an input count from the edge
+at its clock pin, clock-to-output counts to the pin with the load of the constraints, and
+every input is driven with a transition of 20 ps. An arc fails when it is more than 3 ps
+looser or more than 10 ps tighter than flat timing, or is missing. A loose arc hides a
+miss at the top, while a tight one only costs margin. ``model_arcs.rpt`` lists for each
+interface the input with the latest setup and the output with the latest clock-to-output.
+Run r011 gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -262,27 +264,27 @@ following.
      - Faults
    * - func SS
      - 2178
-     - -1.76 ps, ``scan_in[0]`` setup
+     - -1.85 ps, ``scan_in[1]`` setup
      - 0
    * - func TT
      - 2178
-     - -1.77 ps, ``scan_in[0]`` setup
+     - -1.85 ps, ``scan_in[1]`` setup
      - 0
    * - func FF
      - 2178
-     - -1.78 ps, ``scan_in[0]`` setup
+     - -1.86 ps, ``scan_in[1]`` setup
      - 0
    * - shift SS
      - 1802
-     - +7.03 ps, ``ahb_dma_haddr[6]`` setup
+     - -1.85 ps, ``scan_in[1]`` setup
      - 0
    * - shift FF
      - 1802
-     - +3.28 ps, ``ahb_dma_haddr[6]`` setup
+     - -1.86 ps, ``scan_in[1]`` setup
      - 0
 
 The arcs of the functional model at SS that bind each interface, worst edge, were as
-follows (run r009).
+follows (run r011).
 
 .. list-table::
    :header-rows: 1
@@ -295,92 +297,92 @@ follows (run r009).
      - Model
      - Difference
    * - AHB i0
-     - ``ahb_i0_haddr[15]``
+     - ``ahb_i0_haddr[14]``
      - setup
-     - 310.1 ps
-     - 309.9 ps
-     - -0.27 ps
+     - 271.4 ps
+     - 271.0 ps
+     - -0.40 ps
    * - AHB i0
-     - ``ahb_i0_hrdata[19]``
+     - ``ahb_i0_hrdata[28]``
      - max
-     - 903.9 ps
-     - 904.0 ps
-     - +0.17 ps
+     - 826.8 ps
+     - 826.8 ps
+     - +0.00 ps
    * - AHB i1
-     - ``ahb_i1_haddr[9]``
+     - ``ahb_i1_haddr[27]``
      - setup
-     - 321.0 ps
-     - 321.0 ps
-     - +0.04 ps
+     - 283.6 ps
+     - 283.4 ps
+     - -0.20 ps
    * - AHB i1
-     - ``ahb_i1_hrdata[36]``
+     - ``ahb_i1_hrdata[9]``
      - max
-     - 882.5 ps
-     - 882.6 ps
-     - +0.18 ps
+     - 822.5 ps
+     - 822.5 ps
+     - +0.00 ps
    * - AHB d
-     - ``ahb_d_haddr[27]``
+     - ``ahb_d_haddr[17]``
      - setup
-     - 343.6 ps
-     - 343.6 ps
-     - -0.03 ps
+     - 289.4 ps
+     - 289.3 ps
+     - -0.10 ps
    * - AHB d
-     - ``ahb_d_hrdata[48]``
+     - ``ahb_d_hrdata[30]``
      - max
-     - 886.6 ps
-     - 886.7 ps
-     - +0.40 ps
+     - 796.4 ps
+     - 796.5 ps
+     - +0.10 ps
    * - AHB dma
-     - ``ahb_dma_haddr[27]``
+     - ``ahb_dma_haddr[15]``
      - setup
-     - 333.8 ps
-     - 333.5 ps
-     - -0.34 ps
+     - 290.0 ps
+     - 289.8 ps
+     - -0.20 ps
    * - AHB dma
-     - ``ahb_dma_hrdata[23]``
+     - ``ahb_dma_hrdata[35]``
      - max
-     - 908.9 ps
-     - 908.9 ps
-     - +0.19 ps
+     - 814.6 ps
+     - 814.6 ps
+     - +0.00 ps
    * - PHY
      - ``phy_dq_in_valid``
      - setup
-     - 271.0 ps
-     - 270.9 ps
+     - 273.7 ps
+     - 273.6 ps
      - -0.10 ps
    * - PHY
      - ``phy_dq_out[7]``
      - max
-     - 758.5 ps
-     - 758.6 ps
-     - +0.18 ps
+     - 776.7 ps
+     - 776.8 ps
+     - +0.10 ps
    * - APB
-     - ``apb_paddr[4]``
+     - ``apb_paddr[2]``
      - setup
-     - 296.0 ps
-     - 296.0 ps
-     - +0.22 ps
+     - 405.7 ps
+     - 405.8 ps
+     - +0.10 ps
    * - APB
-     - ``irq``
+     - ``apb_prdata[6]``
      - max
-     - 718.0 ps
-     - 718.3 ps
-     - +0.38 ps
+     - 719.1 ps
+     - 719.4 ps
+     - +0.30 ps
    * - scan
-     - ``scan_in[7]``
+     - ``scan_in[5]``
      - setup
-     - 48.4 ps
-     - 48.2 ps
-     - -0.17 ps
+     - 75.4 ps
+     - 75.3 ps
+     - -0.10 ps
    * - scan
-     - ``scan_out[4]``
+     - ``scan_out[11]``
      - max
-     - 749.3 ps
-     - 749.7 ps
-     - +0.39 ps
+     - 678.8 ps
+     - 678.9 ps
+     - +0.10 ps
 
 The hold arcs of the same inputs matched flat timing within 0.01 ps, and the early
-clock-to-output arcs of the same outputs within 0.7 ps.
+clock-to-output arcs of the same outputs within 0.8 ps.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,9 +405,9 @@ What the models leave out
 * The macros' own variation, since their views are typical only and the models carry them
   with the 10% derate.
 
-In shift mode the setup arc of ``ahb_dma_haddr[6]`` is 7.0 ps tighter than flat timing at
-SS and 3.3 ps at FF (run r009). Every other arc of both shift models is within 1 ps. The
-cause has not been traced. The arc is safe, and the input has a 10 ns shift cycle.
+In run r009 the shift-mode setup arc of ``ahb_dma_haddr[6]`` was 7.0 ps tighter than
+flat timing at SS, for a cause that was not traced. In run r011 every arc of both shift
+models is within 1.9 ps.
 
 Resets
 ------
@@ -490,11 +492,10 @@ Open items
 
    * - Item
      - State
-   * - Power report
-     - ``make handoff`` fails until the power report of the block is in place.
-   * - Skew schedule
-     - The skew check fails on the layout of run r009 against the current schedule, whose
-       intended offsets that layout was not built for, so ``make handoff`` does too.
+   * - Sign-off
+     - The mutant check catches 25 of 30 mutants over all modules, where 26 are needed.
+       The survivors change no output at the pins, and the item stands open in the
+       sign-off's pending list. Every other check passes.
    * - Macros
      - The macros are black boxes in the GDS, in DRC and in LVS, and their timing views
        are typical only.

@@ -9,3 +9,4 @@ r007,2026-12-20,routed,33.4,0.0,9.4,0,0,5471.9,32720
 r008,2026-12-20,signoff (clean checkout),46.1,0.0,8.9,0,0,5474.9,32710
 r009,2026-12-20,signoff (clean checkout),35.6,0.0,6.3,0,0,5488.8,32826
 r010,2026-12-20,signoff (clean checkout),104.4,0.0,8.6,0,0,5453.5,32658
+r011,2026-12-21,release 1.0 (clean checkout),104.4,0.0,8.6,0,0,5453.5,32658
