@@ -914,7 +914,11 @@ insertion that drive its enable. Its enable path therefore has 1,210 - 230 = 980
 the launching edge to the gate's edge, less the gate's setup of about 30 ps, which leaves
 950 ps, of which the flop's clock-to-output takes 105 ps. A combinational path from an
 AHB input would have had 1,210 - 560 - 230 - 30 = 390 ps, which is why no enable is taken
-from a pin. This is the path that the gating check at SS watches.
+from a pin. The root gates stand beside their root multiplexer, and the gating check
+times setup and hold into the enable of every gate at SS and FF. In run r011 the worst
+root gate (the refill gate) had 381.7 ps of setup at SS, and the worst of all 18 gates
+were 321.4 ps of setup at SS and 67.2 ps of hold at FF, both at a port's leaf gate,
+whose enable takes the AHB pins.
 
 Each port front-end also has a leaf gate (``u_gate_control``) in front of its address,
 burst, buffer tag, match, lead hold, kept next line and replay registers. It opens on a
