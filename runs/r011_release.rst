@@ -63,3 +63,12 @@ abstract, the netlist and SPEF, the SDC of each mode, Liberty models of the func
 at SS, TT and FF and of scan shift at SS and FF, each compared arc by arc with flat timing
 (largest difference 1.86 ps, no fault), the schedule, the chain list and the power
 report.
+
+The bad-input runs, which ``make signoff`` does not include, were run on this layout
+afterwards. ``make cells-fails``, ``gating-fails`` and ``handoff-fails`` passed as they
+stood. ``make skew-fails`` rejected its good case, which still carried the offsets of the
+r009 floorplan, and ``make idle-ratio-fails`` stopped before a ratio, because holding the
+flash engine's gate open moved an idle miss a flash cycle earlier and the idle run's
+latency check failed. Both cases were brought up to date (commits ab98ee6 and 4820431);
+every bad case now fails for its own reason, and idle with the 15 core_clk gates held
+open reads 113.9% of full load.
