@@ -306,8 +306,9 @@ sent with ``phy_cs_n`` 0 and ``phy_sck_en`` 1 in every cycle, in these phases.
 A is the byte address of the first byte read, taken from ``haddr[27:0]`` of the line. With
 ADDR4 0 the flash sees only A[23:0], so the 16 MB window repeats across the 256 MB
 address space. ``phy_dq_out`` is 0 in every cycle in which ``phy_dq_oe`` is 0. After the
-last data cycle ``phy_cs_n`` is 1 for at least one cycle, unless chip select is held. While
-``phy_cs_n`` is 1, ``phy_sck_en`` and ``phy_dq_oe`` are 0.
+last data cycle ``phy_cs_n`` is 1 for at least max(CS_HIGH, 1) cycles, unless chip select
+is held (see `Chip-select high time`_). While ``phy_cs_n`` is 1, ``phy_sck_en`` and ``phy_dq_oe``
+are 0.
 
 There are two kinds of command. A demand command reads the line of a miss. It uses the
 WRAP opcode and extension (OPCODE bits 23:16 and 31:24) and starts at the beat that was
@@ -361,15 +362,23 @@ first cycle with ``phy_cs_n`` 0.
      - 0
      - 0x0000
      - data, line offsets 0x10 and 0x11 first, wrapping after 0x1F to 0x00
-   * - 27
+   * - 27 to 30
      - 1
      - 0
      - 0
      - 0x0000
-     - deselected
+     - deselected, CS_HIGH cycles (4 with the reset configuration)
+   * - 31
+     - 0
+     - 1
+     - 1
+     - opcode
+     - instruction of the next command, at the earliest
 
 A single-line command therefore takes 1 + 2 + MODE_EN + DUMMY_CYCLES + 16 cycles with
-chip select low, 27 with the reset configuration.
+chip select low, 27 with the reset configuration, and two single-line commands start at
+least 1 + 2 + MODE_EN + DUMMY_CYCLES + 16 + max(CS_HIGH, 1) cycles apart, 31 with the
+reset configuration.
 
 Read data
 ~~~~~~~~~
@@ -412,18 +421,57 @@ Ending a command early
 A speculative command is ended early when the core cancels speculative work (see
 `Collisions`_). ``phy_cs_n`` then rises at most five flash cycles after the core cycle of
 the cancel, in any phase of the command, and the partly read line is discarded. The next
-command starts only after every beat of the ended command has been returned. A demand
+command starts only after every beat of the ended command has been returned, and no
+earlier than max(CS_HIGH, 1) cycles after ``phy_cs_n`` rose. A demand miss that comes
+during a gap, or that caused the cancel, waits for the rest of it: at CS_HIGH 15 the gap
+after a cancel is at least 15 cycles (75 ns), where release 1.0 needed only the drain. A demand
 command is never ended early by a cancel. A reset ends the running command of either
 kind. ``phy_cs_n`` is 1 from the first rising edge of ``flash_clk`` after ``flash_rst_n``
 falls, and at most five flash cycles after ``core_rst_n`` falls. It stays 1 until both
 domains are out of reset and the flash configuration has been reloaded.
 
+Chip-select high time
+~~~~~~~~~~~~~~~~~~~~~
+
+Flash devices need chip select high for a minimum time between two commands, typically
+10 to 20 ns. Release 1.0 kept ``phy_cs_n`` 1 for at least one cycle; release 1.1 makes the
+time programmable. CS_HIGH (TIMING bits 27:24) is the minimum number of flash cycles with
+``phy_cs_n`` 1 between the end of one command and the start of the next. Values 1 to 15
+are taken as they are, and 0 acts as 1. The reset value 4 gives 20 ns at 200 MHz.
+
+The count starts with the first cycle in which ``phy_cs_n`` is 1 after a command, and the
+next command's first cycle with ``phy_cs_n`` 0 comes after at least max(CS_HIGH, 1) such
+cycles. This holds after every command that ends: after the last data cycle of a
+continuous or a demand (WRAP) command, and after a speculative command ended early by a
+cancel, where the gap also lasts until every beat has returned. A held continuous read
+has no deselect and is unchanged, so a held line still arrives every 16 flash cycles. A
+gap may be longer than CS_HIGH when no command is waiting, no prefetch slot is free or
+the flash side is not ready. After a flash or core reset the count starts again once
+the link is up, so the first command after a reset also follows at least CS_HIGH cycles
+with ``phy_cs_n`` 1.
+
+CS_HIGH travels with OPCODE and TIMING through APPLY into the flash shadow and follows
+`Configuration changes`_. A command follows at least max(CS_HIGH, 1) cycles with
+``phy_cs_n`` 1 of the CS_HIGH in the configuration that it is sent with (its opcodes,
+dummy cycles, address length and mode). When a new configuration loads during a gap, its
+CS_HIGH therefore governs the rest of the gap, and the cycles already spent with
+``phy_cs_n`` 1 count towards it: raising CS_HIGH lengthens the current gap, and lowering
+it can end the gap sooner, never below the new value. A configuration that loads at the
+edge that starts a command applies from the command after it.
+
+Two single-line commands that are not held start at least 31 cycles apart with the reset
+value, against 28 in release 1.0, and 42 at CS_HIGH 15; a held continuous read is not
+slowed. Software written for release 1.0 that writes the whole TIMING register with
+bits 27:24 at 0 gets the one-cycle gap of that release: keep bits 27:24 at the device's
+chip-select high time, or write TIMING with ``apb_pstrb[3]`` 0.
+
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The flash side takes a new configuration (opcodes, dummy cycles, address length, mode)
-only between commands, in a cycle with ``phy_cs_n`` 1. Every command is sent wholly with
-one configuration, and a held continuous read keeps the configuration it started with.
+The flash side takes a new configuration (opcodes, dummy cycles, address length, mode,
+chip-select high time) only between commands, in a cycle with ``phy_cs_n`` 1. Every
+command is sent wholly with one configuration, its gap before it included, and a held
+continuous read keeps the configuration it started with.
 
 APB registers
 -------------
@@ -475,9 +523,10 @@ read 0 and ignore writes.
    * - 0x010
      - TIMING
      - RW
-     - 0x00000108
+     - 0x04000108
      - [4:0] DUMMY_CYCLES, [8] ADDR4 (1 for a 4-byte address), [12] MODE_EN,
-       [23:16] MODE_BYTE
+       [23:16] MODE_BYTE, [27:24] CS_HIGH (least number of flash cycles with ``phy_cs_n``
+       1 between two commands that are not held, 0 acts as 1)
    * - 0x014
      - PREFETCH
      - RW
@@ -521,7 +570,7 @@ the APB domain and follows its source two to three APB cycles later.
 
 The reset value of OPCODE selects the CONT opcode 0xEE with extension 0x11 and the WRAP
 opcode 0x0C with extension 0xF3. The reset value of TIMING selects 8 dummy cycles, a
-4-byte address and no mode cycle.
+4-byte address, no mode cycle and a chip-select high time of 4 flash cycles.
 
 Applying the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -448,16 +448,28 @@ that the flash side holds.
 Flash engine
 ~~~~~~~~~~~~
 
-Every ``phy_*`` output comes from a flop. The engine pops a command when ``phy_cs_n`` is 1
-and a slot is free, or at the end of a held line. It copies the dummy count, address
+Every ``phy_*`` output comes from a flop. The engine starts a command when ``phy_cs_n`` is
+1, a slot is free and the chip-select high time has passed, or goes on at the end of a
+held line; a stale speculative head is popped and dropped at any time in IDLE.
+It copies the dummy count, address
 length and mode from the flash shadow when the command starts, and sends the instruction
 (opcode on bits 15:8), two address cycles, the optional mode cycle and the dummy cycles
 with ``phy_dq_oe`` 0, then the 16 data cycles of the line. It counts clocked data cycles
 and valid beats separately, ignores a valid beat with no clocked data cycle outstanding,
 and never assumes the PHY's round trip, which is 1 to 4 flash cycles. Because a slot is
 reserved before the first data cycle of each line is clocked, every beat in the PHY's
-pipeline has room. Chip select is high for at least one cycle between commands, and
-``phy_sck_en`` is 0 whenever ``phy_cs_n`` is 1.
+pipeline has room. ``phy_sck_en`` is 0 whenever ``phy_cs_n`` is 1.
+
+Chip select is high for at least max(CS_HIGH, 1) cycles between commands (from release
+1.1). A 4-bit counter, ``high``, counts the cycles with ``phy_cs_n`` 1 that have ended
+since chip select last rose: it clears in every cycle with ``phy_cs_n`` 0 and in reset or
+with the link down, and stops at 15. A command may start from IDLE only in a cycle in
+which ``high`` is at least the flash shadow's CS_HIGH less one (0 and 1 both allow every
+cycle), so the cycle of the decision is the last of the gap. The shadow's value in that
+cycle is also the configuration the command copies, so a gap and the command after it
+use one configuration. The engine's clock gate stays open while ``high`` is below 15, so
+the count goes on in an idle gap and a miss after a long idle time never waits for it;
+this adds at most 15 flash cycles of clock after each command.
 
 Chip select is held only from a CONT read to a CONT read. At the end of the 16th data cycle
 of a CONT line, the engine goes straight on with the next data cycle only when the FIFO
@@ -901,8 +913,8 @@ toggle.
      - ``engine_request_q``, ``flash_clear``, ``flash_up`` low
    * - ``u_config.u_sync.u_flash_gate``
      - flash shadow (``flash_opcode``, ``flash_dummy``, ``flash_addr4``,
-       ``flash_mode_en``, ``flash_mode_byte``, ``flash_cfg_ready``,
-       ``flash_reload``)
+       ``flash_mode_en``, ``flash_mode_byte``, ``flash_cs_high`` from release 1.1,
+       ``flash_cfg_ready``, ``flash_reload``)
      - ``flash_req_sync`` with ``flash_ack`` low
    * - ``u_config.u_regs_gate``
      - configuration and interrupt registers, holding registers, APB side of the

@@ -25,7 +25,7 @@ ID_VALUE = 0x4F535049
 # offset: (reset value, mask of stored bits)
 RW_REGISTERS = {
     OPCODE: (0xF30C11EE, 0xFFFFFFFF),
-    TIMING: (0x00000108, 0x00FF111F),
+    TIMING: (0x04000108, 0x0FFF111F),
     PREFETCH: (0x0000000F, 0x0000000F),
     INT_ENABLE: (0, 0x3),
     ERR_INJECT: (0, 0x3),
@@ -67,11 +67,17 @@ class FlashConfig:
     addr4: bool = True
     mode_en: bool = False
     mode_byte: int = 0
+    cs_high: int = 4
 
     @classmethod
     def from_registers(cls, opcode, timing):
         return cls(opcode & 0xFF, opcode >> 8 & 0xFF, opcode >> 16 & 0xFF, opcode >> 24 & 0xFF,
-                   timing & 0x1F, bool(timing >> 8 & 1), bool(timing >> 12 & 1), timing >> 16 & 0xFF)
+                   timing & 0x1F, bool(timing >> 8 & 1), bool(timing >> 12 & 1), timing >> 16 & 0xFF,
+                   timing >> 24 & 0xF)
+
+    def min_gap(self):
+        # flash cycles with chip select high between two commands; 0 acts as 1
+        return max(self.cs_high, 1)
 
 
 @dataclass
@@ -125,6 +131,13 @@ def build_command(line, beat, demand, config, epoch=0):
         header.append((1, config.mode_byte << 8 | config.mode_byte))
     header += [(0, None)] * config.dummy
     return PhyCommand(demand, line, start, epoch, header)
+
+
+def earliest_start(end, config, drained=None):
+    # first cycle with chip select low for the next command, when the previous one
+    # raised chip select in cycle end; an early end also waits for its last beat
+    start = end + config.min_gap()
+    return start if drained is None else max(start, drained + 1)
 
 
 def may_hold_cs(prev, nxt, present=True, addr4=True, load_pending=False):
@@ -366,7 +379,7 @@ def expected_doubleword(flash, haddr):
 
 def test_register_map():
     ospi = Ospi()
-    expected = {ID: ID_VALUE, CTRL: 0, STATUS: 0b1100, OPCODE: 0xF30C11EE, TIMING: 0x108,
+    expected = {ID: ID_VALUE, CTRL: 0, STATUS: 0b1100, OPCODE: 0xF30C11EE, TIMING: 0x04000108,
                 PREFETCH: 0xF, INT_STATUS: 0, INT_ENABLE: 0, TAG_ERRORS: 0,
                 PARITY_ERRORS: 0, ERR_INJECT: 0}
     for offset, value in expected.items():
@@ -377,8 +390,10 @@ def test_register_map():
     check(ospi.apb_write(STATUS, 0) == 1, "write to STATUS")
     check(ospi.apb_write(OPCODE, 0x000000AB, 0b0001) == 0, "byte write")
     check(ospi.apb_read(OPCODE)[0] == 0xF30C11AB, "pstrb honoured")
-    check(ospi.apb_write(TIMING, 0xFFFFFFFF) == 0 and ospi.apb_read(TIMING)[0] == 0x00FF111F,
+    check(ospi.apb_write(TIMING, 0xFFFFFFFF) == 0 and ospi.apb_read(TIMING)[0] == 0x0FFF111F,
           "undefined TIMING bits read 0")
+    check(ospi.apb_write(TIMING, 0x00000000, 0b1000) == 0 and ospi.apb_read(TIMING)[0] == 0x00FF111F,
+          "CS_HIGH written by byte 3")
 
 
 def test_demand_command_4byte():
@@ -499,7 +514,7 @@ def test_lone_resets():
     command = ospi.ahb_read(0, 0x7000).commands[0]
     check(command.header.count((0, None)) == 20, "flash shadow reloads at flash reset")
     ospi.apb_reset()
-    check(ospi.apb_read(TIMING)[0] == 0x108, "registers return to defaults")
+    check(ospi.apb_read(TIMING)[0] == 0x04000108, "registers return to defaults")
     command = ospi.ahb_read(0, 0x7100).commands[0]
     check(command.header.count((0, None)) == 20, "flash shadow keeps its value")
     check(ospi.pf_enable == 0x3, "core shadow keeps its value")
@@ -522,9 +537,29 @@ def test_chip_select_hold():
           "3-byte address at a 16 MB boundary")
 
 
+def test_chip_select_high_time():
+    ospi = Ospi()
+    check(ospi.flash_config.cs_high == 4 and ospi.flash_config.min_gap() == 4, "reset value 4")
+    # the example of the command table: cs_n rises in cycle 27, next start in cycle 31
+    check(earliest_start(27, ospi.flash_config) == 31, "31 cycles between starts")
+    for value, gap in ((0, 1), (1, 1), (4, 4), (15, 15)):
+        before = ospi.flash_config.cs_high
+        ospi.apb_write(TIMING, value << 24 | 0x108)
+        check(ospi.flash_config.cs_high == before, "no effect before APPLY")
+        ospi.apb_write(CTRL, 1)
+        check(ospi.flash_config.min_gap() == gap, "CS_HIGH %d gives %d cycles" % (value, gap))
+    check(earliest_start(40, ospi.flash_config, drained=60) == 61, "an early end waits for its beats")
+    check(earliest_start(40, ospi.flash_config, drained=50) == 55, "and for CS_HIGH")
+    first = build_command(0x100, 0, False, ospi.flash_config, 1)
+    second = build_command(0x101, 0, False, ospi.flash_config, 1)
+    check(may_hold_cs(first, second) and held_command(second).cycles() == 16,
+          "a held continuous read has no gap")
+
+
 TESTS = [test_register_map, test_demand_command_4byte, test_apply_three_byte_mode,
          test_hit_and_errors, test_eviction_order, test_interrupts_and_counters,
-         test_tag_error, test_invalidate, test_lone_resets, test_chip_select_hold]
+         test_tag_error, test_invalidate, test_lone_resets, test_chip_select_hold,
+         test_chip_select_high_time]
 
 
 def self_test():
