@@ -6,6 +6,8 @@ EQCHECK_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_CLOCKS := core_clk flash_clk apb_clk scan_clk
 EQCHECK_SCAN_OUTPUTS := scan_out
 EQCHECK_WALL_S := 600
+# the RTL of the reference; the ECO passes its patched copy
+EQCHECK_RTL ?= $(RTL_SOURCES)
 EQCHECK_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
 .PHONY: equivalence equivalence-fails equivalence-inputs
@@ -74,7 +76,7 @@ equivalence-inputs: $(BUILD)/placed.def
 	@rm -rf $(EQCHECK_DIR)/in
 	@mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --remove-port ,$(EQCHECK_SCAN_OUTPUTS)) \
-	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_SOURCES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(EQCHECK_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	@perl -0777 -pe "$$EQCHECK_DROP_PORTS" $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	@if cmp -s $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v; then echo "eqcheck: FAIL, no scan output found in $(EQCHECK_NETLIST)"; exit 1; fi
