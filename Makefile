@@ -207,10 +207,19 @@ signoff: $(BUILD)/final.gds
 	  $(MAKE) --no-print-directory -k skew gating check checks proofs idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  exit $$status
 
-# equivalence proofs of mutants that no test can catch
+# equivalence proofs of mutants that no test can catch, and the one-bit steps of the
+# Gray counts that cross clock domains. Every script runs, even after one has failed.
+# PROOF_RTL names the RTL folder (the ECO passes its patched copy)
+PROOF_RTL ?= $(CURDIR)/rtl
+PROOF_OUT ?= $(CURDIR)/build/proofs
 .PHONY: proofs
 proofs:
-	@sh tests/proofs/refill_gate.sh $(CURDIR)/build/proofs/refill_gate
+	@status=0; \
+	  export PROOF_RTL=$(PROOF_RTL); \
+	  sh tests/proofs/refill_gate.sh $(PROOF_OUT)/refill_gate || status=1; \
+	  sh tests/proofs/gray_counts.sh $(PROOF_OUT)/gray_counts || status=1; \
+	  sh tests/proofs/gray_ack.sh $(PROOF_OUT)/gray_ack || status=1; \
+	  exit $$status
 
 # the power report, written from the idle-ratio and cell checks of a sign-off run;
 # RUN names its run record

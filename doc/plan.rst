@@ -854,6 +854,90 @@ held under 1.25 ns. The core epoch and the ring pointers cross on the same princ
 After a core reset the core counts nothing until the APB side has returned its cleared
 count, about five APB cycles, which fall within the reset walk.
 
+Crossing checks
+~~~~~~~~~~~~~~~
+
+The sign-off's crossing check judges the structure of each crossing in its configuration,
+not the behaviour that its scheme relies on. The table gives every crossing of the
+configuration, grouped as the configuration groups them, and what checks the rest.
+``make proofs`` proves, from any state after a clear and with every other input and clock
+free, that each Gray count changes in at most one bit at an edge of its clock, and it
+refutes a copy of each count loaded in binary. The epoch acknowledgement is loaded from the
+synchronized epoch, so it is checked instead on the whole link from power-on, with both
+clocks at their specified periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 13 55
+
+   * - Crossings
+     - Scheme
+     - Left to other checks
+   * - Reset pins ``core_rst_n``, ``flash_rst_n`` and ``apb_rst_n`` into ``stage1_n``
+       and ``stage2_n`` of ``u_core_reset_sync``, ``u_flash_reset_sync`` and
+       ``u_apb_reset_sync`` (func mode)
+     - ``reset``
+     - A reset of one domain while the others run is exercised by +test=core_reset,
+       +test=flash_reset and +test=apb_reset. Apart from power-up and the reset of all
+       three after shift mode in +test=idle, no test resets two domains at once.
+   * - Gray counts ``write_gray`` and ``read_gray`` of ``u_link.u_cmd_fifo``,
+       ``epoch_gray`` and ``free_gray`` of ``u_link.u_fetch``, ``complete_gray`` and
+       ``ack_gray`` of ``u_link.u_engine``, and ``core_gray`` of
+       ``u_config.u_parity_events`` and ``u_config.u_tag_events``
+     - ``synchroniser``
+     - ``make proofs`` proves the one-bit steps of every count except ``ack_gray``, whose
+       check fails. A cancel and an invalidate a core cycle or two apart move the epoch by
+       two within one flash period, and the idle engine acknowledges both at one edge,
+       which changes two bits. The proofs leave out the clears of the link counts, which
+       +test=core_reset and +test=flash_reset run, and the return of an event count to
+       zero at a core reset, which no test runs with a nonzero count.
+   * - Handshake levels ``request``, ``acknowledge``, ``fault`` and ``flash_up`` of
+       ``u_link.u_reset``, ``core_req``, ``core_ack``, ``core_reload``, ``flash_req``,
+       ``flash_ack``, ``flash_reload``, ``inject_req``, ``inject_ack``,
+       ``invalidate_request`` and ``invalidate_ack`` of ``u_config.u_sync``, and
+       ``core_valid`` and ``echo`` of both event counters
+     - ``synchroniser``
+     - That the data is held from request to acknowledge is not covered, because no
+       assertion watches the holding registers during a transfer. +test=config applies
+       configurations while a stream runs, and the testbench's flash model rejects a
+       command that matches neither the new nor the previous configuration, so a torn
+       load is seen only when it makes such a command.
+   * - Status levels ``core_ready`` of ``u_cache.u_refill``, and ``core_cfg_ready`` and
+       ``flash_cfg_ready`` of ``u_config.u_sync``
+     - ``synchroniser``
+     - The APB side reads them only in STATUS (CORE_READY, FLASH_READY), and the
+       testbench waits for both bits after every power-up.
+   * - Holding registers ``core_hold``, ``flash_hold_opcode``, ``flash_hold_mode_en``,
+       ``flash_hold_mode_byte``, ``flash_hold_dummy`` and ``flash_hold_addr4`` of
+       ``u_config.u_sync``
+     - ``qualified``
+     - Not covered, as for the handshake levels. Their paths are timed as datapath-only
+       maximum delays.
+   * - Data words ``slot_tag`` of ``u_link.u_engine``, read behind the completion
+       pointer, and ``entry`` of ``u_link.u_cmd_fifo``, read behind the write pointer
+     - ``qualified``
+     - That a word is written before its pointer moves and is not rewritten while it can
+       be read is not covered on the RTL. The link model checks it for ring slots (see
+       `Protocol models`_).
+   * - Any flop (``u_*``) into ``scan_out`` (func mode)
+     - ``other``
+     - Read only in shift mode, where the chains are timed (see `Scan`_).
+   * - Reset-domain crossings
+     -
+     - The link counts are cleared by the handshake, each side while the other is down
+       (see `Link reset`_). While the flash side waits for the core's clear, its
+       acknowledgement follows the core's stale epoch and jumps, and the core ignores it
+       until the link is up. +test=core_reset and +test=flash_reset run these clears. The
+       link model checks their order at the level of messages (see `Protocol models`_),
+       and nothing checks it on the RTL.
+   * - Reconvergence
+     -
+     - ``acknowledge`` and ``fault`` share one synchronizer and can be seen a core cycle
+       apart, and each event count crosses beside its valid flag, one stage behind it.
+       The link model checks the handshake's messages but not their RTL timing, and
+       nothing checks the RTL for a decision taken on two such levels seen in different
+       cycles.
+
 Clock gating
 ------------
 

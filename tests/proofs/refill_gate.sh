@@ -7,14 +7,15 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/proofs/refill_gate}
+rtl=${PROOF_RTL:-$root/rtl}
 mkdir -p "$out"
 cd "$out"
 export TMPDIR=/tmp
 
-python3 - "$root" <<'PY'
+python3 - "$rtl" <<'PY'
 import sys
-root = sys.argv[1]
-s = open(f"{root}/rtl/ospi_refill.sv").read()
+rtl = sys.argv[1]
+s = open(f"{rtl}/ospi_refill.sv").read()
 s = s.replace("always_ff @(posedge gclk) begin", "always_ff @(posedge clk) if (gate_en) begin")
 s = s.replace("module ospi_refill", "module refill_enabled", 1)
 s = s.replace("  input  logic               gclk,\n", "  input  logic               gate_en,\n", 1)
@@ -27,7 +28,7 @@ cmp -s miter.sv miter_bad.sv && { echo "refill gate proof: FAIL, the bad miter c
 
 for name in miter miter_bad; do
   cat > $name.ys <<YS
-read_slang $root/rtl/ospi_pkg.sv refill_enabled.sv $name.sv --top miter
+read_slang $rtl/ospi_pkg.sv refill_enabled.sv $name.sv --top miter
 hierarchy -top miter
 proc
 flatten
