@@ -3,7 +3,9 @@ POWER ?= build/power
 POWER_STAGES ?= $(BUILD)
 POWER_SIM := poppy sim --threads 2 -nospecify --two-state=random:1 --two-state-module ospi
 POWER_ANALYZER := laypnr -threads 2 -no_splash -exit
-POWER_TOOLS = --simulator "$(POWER_SIM)" --analyzer "$(POWER_ANALYZER)"
+# the bench folder: the ECO passes its patched copy
+POWER_BENCH ?= tb
+POWER_TOOLS = --simulator "$(POWER_SIM)" --analyzer "$(POWER_ANALYZER)" --bench-dir $(POWER_BENCH)
 
 POWER_RECORDED = --fullload-activity $(POWER)/fullload/nets.vcd --workload-activity $(POWER)/workload/nets.vcd
 
