@@ -12,8 +12,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_scan import CheckError, read_text, write_cell_library  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-BENCH = ["tb/ospi_tb_pkg.sv", "tb/ospi_tb_ahb_master.sv", "tb/ospi_tb_apb_master.sv", "tb/ospi_tb_flash.sv",
-         "tb/ospi_tb.sv", "tests/power_dump.sv"]
+
+def bench_files(folder):
+    """The bench in the order it compiles: package, its parts, the top, then the dump."""
+    parts = sorted(f for f in os.listdir(folder) if f.endswith(".sv") and f not in ("ospi_tb_pkg.sv", "ospi_tb.sv"))
+    return [os.path.join(folder, f) for f in ["ospi_tb_pkg.sv"] + parts + ["ospi_tb.sv"]] + ["tests/power_dump.sv"]
+
+
+BENCH = bench_files("tb")
 MODELS = ["sim/fakeram_256x128.v", "sim/fakeregfile_64x64.v", "sim/ICGx2_ASAP7_75t_L.v"]
 SCOPE = "power_dump/bench/dut"
 RUNS = ("idle", "fullload", "workload")
@@ -288,8 +294,11 @@ def main():
     parser.add_argument("--idle-window", type=int, nargs=2, default=[200, 6000], metavar=("SETTLE", "CYCLES"))
     parser.add_argument("--workload-window", type=int, nargs=2, default=[8000, 12000], metavar=("SETTLE", "CYCLES"))
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--bench-dir", default="tb", help="testbench folder (the ECO's patched copy)")
     parser.add_argument("--min-annotated-pct", type=float, default=90.0)
     args = parser.parse_args()
+    global BENCH
+    BENCH = bench_files(args.bench_dir)
 
     try:
         stage, definition, netlist, spef = pick_stage(args.stage_dir)
