@@ -202,9 +202,13 @@ signoff-layout: $(BUILD)/final.gds
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds
+# Both configurations: the release 1.0 database, then the ECO on it (release 1.1), each
+# with the project's own checks
+signoff: $(BUILD)/final.gds eco-gds
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating check checks proofs idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  exit $$status
 
 # equivalence proofs of mutants that no test can catch, and the one-bit steps of the
@@ -300,6 +304,7 @@ clean:
 
 # hand-off views of the routed block
 include flow/handoff.mk
+include flow/eco.mk
 
 # the project's other checks
 -include tools/checks.mk

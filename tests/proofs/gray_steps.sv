@@ -143,6 +143,8 @@ module gray_engine_steps (
   input  logic               addr4,
   input  logic               mode_en,
   input  logic [7:0]         mode_byte,
+  // the chip-select high time of release 1.1, free; the released engine has no such input
+  input  logic [3:0]         cs_high,
   input  logic [15:0]        phy_dq_in,
   input  logic               phy_dq_in_valid,
   output logic               complete_bad,
