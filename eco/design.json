@@ -72,6 +72,7 @@
       "build/eco/tb/ospi_tb_pkg.sv",
       "build/eco/tb/ospi_tb_ahb_master.sv",
       "build/eco/tb/ospi_tb_apb_master.sv",
+      "build/eco/tb/ospi_tb_cs_high.sv",
       "build/eco/tb/ospi_tb_flash.sv",
       "build/eco/tb/ospi_tb.sv"
     ],
@@ -89,7 +90,7 @@
       "+test=invalidate",
       "+test=cancel",
       "+test=contention",
-      "+test=config",
+      "+test=config,cs_high",
       "+test=errors",
       "+test=fullload"
     ]

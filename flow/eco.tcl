@@ -28,9 +28,13 @@ proc touch {net} {
   }
 }
 
+# the patch's own nets are made on first use; any other net must exist
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
+    if {![string match eco_* $name]} {
+      error "eco: no net $name"
+    }
     set net [odb::dbNet_create $::block $name]
   }
   return $net

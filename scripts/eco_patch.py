@@ -94,10 +94,12 @@ def normal_function(expr):
 
 # ---------------------------------------------------------------- netlists
 def unescape(name):
+    """A Verilog name in the database's form: an escaped identifier keeps its brackets
+    escaped, so that it is not read as a bit of a bus."""
     name = name.strip()
     if name.startswith("\\"):
-        name = name[1:]
-    return name.strip()
+        name = name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 def split_bus(text):
@@ -361,12 +363,29 @@ class Patch:
                 master = self.lay.insts[inst][0]
                 if self.is_buffer(master):
                     continue
-            self.by_sig.setdefault(self.kl.get(net), net)
+                self.by_sig.setdefault(self.kl.get(net), net)
+            else:
+                self.by_sig.setdefault(self.kl.get(net), self.port_net(net))
+
+    def port_net(self, net):
+        """An input port's net in the layout, behind the buffers that the flow put at the pin."""
+        while True:
+            loads = self.lay.loads.get(net, [])
+            if len(loads) != 1 or loads[0][0] == "<port>":
+                return net
+            inst, pin = loads[0]
+            master, pins = self.lay.insts[inst]
+            if not self.is_buffer(master):
+                return net
+            outs = [n for p, n in pins.items() if p in self.lib[master]["outputs"]]
+            if len(outs) != 1:
+                return net
+            net = outs[0]
 
     def layout_net_of_boundary(self, net):
         inst, pin = self.new.driver[net]
         if inst == "<port>":
-            return pin
+            return self.port_net(pin)
         if inst in self.new_flop_names:
             return "eco_q_" + inst
         if inst not in self.lay.insts:
