@@ -229,8 +229,12 @@ proofs:
 # RUN names its run record
 RUN ?= unrecorded
 .PHONY: power-report
+# (release 1.1: the ECO's checks and sign-off; release 1.0's with POWER_FROM=1.0)
+POWER_FROM ?= 1.1
+POWER_REPORT_INPUTS_1.1 := --power build/eco/power --cells build/eco/checks/cells.txt --signoff build/signoff-eco/report.json
+POWER_REPORT_INPUTS_1.0 := --power build/power --cells build/checks/cells.txt --signoff build/signoff-full/report.json
 power-report:
-	$(PYTHON) scripts/power_report.py --power build/power --cells build/checks/cells.txt --signoff build/signoff-full/report.json --run $(RUN) \
+	$(PYTHON) scripts/power_report.py $(POWER_REPORT_INPUTS_$(POWER_FROM)) --run $(RUN) \
 	  --commit $$(git rev-parse --short HEAD) --out doc/power.rst
 
 # the shift constraints on the placed design
@@ -284,6 +288,8 @@ define ci_step
 endef
 
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+# the patched copy of release 1.1: its design and bench
+CI_ECO_CHECKS := lock,design,bench
 
 ci:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
@@ -297,7 +303,8 @@ ci:
 	$(call ci_step,$(MAKE) scan-shift,scan-shift)
 	$(call ci_step,$(MAKE) scan-fails,scan-fails)
 	$(call ci_step,$(PYTHON) model/ospi_ref.py --self-test,model)
-	@echo "ci: 11 passed, 0 failed"
+	$(call ci_step,$(MAKE) --no-print-directory eco-rtl && $(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco,eco)
+	@echo "ci: 12 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -88,3 +88,11 @@ eco-checks: eco-gds eco-rtl
 	$(MAKE) --no-print-directory proofs PROOF_RTL=$(CURDIR)/$(ECO)/rtl PROOF_OUT=$(CURDIR)/$(ECO)/proofs || status=1; \
 	$(MAKE) --no-print-directory idle-ratio POWER=$(ECO)/power POWER_STAGES=$(ECO_BUILD) POWER_BENCH=$(ECO)/tb || status=1; \
 	exit $$status
+
+# the hand-off of release 1.1, from the ECO's database; release 1.0's with handoff-1.0
+.PHONY: handoff handoff-1.0
+handoff: eco-gds
+	$(ECO_MAKE) handoff-views
+
+handoff-1.0: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff-1.0

@@ -221,6 +221,7 @@ proc distance {a b} {
 # each new flop hangs on the nearest leaf of its own clock, with a flop of that leaf as
 # its neighbour in the scan chain: it goes in after the neighbour
 set chain_report {}
+set chain_inserts {}
 foreach entry $new_flops {
   lassign $entry flop source
   set here [centre $flop]
@@ -265,7 +266,26 @@ foreach entry $new_flops {
   $next connect [[$flop findITerm QN] getNet]
   touch $qn
   lappend chain_report "[$flop getName] after [$neighbour getName] before [[$next getInst] getName] on [$clock_net getName]"
+  lappend chain_inserts [$neighbour getName] [$flop getName]
 }
+
+# the chain list of the start, with each new flop after its neighbour
+set chain_in [open [file join [file dirname $::env(ECO_START)] scan_chains.txt]]
+set chain_out [open $results/scan_chains.txt w]
+while {[gets $chain_in line] >= 0} {
+  # split, not list commands, since the names hold backslashes
+  set words [split [string trim $line] " "]
+  set flops [lrange $words 4 end]
+  foreach {neighbour flop} $chain_inserts {
+    set at [lsearch -exact $flops $neighbour]
+    if {$at >= 0} {
+      set flops [linsert $flops [expr {$at + 1}] $flop]
+    }
+  }
+  puts $chain_out [join [concat [lrange $words 0 2] [llength $flops] $flops] " "]
+}
+close $chain_in
+close $chain_out
 
 # only new and resized cells move
 proc lock_start_cells {status} {

@@ -1,4 +1,4 @@
-# hand-off views of the routed block in $(BUILD)
+# hand-off views of the routed block in $(BUILD); make handoff (in flow/eco.mk) runs them on the release's database
 HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FUNC_CORNERS := SS TT FF
@@ -18,7 +18,7 @@ HANDOFF_TOLERANCE := 3 10
 # the cell derates of the constraints, which the top applies to the models' delay arcs
 HANDOFF_DELAY_DERATE := 0.95 1.05
 
-.PHONY: handoff handoff-fails
+.PHONY: handoff-views handoff-fails
 
 # one session for each view and corner, logged in the work folder
 define run_handoff
@@ -100,7 +100,7 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP)
 
 HANDOFF_DOCUMENTS := $(addprefix $(HANDOFF)/,model_arcs.rpt skew_schedule.txt scan_chains.txt power.rst)
 
-handoff: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_VIEWS) $(HANDOFF_DOCUMENTS) handoff-fails
+handoff-views: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_VIEWS) $(HANDOFF_DOCUMENTS) handoff-fails
 	$(HANDOFF_CHECK) --lef $(HANDOFF)/$(TOP).lef --models $(HANDOFF_LIBS) --views $(HANDOFF_VIEWS) \
 	  --documents $(HANDOFF_DOCUMENTS)
 	@grep -E '^(func|shift) ' $(HANDOFF)/model_arcs.rpt
