@@ -213,7 +213,106 @@ the flow, and the last column names the run or check that covers each.
        hold margin and by the tree's reach. That point becomes the intended offset
        outside the 20 ps band around nominal.
      - schedule check (run r010), the clock skew schedule
+   * - C-5
+     - Nothing checked that a count crossing a clock domain in Gray code changes one bit
+       at a time: the crossings check judges structure only, and mutant 24 (a broken
+       Gray step of the epoch) survives zero-delay simulation. Checked, the epoch
+       acknowledgement changes two bits at one flash edge when a cancel and an invalidate
+       come a core cycle or two apart, since the idle engine loads it from the
+       synchronized epoch, which has moved by two; the epoch can also lead the
+       acknowledgement by three, where the specification says two.
+     - medium
+     - ``make proofs`` proves the one-bit steps of every other Gray count and refutes a
+       binary copy of each. The acknowledgement is open: the released RTL is frozen, and
+       stepping it one count an edge needs a functional ECO of its own. Whether a torn
+       sample of it can do harm was not established.
+     - make proofs (the acknowledgement's check fails, a listed miss), crossing table in
+       the specification
 
 The first review also recomputed the core area, the width of the macro row, the
 north-edge pin count, the stage budgets and the longest crossing, and found them to hold.
 The specification derives each of these figures.
+
+Release 1.1 review
+------------------
+
+The chip-select high time (release 1.1) reaches the flash engine and a crossing, so the
+change was given to one reviewer who had no part in it, with only the requirements, the
+specification and the RTL patch. The reviewer worked cases by hand and on a bench of its
+own around the patched engine, and found no case where the RTL breaks the specification;
+E-1 to E-8 are the gaps it found in the specification and the change's collateral.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The 16 new flops (CS_HIGH in TIMING, its holding register, the flash shadow and
+       the engine's count) would be on no scan chain.
+     - medium
+     - The ECO stage puts each new flop on the nearest leaf of its own clock and into
+       that leaf's scan chain: the APB chain becomes 275 flops and one flash chain 432.
+     - floorplan and scan check, scan shift through every chain, on the ECO's database
+   * - E-2
+     - The crossing from ``flash_hold_cs_high`` to the flash shadow could be left
+       unlisted or untimed.
+     - medium
+     - It is listed with the other holding registers in the ECO's sign-off
+       configuration, and the clock-to-clock maximum delay of the constraints covers it.
+     - crossings and slack checks of the ECO's sign-off
+   * - E-3
+     - "The cycle in which the next command is started" can be read at the pins as the
+       first cycle with ``phy_cs_n`` 0.
+     - low
+     - Chip-select high time now says that a command follows at least max(CS_HIGH, 1)
+       cycles of the CS_HIGH in the configuration it is sent with, and that a load at the
+       edge that starts a command applies from the command after it.
+     - test=cs_high (CS_HIGH applied at 15, 0, 9, 1 and 4 under traffic, with the gap
+       monitor taking the shortest candidate while a load may be in flight; the
+       reviewer's test that pairs each gap with its dummy count is not written)
+   * - E-4
+     - Commands and Ending a command early said "CS_HIGH cycles" where 0 acts as 1, and
+       the TIMING field did not say that a held read has no gap.
+     - low
+     - Both say max(CS_HIGH, 1); the field reads "between two commands that are not
+       held".
+     - test=cs_high at CS_HIGH 0 (one-cycle gaps)
+   * - E-5
+     - The specification said that the engine pops a command only after the gap, but it
+       pops and drops a stale speculative head at any time.
+     - low
+     - Flash engine says so.
+     - no test aims at it
+   * - E-6
+     - A demand miss after a cancel now waits for the longer of the drain and the gap,
+       with no figure given.
+     - low
+     - Ending a command early gives it: at least 15 cycles (75 ns) at CS_HIGH 15.
+     - test=cs_high (early ends at four points at each CS_HIGH value, minimum only)
+   * - E-7
+     - Commands that are not held come 31 cycles apart at the reset value (28 before)
+       and 42 at CS_HIGH 15, which lowers the demand-bound line rate and may move the
+       full-load activity.
+     - low
+     - Chip-select high time gives the figures; a held read is not slowed.
+     - test=cs_high (exact spacing of queued demand misses at 1, 4, 15 and 0), idle
+       power check on the ECO's database
+   * - E-8
+     - Software written for release 1.0 that writes the whole TIMING register sets
+       CS_HIGH to 0 and gets one-cycle gaps.
+     - low
+     - Chip-select high time warns to keep bits 27:24 or write TIMING without
+       ``apb_pstrb[3]``.
+     - test=cs_high (byte strobes of TIMING, CS_HIGH 0)
+
+The reviewer also worked, and found no fault in: the gaps after a normal end at CS_HIGH
+1, 4, 15 and 0, the example command table, the gap after a WRAP command and after an
+early end, the first command after a flash or core reset, an APPLY that raises or lowers
+CS_HIGH during a gap, the engine's clock gate during a gap, the held continuous read, the
+reset values in the register, holding register and flash shadow, and the timing and
+gating rules of the new paths.

@@ -7,8 +7,10 @@ holds its ten memory macros (nine ``fakeram_256x128`` and one ``fakeregfile_64x6
 routes signals on M1 to M7 and has a single supply. Everything seen at the pins is
 specified in the interface document.
 
-``make handoff`` builds the views from the routed and extracted database in ``BUILD``
-into ``HANDOFF`` (``build/handoff`` unless given). It fails unless every view exists,
+``make handoff`` builds the views of release 1.1 from the routed and extracted database
+of its ECO (``build/eco/flow``) into ``HANDOFF`` (``build/handoff`` unless given), and
+``make handoff-1.0`` builds release 1.0's from ``build/flow`` into ``build/handoff-1.0``.
+Release 1.1 keeps release 1.0's outline, pins and pin order (see `Release 1.1`_). It fails unless every view exists,
 names every port of ``ospi``, and every timing model matches the block's flat timing
 within the tolerance given under `Timing models`_.
 
@@ -470,18 +472,36 @@ one, so the pattern tool must take each chain's inversions from ``ospi.v``, and
      - Flops in the domain
    * - core
      - 13
-     - 419 (run r010)
-     - 5,447 (run r010)
+     - 419 (run r010, unchanged in release 1.1)
+     - 5,447
    * - flash
      - 2
-     - 424 and 425 (run r010)
-     - 849 (run r010)
+     - 424 and 425 in release 1.0 (run r010); 432 and 425 in release 1.1
+     - 849; 857
    * - APB
      - 1
-     - 267 (run r010)
-     - 267 (run r010)
+     - 267 in release 1.0 (run r010); 275 in release 1.1
+     - 267; 275
 
-A pattern takes 425 shift cycles (run r010), 4.25 us at 10 ns.
+A pattern takes 425 shift cycles in release 1.0 (run r010), 4.25 us at 10 ns, and 432 in
+release 1.1, 4.32 us.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a programmable chip-select high time: CS_HIGH in TIMING bits 27:24, the
+least number of flash cycles with ``phy_cs_n`` 1 between two commands that are not held
+(0 acts as 1). TIMING now resets to 0x04000108, four cycles or 20 ns at 200 MHz, where
+release 1.0 kept chip select high for one cycle. The interface document's Chip-select high
+time gives the rules. Software written for release 1.0 that writes the whole TIMING
+register sets CS_HIGH to 0 and so gets the old one-cycle gap: it should keep bits 27:24 at
+the device's time, or write TIMING with ``apb_pstrb[3]`` 0.
+
+The change was made as a functional ECO on release 1.0's routed database. Ports, pins,
+pin order, outline and every placed cell of release 1.0 are unchanged (the sign-off's
+frozen check), so the LEF and the chip's floorplan need no change. The timing models are
+written again from the ECO's database, and the 16 new flops lengthen the APB chain by 8
+and one flash chain by 8 (see `Test mode and scan`_).
 
 Open items
 ----------

@@ -1353,6 +1353,13 @@ all 16 chains (410.2 flops), so a pattern shifts in about 4.3 us at 10 ns.
 Run r002, with one flash chain of 849 flops and fourteen core chains of 379 to 386, took
 about 8.5 us. The chains take the scan pins from west to east.
 
+Release 1.1 adds 16 flops by a functional ECO, and the ECO stage puts each on the nearest
+leaf of its own clock and into that leaf's chain, after a neighbour: the APB chain grows
+to 275 and flash chain 1 to 432. The core and flash chains then lie within 378.2 to 462.3
+flops around their mean of 420.3, and the longest is 5.1% over the mean of all 16 (411.2),
+so a pattern shifts in about 4.3 us. The table gives release 1.0's lengths, with 1.1's
+where they differ.
+
 .. list-table::
    :header-rows: 1
 
@@ -1361,10 +1368,10 @@ about 8.5 us. The chains take the scan pins from west to east.
      - Flops
    * - 0
      - APB
-     - 267
+     - 267 (275 in release 1.1)
    * - 1
      - flash
-     - 424
+     - 424 (432 in release 1.1)
    * - 2
      - core
      - 419
