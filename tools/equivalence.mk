@@ -97,3 +97,10 @@ equivalence-fails: equivalence-inputs
 	$(call eqcheck_run,bad)
 	@test "$$(cat $(EQCHECK_DIR)/bad.status)" = 1 \
 	  || { echo "eqcheck-fails: exit $$(cat $(EQCHECK_DIR)/bad.status), but it must be 1 (not equivalent)"; exit 1; }
+
+# the ECO's netlist (release 1.1) against the patched RTL, with the patched synthesis's
+# stages as hints; see README.rst for its result
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/grouted.def
+	$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO)/eqcheck EQCHECK_NETLIST=$(ECO_BUILD)/grouted.v \
+	  EQCHECK_STAGES=$(ECO)/synth/stages EQCHECK_RTL="$(ECO_RTL_SOURCES)"
