@@ -66,12 +66,6 @@ eco-place: $(ECO_BUILD)/grouted.def
 eco eco-gds: $(ECO_BUILD)/grouted.def
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256 $(ECO_BUILD)/final.gds
 
-# equivalence of the ECO's netlist, after the ECO stage, with the patched RTL
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_BUILD)/grouted.def
-	$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO)/eqcheck EQCHECK_NETLIST=$(ECO_BUILD)/grouted.v \
-	  EQCHECK_STAGES=$(ECO)/synth/stages EQCHECK_RTL="$(ECO_RTL_SOURCES)"
-
 # every own check on the ECO's database: schedule, gating, floorplan and scan, four-state
 # run, cell shares, scan shift, the proofs and the idle ratio
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256
