@@ -84,9 +84,9 @@
       "+test=idle",
       "+test=hits",
       "+test=core_reset",
-      "+test=flash_reset",
+      "+test=flash_reset,link_cancel",
       "+test=apb_reset,checks",
-      "+test=invalidate",
+      "+test=invalidate,walk_end",
       "+test=cancel",
       "+test=contention",
       "+test=config",

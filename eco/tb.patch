@@ -1,6 +1,6 @@
 diff -ruN a/tb/ospi_tb.sv b/tb/ospi_tb.sv
---- a/tb/ospi_tb.sv	2026-12-21 03:43:13.536007967 +0000
-+++ b/tb/ospi_tb.sv	2026-12-21 03:43:13.552866141 +0000
+--- a/tb/ospi_tb.sv
++++ b/tb/ospi_tb.sv
 @@ -111,6 +111,13 @@
      .dq_oe(phy_dq_oe), .dq_out(phy_dq_out), .dq_in(phy_dq_in), .dq_in_valid(phy_dq_in_valid)
    );
@@ -35,7 +35,7 @@ diff -ruN a/tb/ospi_tb.sv b/tb/ospi_tb.sv
      u_apb.write(REG_TIMING, TIMING_RESET);
      u_apb.write(REG_INT_ENABLE, 32'h3, 4'b1110);
      u_apb.check(REG_INT_ENABLE, 32'h0);
-@@ -2228,6 +2237,7 @@
+@@ -2245,6 +2254,7 @@
        "cancel": test_cancel();
        "contention": test_contention();
        "config": test_config();
@@ -44,8 +44,8 @@ diff -ruN a/tb/ospi_tb.sv b/tb/ospi_tb.sv
        "fullload": test_fullload();
        "walk_end": test_walk_end();
 diff -ruN a/tb/ospi_tb_cs_high.sv b/tb/ospi_tb_cs_high.sv
---- a/tb/ospi_tb_cs_high.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/ospi_tb_cs_high.sv	2026-12-21 03:43:13.553779984 +0000
+--- a/tb/ospi_tb_cs_high.sv
++++ b/tb/ospi_tb_cs_high.sv
 @@ -0,0 +1,440 @@
 +`timescale 1ns / 1ps
 +
@@ -488,8 +488,8 @@ diff -ruN a/tb/ospi_tb_cs_high.sv b/tb/ospi_tb_cs_high.sv
 +
 +endmodule
 diff -ruN a/tb/ospi_tb_pkg.sv b/tb/ospi_tb_pkg.sv
---- a/tb/ospi_tb_pkg.sv	2026-12-21 03:43:13.536353900 +0000
-+++ b/tb/ospi_tb_pkg.sv	2026-12-21 03:43:13.554248772 +0000
+--- a/tb/ospi_tb_pkg.sv
++++ b/tb/ospi_tb_pkg.sv
 @@ -15,7 +15,8 @@
                            REG_ERR_INJECT = 12'h028;
    localparam logic [31:0] ID_VALUE = 32'h4F53_5049;

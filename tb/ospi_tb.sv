@@ -897,6 +897,7 @@ module ospi_tb;
   bit          miss_taken;
   bit          miss_cs_seen;
   realtime     flash_edge_at;
+  realtime     miss_taken_at;
   int unsigned miss_phase;
   int unsigned miss_core_edges;
   int unsigned miss_flash_edges;
@@ -907,6 +908,7 @@ module ospi_tb;
       miss_core_edges++;
       if (!miss_taken && hsel[0] === 1'b1 && htrans[0][1] === 1'b1 && hready[0] === 1'b1) begin
         miss_taken = 1'b1;
+        miss_taken_at = $realtime;
         miss_phase = int'(($realtime - flash_edge_at) / 1.25);
         miss_core_edges = 0;
       end
@@ -1999,6 +2001,204 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
+  // one miss on i0 with its address phase in core cycle `offset` after the core edge at
+  // `from`, and with it a read on i1 when `also` is set
+  int walk_cs_edge;
+  int walk_first;
+
+  task automatic timed_miss(logic [31:0] addr, realtime from, int offset, bit also = 1'b0,
+                            logic [31:0] other = '0);
+    @(posedge core_clk);
+    core_cycles(offset - 2 - int'(($realtime - from) / period_ns));
+    miss_taken = 1'b0;
+    miss_cs_seen = 1'b0;
+    miss_flash_edges = 0;
+    miss_probe = 1'b1;
+    fork
+      port_read(0, addr);
+      if (also) port_read(1, other);
+    join
+    miss_probe = 1'b0;
+    if (int'((miss_taken_at - from) / period_ns) != offset)
+      fail($sformatf("walk end: address phase in cycle %0d after the reference, meant %0d",
+                     int'((miss_taken_at - from) / period_ns), offset));
+    walk_cs_edge = miss_cs_seen ? int'(miss_cs_edge) : -1;
+    walk_first = first_latency(0);
+  endtask
+
+  function automatic string reads_text(bit also);
+    if (also) return "two reads";
+    return "one read";
+  endfunction
+
+  // Reads around the end of a walk. Release is taken at the second edge after the pin
+  // rises, and the reads of a reset round have their address phase 252 to 263 cycles
+  // after it. Those of an invalidate round come 280 to 303 cycles after the first core
+  // edge that follows the write, so both sweeps cross the end of the walk. A read that
+  // may have been taken before the walk ended waits for it, so the chip-select edge and
+  // first beat are printed and not judged, and data and STATUS are checked.
+  task automatic test_walk_end();
+    realtime from;
+    logic [31:0] status;
+    // no tracker may hold chip select low on a full ring between the rounds
+    apply(CFG_RESET, 4'h0);
+    flash_quiet();
+    u_apb.write(REG_INT_ENABLE, 32'h2);
+
+    // reset walk
+    for (int round = 0; round < 24; round++) begin
+      logic [31:0] miss;
+      logic [31:0] cached;
+      int          offset;
+      bit          also;
+      int          polls;
+      offset = 252 + round / 2;
+      also = round % 2;
+      miss = 32'h0a80_0000 + 32'(round * 32'h1_0040) + 32'((round % 4) * 8);
+      cached = 32'h0ac0_0000 + 32'(round * 32'h1_0020);
+      line_read(1, cached);
+      flash_quiet(64);
+      while (u_flash.quiet < 64) @(posedge flash_clk);
+      @(posedge core_clk);
+      #(0.37);
+      core_rst_n = 1'b0;
+      core_cycles(40);
+      #(0.21);
+      core_rst_n = 1'b1;
+      core_cycles(2);
+      from = $realtime;
+      fork
+        timed_miss(miss, from, offset, also, cached);
+        begin
+          // the walk ends 256 cycles after release at the earliest, and STATUS follows
+          // it two APB cycles later at the earliest
+          for (polls = 1; polls < 200; polls++) begin
+            u_apb.read(REG_STATUS, status);
+            if (status[2] === 1'b1 && $realtime - drive_delay - 10.0 < from + 256.0 * period_ns + 20.0)
+              fail($sformatf("CORE_READY read 1 in a setup cycle %0.1f ns after release, before the reset walk can have finished",
+                             $realtime - drive_delay - 10.0 - from));
+            if (status === 32'hC) break;
+          end
+          if (status !== 32'hC) fail($sformatf("STATUS stayed %h after a core reset, expected %h", status, 32'hC));
+          else pass_check();
+        end
+      join
+      $display("walk_end: reset round %0d, %s in cycle %0d after release, chip select at flash edge %0d, first beat after %0d cycles, STATUS %h at read %0d",
+               round, reads_text(also), offset, walk_cs_edge, walk_first, status, polls);
+    end
+
+    // invalidate walk, with the flash contents changed before each write
+    for (int round = 0; round < 48; round++) begin
+      logic [31:0] miss;
+      logic [31:0] cached;
+      int          offset;
+      bit          also;
+      int          polls;
+      offset = 280 + round / 2;
+      also = round % 2;
+      miss = 32'h0b80_0000 + 32'(round * 32'h1_0040) + 32'((round % 4) * 8);
+      cached = 32'h0bc0_0000 + 32'(round * 32'h1_0020);
+      line_read(1, cached);
+      flash_quiet(64);
+      while (u_flash.quiet < 64) @(posedge flash_clk);
+      gen_old = gen_new;
+      old_ok = 1'b1;
+      gen_new = gen_new + 1;
+      flash_gen = gen_new;
+      u_apb.write(REG_CTRL, 32'h2);
+      @(posedge core_clk);
+      from = $realtime;
+      fork
+        timed_miss(miss, from, offset, also, cached);
+        begin
+          u_apb.read(REG_STATUS, status);
+          if (status[1] !== 1'b1)
+            fail($sformatf("INVALIDATE_BUSY clear right after the INVALIDATE write (STATUS %h)", status));
+          for (polls = 1; status[1] !== 1'b0 && polls < 200; polls++) u_apb.read(REG_STATUS, status);
+          if (status[1] !== 1'b0) fail($sformatf("INVALIDATE_BUSY stayed set, STATUS %h", status));
+          old_ok = 1'b0;
+        end
+      join
+      u_apb.check(REG_INT_STATUS, 32'h2, 32'h2);
+      if (irq !== 1'b1) fail("irq low with INVALIDATE_DONE pending and enabled");
+      else pass_check();
+      u_apb.write(REG_INT_STATUS, 32'h2);
+      $display("walk_end: invalidate round %0d, %s in cycle %0d after the write, chip select at flash edge %0d, first beat after %0d cycles, INVALIDATE_BUSY clear at STATUS read %0d",
+               round, reads_text(also), offset, walk_cs_edge, walk_first, polls);
+      // the line cached before the write now reads the new contents
+      port_read(2, cached + 32'd16);
+    end
+    u_apb.write(REG_INT_ENABLE, 32'h0);
+    check_counters(0, 0);
+    apply(CFG_RESET, 4'hF);
+  endtask
+
+  // A flash reset cuts a continuous read short while i0 streams code, and port d misses
+  // 0 to 15 core cycles after the reset pin rises, then at steps of 20 cycles up to 636,
+  // while the link comes up and the trackers start again. Every command returns a
+  // generation of its own (see gen_per_command).
+  task automatic test_link_cancel();
+    apply(CFG_RESET, 4'hF);
+    gen_per_command = 1'b1;
+    for (int round = 0; round < 48; round++) begin
+      logic [31:0] code;
+      logic [31:0] far;
+      int          offset;
+      int unsigned cut;
+      offset = round < 16 ? round : 16 + (round - 16) * 20;
+      cut = u_flash.aborted;
+      code = 32'h0f00_0000 + 32'(round * 32'h4000);
+      far = 32'h0f80_0000 + 32'(round * 32'h1000 + 8 * (round % 4));
+      u_flash.clear_counts();
+      set_stop(1'b0);
+      fork
+        port_code(0, 100000, code, 256, 0);
+        begin
+          for (int n = 0; !(u_flash.state == u_flash.S_DATA && !u_flash.wrap && u_flash.data_count > 1 + round % 13); n++) begin
+            @(posedge flash_clk);
+            if (n > 4000) begin
+              fail("link_cancel: no continuous read reached its data phase");
+              break;
+            end
+          end
+          #(1.3);
+          link_abort_ok = 1'b1;
+          flash_rst_n = 1'b0;
+          repeat (3 + round % 5) @(posedge flash_clk);
+          #(0.9);
+          flash_rst_n = 1'b1;
+          // the cut command is closed while the pin is low
+          link_abort_ok = 1'b0;
+          fork
+            // the domain leaves reset at the second or third edge
+            for (int edge_count = 0; edge_count < 3; edge_count++) begin
+              @(posedge flash_clk);
+              if (phy_cs_n !== 1'b1)
+                fail($sformatf("link_cancel: chip select low at flash edge %0d after the reset pin rose", edge_count + 1));
+              else
+                pass_check();
+            end
+            begin
+              @(posedge core_clk);
+              core_cycles(offset);
+              port_read(2, far);
+            end
+          join
+          core_cycles(400);
+          set_stop(1'b1);
+        end
+      join
+      flash_quiet();
+      expect_line("link_cancel: line missed after the flash reset", far, 1, 0);
+      u_apb.check(REG_STATUS, 32'hC);
+      $display("link_cancel: round %0d, miss %0d core cycles after the reset pin rose, %0d commands cut short",
+               round, offset, u_flash.aborted - cut);
+    end
+    gen_per_command = 1'b0;
+    $display("link_cancel: %0d lines delivered in full over 48 flash resets", delivery_count);
+    check_counters(0, 0);
+  endtask
+
   // +test takes one name or several joined by commas, run in turn after one power-up
   bit    start_test = 1'b0;
   bit    test_done = 1'b0;
@@ -2047,6 +2247,8 @@ module ospi_tb;
       "config": test_config();
       "errors": test_errors();
       "fullload": test_fullload();
+      "walk_end": test_walk_end();
+      "link_cancel": test_link_cancel();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -187,6 +187,13 @@ module ospi_tb_ahb_master (
                   fail($sformatf("port %s: one-cycle ERROR for %h", port_name(index), dp.addr));
                 else
                   reset_errors++;
+              end else if (gen_per_command) begin
+                if (!delivered(dp.addr, s_rdata))
+                  fail($sformatf("port %s: read of %h returned %h, which no flash command delivered in full",
+                                 port_name(index), dp.addr, s_rdata));
+                else
+                  pass_check();
+                reads_done++;
               end else begin
                 // contents at acceptance, contents now, or before an invalidate finished
                 expected = flash_dword(dp.addr, gen_new);

@@ -23,6 +23,7 @@ module ospi_tb_flash (
   logic [27:0] addr = '0;
   logic [27:0] start_addr = '0;
   int unsigned gen = 0;
+  int unsigned own_gen = 32'h1000_0000;
   int unsigned dummy_count = 0;
   int unsigned data_count = 0;
 
@@ -154,6 +155,10 @@ module ospi_tb_flash (
             else protocol($sformatf("unknown instruction %h", dq_out));
             wrap = is_wrap;
             gen = flash_gen;
+            if (gen_per_command) begin
+              gen = own_gen;
+              own_gen++;
+            end
             state = S_ADDR0;
           end
           S_ADDR0: begin
@@ -222,6 +227,7 @@ module ospi_tb_flash (
               if (!wrap && data_count > 16) held_lines++;
               if (line_count.exists(line)) line_count[line]++;
               else line_count[line] = 1;
+              if (gen_per_command) record_delivery(line, gen);
               if (!wrap) begin
                 if (cont_count.exists(line)) cont_count[line]++;
                 else cont_count[line] = 1;

@@ -116,6 +116,29 @@ package ospi_tb_pkg;
     return word;
   endfunction
 
+  // With gen_per_command set, every flash command returns a generation of its own, and
+  // a read may return only a line that some command delivered in all 16 data cycles.
+  bit          gen_per_command = 1'b0;
+  localparam int DELIVERIES = 8192;
+  int unsigned delivery_line [DELIVERIES];
+  int unsigned delivery_gen [DELIVERIES];
+  int          delivery_count = 0;
+
+  function automatic void record_delivery(int unsigned line, int unsigned gen);
+    delivery_line[delivery_count % DELIVERIES] = line;
+    delivery_gen[delivery_count % DELIVERIES] = gen;
+    delivery_count++;
+  endfunction
+
+  function automatic bit delivered(logic [31:0] haddr, logic [63:0] data);
+    int unsigned line;
+    line = int'(haddr[27:5]);
+    for (int k = delivery_count - 1; k >= 0 && k >= delivery_count - DELIVERIES; k--)
+      if (delivery_line[k % DELIVERIES] == line && flash_dword(haddr, delivery_gen[k % DELIVERIES]) === data)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic string port_name(int index);
     case (index)
       0: return "i0";
