@@ -3,7 +3,7 @@
 #   make -f tools/sim.mk sim-poppy              every test in poppy (four-state)
 #   make -f tools/sim.mk sim-verilator-config   one test, by name
 
-SIM_TESTS   ?= workload idle hits core_reset flash_reset apb_reset checks invalidate cancel contention config errors fullload
+SIM_TESTS   ?= workload idle hits core_reset flash_reset link_cancel apb_reset checks invalidate walk_end cancel contention config errors fullload
 SIM_PERIOD  ?= 1.25
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
