@@ -514,8 +514,10 @@ A reset of either domain takes the link down through the handshake in
 synchronizer: the core's request and the flash side's acknowledgement and fault. The
 crossing flops of both halves (ring pointers, epoch, acknowledgement and command FIFO
 pointers) are not cleared by the domain reset. Each side clears its own half in a clear
-step, taken only once the other side has stopped listening, so no synchronizer ever sees
-a Gray pointer jump.
+step, taken only once the other side has stopped listening. The synchronizers do see
+those jumps, and the flash side's acknowledgement follows the core's stale epoch while
+it waits for the core's clear, but neither side uses what it samples until the link is
+up again (see Crossing checks, reset-domain crossings).
 
 A flash reset raises the fault flag and drops the acknowledgement, and ``phy_cs_n`` rises
 at once. The core side drops its request and stops when it is reset, sees the fault or
