@@ -228,6 +228,21 @@ the flow, and the last column names the run or check that covers each.
        sample of it can do harm was not established.
      - make proofs (the acknowledgement's check fails, a listed miss), crossing table in
        the specification
+   * - C-6
+     - The mutant score stayed one short (25 of 30 over all modules, 26 needed), and the
+       five survivors were all described as changing no output at the pins, which is
+       not true of a broken Gray step in silicon.
+     - low
+     - Each survivor has its class. 11 is equivalent, proved by make proofs; the check's
+       own proof of it is cut off by a 20-second limit that its patience setting does not
+       raise. 27 is redundant under a design rule: in-flight entry 7 only ever holds a
+       demand miss. 24 is unobservable in zero-delay simulation and covered by the Gray
+       proof. 23 is timing that the specification leaves free. 3 changes state only while
+       the link is down on both sides, and no pin showed it. On the patched RTL of
+       release 1.1 mutant 4, which the check proved equivalent on the release RTL, joins
+       them for the same time limit.
+     - runs r012 (patience), r014 (test=walk_end and test=link_cancel, which pass and
+       catch neither 23 nor 3), r013 (the patched RTL's draw), make proofs
 
 The first review also recomputed the core area, the width of the macro row, the
 north-edge pin count, the stage budgets and the longest crossing, and found them to hold.
