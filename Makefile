@@ -204,7 +204,7 @@ SIGNOFF_FLAGS ?=
 
 # Both configurations: the release 1.0 database, then the ECO on it (release 1.1), each
 # with the project's own checks
-signoff: $(BUILD)/final.gds eco-gds
+signoff: $(BUILD)/final.gds eco-gds eco-rtl
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating check checks proofs idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
