@@ -39,11 +39,14 @@ PY
 for run in design binary; do
   engine=$rtl/ospi_flash_engine.sv
   [ $run = binary ] && engine=$out/engine_binary.sv
+  # release 1.1's link has a chip-select high time port
+  defines=
+  grep -q flash_cs_high $rtl/ospi_link.sv && defines="-D CS_HIGH_PORT"
   cat > $run.ys <<YS
 read_slang $rtl/ospi_pkg.sv $root/sim/ICGx2_ASAP7_75t_L.v $rtl/ospi_clock_gate.sv $rtl/ospi_sync.sv \
   $rtl/ospi_gray_sync.sv $rtl/ospi_link_reset.sv $rtl/ospi_tracker.sv $rtl/ospi_tracker_bank.sv \
   $rtl/ospi_fetch.sv $rtl/ospi_cmd_fifo.sv $engine $rtl/ospi_link.sv \
-  $proofs/gray_steps.sv $proofs/gray_link.sv --top gray_link_check
+  $proofs/gray_steps.sv $proofs/gray_link.sv $defines --top gray_link_check
 read_verilog -formal $proofs/gray_link_clocks.v
 hierarchy -top gray_link_clocks
 proc

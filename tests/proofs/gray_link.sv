@@ -128,6 +128,10 @@ module gray_link_check (
     .flash_addr4       (flash_addr4),
     .flash_mode_en     (flash_mode_en),
     .flash_mode_byte   (flash_mode_byte),
+`ifdef CS_HIGH_PORT
+    // release 1.1's chip-select high time, held at its reset value
+    .flash_cs_high     (4'd4),
+`endif
     .flash_cfg_ready   (flash_cfg_ready),
     .flash_load_ok     (flash_load_ok),
     .flash_ready       (flash_ready)
