@@ -10,3 +10,7 @@ r008,2026-12-20,signoff (clean checkout),46.1,0.0,8.9,0,0,5474.9,32710
 r009,2026-12-20,signoff (clean checkout),35.6,0.0,6.3,0,0,5488.8,32826
 r010,2026-12-20,signoff (clean checkout),104.4,0.0,8.6,0,0,5453.5,32658
 r011,2026-12-21,release 1.0 (clean checkout),104.4,0.0,8.6,0,0,5453.5,32658
+r012,2026-12-21,mutant check alone (patience 10 and 30),,,,,,,
+r013,2026-12-21,ECO route and layout checks (working copy),104.4,0.0,4.9,0,0,5483.5,32649
+r014,2026-12-21,bench attempts at mutants 23 and 3,,,,,,,
+r015,2026-12-21,release 1.1 ECO (clean checkout),104.4,0.0,4.9,0,0,5483.5,32649

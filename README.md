@@ -10,57 +10,103 @@ asynchronous to it. The block is flat (top module `ospi`), is timed in
 functional and scan shift modes, and is handed to chip integration as a hard
 macro, one instance per flash device.
 
-<img src="runs/r011_routed.png" width="320" alt="routed layout, run r011">
+<img src="runs/r015_routed.png" width="320" alt="routed layout of release 1.1, run r015">
 
-**Release 1.0 is not signed off.** Run r011, `make signoff
-SIGNOFF_FLAGS=--record` and `make handoff` from a clean checkout of commit
-9bd84d8, ends `SIGNOFF OPEN`: every layout, timing, DRC, LVS, power, IR,
-structure, equivalence, crossing, bench, coverage and gate-level check passes in
-both modes, and every project check passes. One item stands open in
-`signoff/pending`: the mutant check catches 25 of 30 mutants over all modules,
-where 26 are needed. The five survivors change no output at the block's pins
-(one is proved equivalent by `make proofs`, the others are argued in the r010
-record), and no better test can catch them, so the release was run without
-`--release`. The hand-off views are built from that run's database.
+**Release 1.1 is not signed off, and neither is release 1.0.** Run r015, `make
+signoff SIGNOFF_FLAGS=--record` and `make handoff` from a fresh clone of commit
+132312e (with the fixes of commits 0be0aeb and 73a6a64 for a second pass, see the run record) with an empty build folder, runs the sign-off on both databases: release 1.0's
+(configuration `ospi`) and release 1.1's, a functional ECO on it (configuration
+`ospi_eco`). Both end `SIGNOFF OPEN`: every layout, timing, DRC, LVS, power,
+IR, structure, equivalence, crossing, bench, coverage and gate-level check
+passes in both modes, and one item stands open in `signoff/pending` for each,
+the mutant score. Release 1.0 catches 25 of 30 mutants over all modules and
+release 1.1 24 of 30, where 26 are needed. What keeps each under the bar is the
+check's own proof of a mutant that is equivalent (11 in both, proved by `make
+proofs`; 4 in release 1.1, which the check proved itself on release 1.0's RTL):
+that proof is cut off by a fixed 20-second limit that the `patience` setting did
+not raise (run r012), so the row's reason starts with `tool:`, and the mutant
+that the check would draw in its place is unknown. The other survivors are
+classed in `signoff/pending` and in the design review (C-6). The release was
+run without `--release`.
+
+One of the project's own checks fails and stays in as a listed miss: the proof
+that the epoch acknowledgement crosses to the core one bit at a time (`make
+proofs`, `tests/proofs/gray_ack.sh`). A cancel and an invalidate a core cycle or
+two apart move the epoch by two within one flash period, and the idle flash
+engine acknowledges both at one edge, changing two bits of a Gray-coded count
+(design review C-5). Both releases carry it; a fix needs an ECO of its own.
+Every other own check passes on both databases. The hand-off views are built
+from release 1.1's database.
+
+## Release 1.1: the chip-select ECO
+
+Release 1.1 adds CS_HIGH, TIMING bits 27:24, the least number of flash cycles
+with `phy_cs_n` 1 between two commands that are not held (reset 4, 20 ns at
+200 MHz; release 1.0 gave one cycle). The interface document's Chip-select
+high time gives the rules. The change was made as a functional ECO on release
+1.0's routed database (`flow/eco.mk`, `flow/eco.tcl`): the RTL and bench
+patches in `eco/` are applied to copies under `build/eco`, the patched RTL is
+synthesized with the release's settings, `scripts/eco_patch.py` brings the
+changed registers' fan-in cones into the database, and the release's own route,
+final and GDS stages follow. Ports, pins, pin order, outline and every placed
+cell of release 1.0 are unchanged (the frozen check).
+
+| ECO figure (run r015) | Goal | Result |
+|---|---|---|
+| Cells added (433 copied gates, 16 registers, buffers) | 561 | 482 |
+| Cells removed (old gates that drove nothing) | 282 | 255 |
+| Cells resized | 45 | 0 |
+| Start cells moved | 0 | 0 |
+| Nets rerouted | 1,653 | 1,230 |
+
+The goals follow from the patch's own estimate by fixed factors
+(`signoff/ospi_eco.toml`). Setup slack stays +104.4 ps and hold slack goes from
++8.6 ps to +4.9 ps; the idle ratio stays 7.22% of full load (15.21% to
+15.47% of the workload run, whose commands now wait four cycles between them).
+The APB chain grows from 267 to 275 flops and one flash chain from 424 to 432.
+Run r013 records the ECO's trials, three of them failed.
 
 ## Targets and results
 
-Figures are from run r011 (commit 9bd84d8). Figures marked *estimate* rest
-on the typical-only views of the memory macros.
+Figures are from run r015, release 1.1's database, unless marked 1.0. Figures
+marked *estimate* rest on the typical-only views of the memory macros.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Setup slack, both modes, SS/TT/FF, extracted | 0 ps | +104.4 ps | sign-off |
-| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +8.6 ps | sign-off |
+| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +4.9 ps (1.0: +8.6 ps) | sign-off |
 | Core tree insertion, unscheduled core_clk flops | 350 ps | 265.5 ps | schedule check |
 | Skew among unscheduled core_clk flops | 80 ps | 35.6 ps | schedule check |
 | Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups, worst 8.1 ps | schedule check |
-| Hold buffers, share of standard-cell area | 8% | 2.24% | cell check |
-| SLVT share of cells | 28% | 4.53% | cell check |
+| Hold buffers, share of standard-cell area | 8% | 2.23% (1.0: 2.24%) | cell check |
+| SLVT share of cells | 28% | 4.55% (1.0: 4.53%) | cell check |
 | Idle power against full load (standard cells) | 15% | 7.22% | idle power check |
 | Static IR drop per rail | 3% | 1.02% (estimate) | sign-off |
 | Die area (outline goal) | 35,316 um2 | 35,315 um2 | sign-off |
-| Utilization at the start of placement | 53% | 53.5% | floorplan check |
-| Longest scan chain against the mean | 10% | +3.6% (425 flops) | floorplan check |
+| Utilization at the start of placement (1.0) | 53% | 53.5% | floorplan check |
+| Longest scan chain against the mean | 10% | +5.1% (432 flops; 1.0: +3.6%) | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7 | floorplan check |
 | Hit latency, first beat after address phase | 5 cycles | 5 | testbench |
 | Hit burst, cycles per beat | 1.0 | 1.000 | testbench |
 | Flash cycles per line, continuous burst | 16 | 16.00 | testbench |
-| RTL line and branch coverage | 90% | 99.2% and 98.0% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 83.3% (open) and 80% | sign-off |
+| RTL line and branch coverage | 90% | 99.3% and 98.0% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 80.0% (open) and 75%; 1.0: 83.3% (open) and 80% | sign-off |
 
 The three exit criteria of the requirements stand as follows. Sign-off passes in
-both modes except the mutant score above. The schedule table
+both modes for both releases except the mutant score above. The schedule table
 ([doc/schedule.rst](doc/schedule.rst)) shows every intended and achieved offset
-within 20 ps, with at least 11.9 ps to spare. The hold-buffer share (2.24%) and
-the idle ratio (7.22% of full load, 15.21% of the flash-bound workload run) are
-within target.
+within 20 ps, with at least 11.9 ps to spare; the ECO touches no core_clk
+register, and each group's achieved offset on release 1.1's database lies within
+0.3 ps of release 1.0's. The
+hold-buffer share (2.23%) and the idle ratio (7.22% of full load) are within
+target.
 
 The core is 224.748 um by 149.850 um (33,678.5 um2), fixed at the RTL freeze,
-with 32,658 cells after synthesis and 12,874 um2 of macros. Power at full load
-is 59.4 mW at TT in the sign-off's power check, 51.6 mW of it in the macros
-(*estimate*); [doc/power.rst](doc/power.rst) gives the breakdown and the
-project's own figures.
+with 32,658 cells after synthesis of release 1.0 (32,649 for 1.1's RTL) and
+12,874 um2 of macros. Power at full load is 59.4 mW at TT in the sign-off's
+power check, 51.6 mW of it in the macros (*estimate*);
+[doc/power.rst](doc/power.rst) gives the breakdown and the project's own
+figures.
 
 What the sign-off command notes that it left out or estimated:
 
@@ -78,9 +124,13 @@ What the sign-off command notes that it left out or estimated:
   LEF's spacing, not to the rule's.
 - Crossings are checked for structure only; those inside the prefetch macro are
   not seen, and the shift mode is not searched. The reset and scan pins are
-  timed by their maximum delays alone.
+  timed by their maximum delays alone. The project's proofs cover the Gray
+  coding of the counts that cross (see above).
 - Equivalence and RTL checks compare with `scan_en` and `test_mode` at 0 and
   leave the scan outputs out.
+- The run's clone had no copy of the locked limits beside it, so its lock check
+  had nothing to compare; `signoff run ... --only lock` passed for both
+  configurations in the working copy of the same commit.
 
 ## Building and testing
 
@@ -91,8 +141,11 @@ holds every result and starts empty.
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch, with timing at SS |
 | `make final gds` | clock trees, routing, timing at SS and FF on extracted wires, and the GDS |
-| `make signoff` | the whole sign-off and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per mode and corner checked against flat timing, netlist, SPEF, SDC per mode, schedule, chains and power report |
+| `make signoff` | the whole sign-off and the project's own checks, for release 1.0's database and for release 1.1's ECO on it |
+| `make eco` | release 1.1: the patched RTL, its synthesis, the ECO on release 1.0's routed database, route, final timing and GDS under `build/eco` |
+| `make eco-checks` | the project's own checks on release 1.1's database |
+| `make handoff` | release 1.1's views: GDS, LEF, Liberty per mode and corner checked against flat timing, netlist, SPEF, SDC per mode, schedule, chains and power report (`make handoff-1.0` for release 1.0's) |
+| `make proofs` | the refill-gate equivalence and the Gray steps of every count that crosses a domain |
 | `make power-report RUN=rNNN` | the power report from a sign-off run's checks |
 | `make sim-verilator` | every testbench run in Verilator |
 | `make ci` | the test command: what continuous integration runs (`.ci/run`) |
@@ -107,9 +160,11 @@ OpenROAD, KLayout and rumur.
 ## Verification
 
 The testbench (`tb/`) is written from the interface specification and has
-thirteen tests in twelve bench entries: workload, idle, hits, core_reset,
-flash_reset, apb_reset with checks, invalidate, cancel, contention, config,
-errors and fullload. All pass in Verilator and in the four-state simulator. The
+fifteen tests in twelve bench entries: workload, idle, hits, core_reset,
+flash_reset with link_cancel, apb_reset with checks, invalidate with walk_end,
+cancel, contention, config, errors and fullload. Release 1.1's bench patch adds
+a chip-select gap monitor to every test and the cs_high test, beside config.
+All pass in Verilator and in the four-state simulator, on both releases' RTL. The
 fullload test builds full load as the specification defines it, and the
 sign-off's power and IR-drop analysis takes its steady window. The protocol
 models (`model/`) check the flash link and the lookup pipeline. A Python
@@ -124,8 +179,9 @@ hold-buffer shares (`scripts/check_cells.py`), the clock skew schedule with each
 group's balance point (`scripts/check_skew.py`), setup and hold into every clock
 gate's enable (`scripts/check_gating.py`), the idle power ratio
 (`scripts/check_idle_power.py`), the hand-off models against flat timing
-(`scripts/check_models.py`) and an equivalence proof for one surviving mutant
-(`tests/proofs/`). Each is seen to fail on a bad input under `tests/cases/` or
+(`scripts/check_models.py`), an equivalence proof for one surviving mutant and
+proofs that every Gray-coded count that crosses a domain steps one bit at a
+time (`tests/proofs/`). Each is seen to fail on a bad input under `tests/cases/` or
 in its own script. The design is flat, so the sign-off command's own timing is
 the flat timing.
 
