@@ -1357,8 +1357,8 @@ about 8.5 us. The chains take the scan pins from west to east.
 
 Release 1.1 adds 16 flops by a functional ECO, and the ECO stage puts each on the nearest
 leaf of its own clock and into that leaf's chain, after a neighbour: the APB chain grows
-to 275 and flash chain 1 to 432. The core and flash chains then lie within 378.2 to 462.3
-flops around their mean of 420.3, and the longest is 5.1% over the mean of all 16 (411.2),
+to 275 and flash chain 1 to 432. Every core and flash chain then lies within 10% of their
+mean of 420.3 flops (378.2 to 462.3), and the longest is 5.1% over the mean of all 16 (411.2),
 so a pattern shifts in about 4.3 us. The table gives release 1.0's lengths, with 1.1's
 where they differ.
 
