@@ -8,15 +8,16 @@
 # pass here would hold for that setting only.
 #
 # Edges with the link down are left out. The flash side clears its half first and then
-# waits, with flash_up 0, while its acknowledgement follows the core's stale epoch until
-# the core clears its own half, so the acknowledgement jumps there by design. The core
-# does not use it until the link is up again.
+# waits, with flash_up 0, for the core to clear its own half. In release 1.0 its
+# acknowledgement follows the core's stale epoch meanwhile and jumps there by design; the
+# core does not use it until the link is up again.
 #
-# The check fails on the released RTL. A demand miss cancels while a speculative entry
+# The check fails on release 1.0's RTL. A demand miss cancels while a speculative entry
 # exists, and an invalidate cancels again a core cycle or two later, within one flash
 # period. The flash side samples the epoch going from e to e + 2, and the idle engine
 # acknowledges e + 2 at one edge, which changes two bits. The trace is kept as trace.vcd
-# and printed in short.
+# and printed in short. Release 1.1 steps the acknowledgement one count an edge and holds
+# it while the link is down, and the check passes there.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/proofs/gray_ack}
@@ -71,7 +72,7 @@ rm -f design.aiw binary.aiw
 for run in design binary; do
   result=$(yosys-abc -c "read_aiger $run.aig; bmc3 -F 160 -T 300; write_cex -a $run.aiw" | grep -E 'asserted|No output' | tail -1)
   case "$result" in
-    *asserted*) ;;
+    *"was asserted"*) ;;
     *) result=$(yosys-abc -c "read_aiger $run.aig; pdr -T 300" | tail -1);;
   esac
   echo "gray ack: $run: $result"
@@ -147,11 +148,11 @@ fi
 
 echo "gray ack: $(($(date +%s) - start)) s"
 case "$binary_result" in
-  *asserted*) ;;
+  *"was asserted"*) ;;
   *) echo "gray ack: FAIL, the binary copy was not refuted"; exit 1;;
 esac
 case "$design_result" in
   *"Property proved"*) echo "gray ack: PASS";;
-  *asserted*) echo "gray ack: FAIL, the acknowledgement changes two bits in one edge, see $out/trace.vcd"; exit 1;;
+  *"was asserted"*) echo "gray ack: FAIL, the acknowledgement changes two bits in one edge, see $out/trace.vcd"; exit 1;;
   *) echo "gray ack: FAIL, undecided"; exit 1;;
 esac

@@ -16,9 +16,10 @@
 # counts again only after the APB side has echoed the flag low. That order is not proved
 # here.
 #
-# The acknowledgement is loaded from the synchronized epoch, so its proof here assumes that
-# the epoch equals it or leads it by one at every edge outside a clear. gray_ack.sh checks
-# the acknowledgement on the whole link instead, where that does not hold.
+# In release 1.0 the acknowledgement is loaded from the synchronized epoch, so its proof
+# here assumes that the epoch equals it or leads it by one at every edge outside a clear.
+# gray_ack.sh checks the acknowledgement on the whole link instead, where that does not
+# hold. Release 1.1 steps it one count an edge, and gray_ack.sh proves it there.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/proofs/gray_counts}
@@ -82,7 +83,7 @@ YS
     *) echo "gray $name: FAIL, not proved"; status=1; return;;
   esac
   case "$bad" in
-    *asserted*) ;;
+    *"was asserted"*) ;;
     *) echo "gray $name: FAIL, the binary copy was not refuted"; status=1; return;;
   esac
   echo "gray $name: PASS in $(($(date +%s) - start)) s"

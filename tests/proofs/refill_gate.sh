@@ -53,5 +53,5 @@ bad=$(yosys-abc -c "read_aiger miter_bad.aig; pdr -T 300" | tail -1)
 echo "refill gate proof: mutant miter: $good"
 echo "refill gate proof: bad miter: $bad"
 case "$good" in *"Property proved"*) ;; *) echo "refill gate proof: FAIL, not proved"; exit 1;; esac
-case "$bad" in *asserted*) ;; *) echo "refill gate proof: FAIL, the bad miter was not refuted"; exit 1;; esac
+case "$bad" in *"was asserted"*) ;; *) echo "refill gate proof: FAIL, the bad miter was not refuted"; exit 1;; esac
 echo "refill gate proof: PASS"
