@@ -401,10 +401,21 @@ The epoch crosses to the flash domain as a Gray-coded count, so two cancels in o
 cycle move it by two and neither is lost. When the engine sees a new epoch while a
 speculative command runs, it raises ``phy_cs_n`` at the next edge, about two to three
 flash cycles after the core changed the epoch. It then waits, deselected, until every
-clocked beat has returned from the PHY, rolls back the partly written slot, and only then
-returns the epoch as its acknowledgement, also Gray-coded. It never acknowledges at the
-same edge as a completion. Speculative commands of an older epoch are discarded when they
-are popped, and a demand command is never ended early.
+clocked beat has returned from the PHY and rolls back the partly written slot. Only then
+does its acknowledgement, also Gray-coded, move on. The engine's start, its drop of a
+stale command, its hold of a CONT read and its early end all compare the synchronized
+epoch, never the acknowledgement.
+
+The acknowledgement counts up by one, modulo 16, at each quiet flash edge until it
+equals the synchronized epoch. An edge is quiet when the link is up, no speculative
+command runs, the engine is neither ending nor draining a command, and no line completes
+at that edge or at the one before (``line_done``, and the completion pointer equal to the
+receive pointer). Its Gray copy therefore changes in one bit at an edge, and each count
+of lead costs one quiet flash cycle. Release 1.0 loads the acknowledgement with the
+synchronized epoch at a quiet edge instead, so it jumps by two when the epoch has moved
+by two, and its Gray copy then changes two bits at one edge (see `Crossing checks`_).
+Speculative commands of an older epoch are discarded when they are popped, and a demand
+command is never ended early.
 
 Ring
 ~~~~
@@ -439,11 +450,17 @@ line that is fetched speculatively, behind a ring of unread prefetches, would wa
 ever (see `Protocol models`_). A PENDING line buffer repeats its lookup on every ``wake``
 until its line arrives, so every demand slot is consumed.
 
-Only equality of epochs is used. Because a probe is recorded only once the flash side has
-acknowledged the current epoch, the epoch leads the acknowledgement by at most two steps
-(one cancel and one invalidate), and four bits are ample. A one-bit toggle is not enough,
-because a cancel and an invalidate in one flash cycle would bring it back to the value
-that the flash side holds.
+Only equality of epochs is used, so a lead of the epoch over the acknowledgement under 16
+counts is safe. The epoch counts on at a cancel, which needs a speculative in-flight
+entry, and at the first step of an invalidate. A probe is raised only while the flash
+side has acknowledged the current epoch, but a probe already in the lookup pipeline at a
+cancel is still recorded after it, and the next demand miss cancels again. An invalidate
+waits in its second step until the flash side has acknowledged. With the link up, the
+whole-link check of `Crossing checks`_ found the epoch leading the flash side's
+acknowledgement by three (a cancel, a probe recorded after it, a second cancel and an
+invalidate's), on release 1.0's RTL and on release 1.1's. No upper bound is proved. A
+one-bit toggle is not enough, because a cancel and an invalidate in one flash cycle would
+bring it back to the value that the flash side holds.
 
 Flash engine
 ~~~~~~~~~~~~
@@ -491,7 +508,8 @@ then works through these steps:
    misses (``flight_room`` is 0). A miss that is in L3 at that point or later is not
    recorded, and its port replays on a later wake.
 #. It waits until no demand entry is in flight, no miss is being recorded, the flash side
-   has acknowledged the epoch and no completed slot is still being taken in. Demand lines
+   has acknowledged the epoch and no completed slot is still being taken in, or until the
+   link is down, when the ring and the in-flight table are emptied anyway. Demand lines
    that land meanwhile are installed and returned to their ports.
 #. It drops every completed slot and raises ``wake``.
 #. It waits until no slot is marked as installing, so that a started install finishes,
@@ -515,9 +533,18 @@ synchronizer: the core's request and the flash side's acknowledgement and fault.
 crossing flops of both halves (ring pointers, epoch, acknowledgement and command FIFO
 pointers) are not cleared by the domain reset. Each side clears its own half in a clear
 step, taken only once the other side has stopped listening. The synchronizers do see
-those jumps, and the flash side's acknowledgement follows the core's stale epoch while
-it waits for the core's clear, but neither side uses what it samples until the link is
-up again (see Crossing checks, reset-domain crossings).
+those jumps, but neither side uses what it samples until the link is up again (see
+Crossing checks, reset-domain crossings).
+
+The epoch acknowledgement holds while the link is down, the flash side's clear sets it to
+zero, and it counts again only once the link is up. The flash side's link-up flag rises
+only after the flash side has seen the core's request, and the core clears its
+epoch before it requests the link (see below), so by then the flash side's synchronized
+epoch is the core's epoch after its clear. An invalidate may still count that epoch on
+before the link is up, and the acknowledgement then catches up one count a quiet edge.
+No command of an older epoch exists at that point, since both sides have emptied their
+queues. In release 1.0 the acknowledgement follows the core's stale epoch while the flash
+side waits for the core's clear, and jumps.
 
 A flash reset raises the fault flag and drops the acknowledgement, and ``phy_cs_n`` rises
 at once. The core side drops its request and stops when it is reset, sees the fault or
@@ -528,7 +555,9 @@ install is reading the prefetch macro. It then clears its half for eight core cy
 longer than one flash cycle, so that the flash side samples cleared pointers before it
 can see a new request, and requests the link again. The flash side clears its half in
 the flash cycle after it sees the request fall, and acknowledges a new request only with
-``flash_cfg_ready`` 1, that is once its shadow has reloaded. ``flash_ready`` is the
+``flash_cfg_ready`` 1, that is once its shadow has reloaded. At power-on the flash side
+starts in its fault step and the core's request is low, so the flash side's clear always
+comes before the first link-up. ``flash_ready`` is the
 acknowledged state of the link.
 
 Stream trackers
@@ -628,7 +657,9 @@ line is taken as evicted at once), the beats within a line, the critical beat an
 command phases, configuration loads, tracker behaviour (a probe may be made for any line
 whenever the rules allow), resets of both sides at once, and a reset and an invalidate in
 one run. Its invalidate run checks invariants and stuck states but not liveness, whose
-pass alone takes longer than five minutes.
+pass alone takes longer than five minutes. It loads the acknowledgement with the epoch, as
+release 1.0 does, and counts the epoch modulo 3, so it cannot show the lead of three that
+the whole-link check found (see `Cancel`_).
 
 The pipeline model leaves out line buffers and bursts, beat parity errors and their
 scrub, tag errors seen on one read only, the tracker algorithm, epochs and late
@@ -644,7 +675,7 @@ Rules the models forced
 
 These rules were added to the sequencer and flash engine because of the models:
 
-* A probe is recorded only while the flash side has acknowledged the current epoch. The
+* A probe is raised only while the flash side has acknowledged the current epoch. The
   first link run found the epoch running ahead of the flash side without bound, through
   repeated probes and cancels, until a cancelled command's epoch looked current.
 * A port lookup covered by a speculative entry marks it waited, and the ring drop fires
@@ -864,9 +895,11 @@ not the behaviour that its scheme relies on. The table gives every crossing of t
 configuration, grouped as the configuration groups them, and what checks the rest.
 ``make proofs`` proves, from any state after a clear and with every other input and clock
 free, that each Gray count changes in at most one bit at an edge of its clock, and it
-refutes a copy of each count loaded in binary. The epoch acknowledgement is loaded from the
-synchronized epoch, so it is checked instead on the whole link from power-on, with both
-clocks at their specified periods.
+refutes a copy of each count loaded in binary. Its proof of the epoch acknowledgement
+assumes that the synchronized epoch equals the acknowledgement or leads it by one, so the
+acknowledgement is checked again on the whole link from power-on, with both clocks at
+their specified periods, at every flash edge with the link up. That check passes on
+release 1.1's RTL and fails on release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -887,10 +920,11 @@ clocks at their specified periods.
        ``ack_gray`` of ``u_link.u_engine``, and ``core_gray`` of
        ``u_config.u_parity_events`` and ``u_config.u_tag_events``
      - ``synchroniser``
-     - ``make proofs`` proves the one-bit steps of every count except ``ack_gray``, whose
-       check fails. A cancel and an invalidate a core cycle or two apart move the epoch by
-       two within one flash period, and the idle engine acknowledges both at one edge,
-       which changes two bits. The proofs leave out the clears of the link counts, which
+     - ``make proofs`` proves the one-bit steps of every count. ``ack_gray`` is proved
+       on release 1.1's RTL and fails on release 1.0's. There a cancel and an invalidate a
+       core cycle or two apart move the epoch by two within one flash period, and the idle
+       engine acknowledges both at one edge, which changes two bits. The proofs leave out
+       the clears of the link counts, which
        +test=core_reset and +test=flash_reset run, and the return of an event count to
        zero at a core reset, which no test runs with a nonzero count.
    * - Handshake levels ``request``, ``acknowledge``, ``fault`` and ``flash_up`` of
@@ -927,9 +961,9 @@ clocks at their specified periods.
    * - Reset-domain crossings
      -
      - The link counts are cleared by the handshake, each side while the other is down
-       (see `Link reset`_). While the flash side waits for the core's clear, its
-       acknowledgement follows the core's stale epoch and jumps, and the core ignores it
-       until the link is up. +test=core_reset and +test=flash_reset run these clears. The
+       (see `Link reset`_). In release 1.0, while the flash side waits for the core's
+       clear, its acknowledgement follows the core's stale epoch and jumps, and the core
+       ignores it until the link is up. From release 1.1 it holds at zero. +test=core_reset and +test=flash_reset run these clears. The
        link model checks their order at the level of messages (see `Protocol models`_),
        and nothing checks it on the RTL.
    * - Reconvergence

@@ -213,7 +213,26 @@ diff -ru a/rtl/ospi_flash_engine.sv b/rtl/ospi_flash_engine.sv
    // The shadow may load in the same edge as a start, so the command keeps its own copy.
    always_ff @(posedge gclk) begin
      if (start | follow) begin
-@@ -384,6 +400,7 @@
+@@ -340,12 +356,15 @@
+   end
+ 
+   // Completion follows the last word's macro write by one edge. The epoch acknowledge
+-  // waits for a quiet edge so that it never overtakes a completion.
++  // waits for a quiet edge so that it never overtakes a completion. It steps one count
++  // an edge towards the synchronized epoch, so that its Gray copy changes in one bit
++  // even where the epoch has moved by two or more, and it holds while the link is down,
++  // so that it stays at the cleared value until the core's cleared epoch has arrived.
+   always_comb begin
+     ack_next = ack;
+-    if ((epoch != ack) & ~(running & ~demand) & (state != DRAIN) & ~abort
++    if (link_up & (epoch != ack) & ~(running & ~demand) & (state != DRAIN) & ~abort
+         & (complete == receive) & ~line_done) begin
+-      ack_next = epoch;
++      ack_next = ack + 4'd1;
+     end
+   end
+ 
+@@ -384,6 +403,7 @@
                | (complete != receive)
                | line_done
                | (epoch != ack)

@@ -103,6 +103,7 @@ except = [
   "_46362_",
   "_46363_",
   "_46365_",
+  "_46431_",
   "_46432_",
   "_46433_",
   "_46434_",
@@ -124,11 +125,15 @@ except = [
   "_47046_",
   "_47113_",
   "_47181_",
+  "_47249_",
+  "_47250_",
   "_47251_",
   "_48160_",
   "_48161_",
   "_48162_",
   "_48164_",
+  "_48166_",
+  "_48167_",
   "_48168_",
   "_48169_",
   "_52006_",
@@ -181,17 +186,50 @@ except = [
   "_52110_",
   "_52111_",
   "_52113_",
+  "_52118_",
+  "_52121_",
   "_52226_",
-  "_52236_",
   "_52250_",
   "_52251_",
   "_56002_",
   "_56003_",
   "_56004_",
   "_56005_",
+  "_57351_",
+  "_57354_",
+  "_57355_",
+  "_57356_",
+  "_57357_",
+  "_57358_",
+  "_57359_",
+  "_57360_",
+  "_57361_",
+  "_57362_",
+  "_57363_",
+  "_57364_",
+  "_57365_",
+  "_57369_",
+  "_57370_",
+  "_57371_",
+  "_57372_",
+  "_57373_",
+  "_57374_",
+  "_57375_",
+  "_57377_",
+  "_57378_",
+  "_57379_",
+  "_57380_",
+  "_57381_",
+  "_57382_",
+  "_57383_",
+  "_57384_",
+  "_57385_",
+  "_57386_",
+  "_57387_",
   "_60006_",
   "_60007_",
   "_60008_",
+  "_60009_",
   "_60023_",
   "_60024_",
   "_60025_",
@@ -271,26 +309,32 @@ except = [
   "rebuffer6534",
   "rebuffer6535",
   "rebuffer6536",
+  "remap6690",
+  "remap6691",
 # ECO-EXCEPT-END
 ]
 
 # The ECO's own targets, from the estimate that scripts/eco_patch.py writes from the edits
-# alone, before the ECO stage runs (make eco-patch, in build/eco/flow/patch.txt): 449 cells
-# added (433 copied gates and 16 registers), 256 cells freed and 1,102 nets touched.
+# alone, before the ECO stage runs (make eco-patch, in build/eco/flow/patch.txt): 459 cells
+# added (443 copied gates and 16 registers), 296 cells freed and 1,152 nets touched.
 # Added cells may grow by a quarter for repair buffers, removed cells by a tenth, resized
 # cells stay under a tenth of the added ones, start cells never move, and the router may
-# rewire half as many neighbouring nets again as the edits touch.
+# rewire half as many neighbouring nets again as the edits touch. Each figure is rounded
+# to the nearest cell or net. Release 1.1's first patch, the chip-select high time alone
+# (runs r013 and r015), gave 449, 256 and 1,102 and goals of 561, 282, 45, 0 and 1,653 by
+# the same rule. The epoch acknowledgement's one-step fix enlarged the patch, and these
+# goals were set again from its estimate before the ECO stage ran on it.
 [[goal]]
 figure = "cells_added"
-max = 561
+max = 574
 
 [[goal]]
 figure = "cells_removed"
-max = 282
+max = 326
 
 [[goal]]
 figure = "cells_resized"
-max = 45
+max = 46
 
 [[goal]]
 figure = "cells_moved"
@@ -298,7 +342,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1653
+max = 1728
 
 [[mode]]
 name = "func"
