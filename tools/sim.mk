@@ -8,10 +8,13 @@ SIM_PERIOD  ?= 1.25
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
 SIM_DIR     ?= build/tb
+SIM_RTL_DIR ?= rtl
+SIM_TB_DIR  ?= tb
+SIM_DEFINES ?=
 
-SIM_RTL   = rtl/ospi_pkg.sv $(filter-out rtl/ospi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL   = $(SIM_RTL_DIR)/ospi_pkg.sv $(filter-out $(SIM_RTL_DIR)/ospi_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
 SIM_MODELS = $(sort $(wildcard sim/*.v))
-SIM_BENCH = tb/ospi_tb_pkg.sv $(filter-out tb/ospi_tb_pkg.sv tb/ospi_tb.sv,$(sort $(wildcard tb/*.sv))) tb/ospi_tb.sv
+SIM_BENCH = $(SIM_TB_DIR)/ospi_tb_pkg.sv $(filter-out $(SIM_TB_DIR)/ospi_tb_pkg.sv $(SIM_TB_DIR)/ospi_tb.sv,$(sort $(wildcard $(SIM_TB_DIR)/*.sv))) $(SIM_TB_DIR)/ospi_tb.sv
 SIM_FILES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_BIN   = $(SIM_DIR)/obj/Vospi_tb
 
@@ -27,7 +30,7 @@ sim-files: $(SIM_DIR)/files.f
 $(SIM_BIN): $(SIM_FILES)
 	@rm -rf $(SIM_DIR)/obj
 	@mkdir -p $(SIM_DIR)/obj
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) $(SIM_DEFINES) \
 	  --top-module ospi_tb -Mdir $(SIM_DIR)/obj $(SIM_FILES) > $(SIM_DIR)/verilator_build.log 2>&1
 
 sim-verilator: $(SIM_BIN)
@@ -56,3 +59,19 @@ sim-poppy: $(SIM_DIR)/files.f
 sim-poppy-%: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/poppy
 	poppy sim -f $(SIM_DIR)/files.f --top ospi_tb --seed $(SIM_SEED) +test=$* +period_ns=$(SIM_PERIOD) | tee $(SIM_DIR)/poppy/$*.log
+
+# The bench's internal monitors (one-bit steps of every Gray count that crosses, still
+# holding registers in the configuration crossing) reach inside the design, which the
+# sign-off's bench may not, since it also runs on netlists. They are compiled only with
+# OSPI_INTERNAL_CHECKS, here over every run of the design's bench.
+MONITOR_DESIGN ?= design.json
+MONITOR_DIR    ?= build/monitors
+MONITOR_RUNS    = $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('$(MONITOR_DESIGN)'))['bench']['plusargs']))")
+
+.PHONY: monitors
+monitors:
+	@rm -rf $(MONITOR_DIR)
+	@test -n "$(MONITOR_RUNS)" || { echo "monitors: no runs in $(MONITOR_DESIGN)"; exit 1; }
+	@$(MAKE) --no-print-directory -f tools/sim.mk sim-verilator SIM_DIR=$(MONITOR_DIR) SIM_RTL_DIR=$(SIM_RTL_DIR) \
+	  SIM_TB_DIR=$(SIM_TB_DIR) SIM_DEFINES=+define+OSPI_INTERNAL_CHECKS SIM_TESTS="$(MONITOR_RUNS)" \
+	  && echo "monitors: PASS" || { echo "monitors: FAIL, logs in $(MONITOR_DIR)/logs"; exit 1; }
