@@ -73,6 +73,7 @@
       "tb/ospi_tb_ahb_master.sv",
       "tb/ospi_tb_apb_master.sv",
       "tb/ospi_tb_flash.sv",
+      "tb/ospi_tb_gray.sv",
       "tb/ospi_tb.sv"
     ],
     "inc": [],

@@ -74,6 +74,7 @@
       "build/eco/tb/ospi_tb_apb_master.sv",
       "build/eco/tb/ospi_tb_cs_high.sv",
       "build/eco/tb/ospi_tb_flash.sv",
+      "build/eco/tb/ospi_tb_gray.sv",
       "build/eco/tb/ospi_tb.sv"
     ],
     "inc": [],
@@ -88,7 +89,7 @@
       "+test=flash_reset,link_cancel",
       "+test=apb_reset,checks",
       "+test=invalidate,walk_end",
-      "+test=cancel",
+      "+test=cancel,epoch_steps",
       "+test=contention",
       "+test=config,cs_high",
       "+test=errors",

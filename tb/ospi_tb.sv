@@ -106,6 +106,8 @@ module ospi_tb;
     .irq(irq)
   );
 
+  ospi_tb_gray u_gray ();
+
   ospi_tb_flash u_flash (
     .clk(flash_clk), .rst_n(flash_rst_n), .core_rst_n(core_rst_n), .cs_n(phy_cs_n), .sck_en(phy_sck_en),
     .dq_oe(phy_dq_oe), .dq_out(phy_dq_out), .dq_in(phy_dq_in), .dq_in_valid(phy_dq_in_valid)
@@ -322,6 +324,37 @@ module ospi_tb;
     end
     cfg_prev_ok = 1'b0;
   endtask
+
+`ifdef OSPI_INTERNAL_CHECKS
+  // The shadows take the holding registers of the configuration crossing over
+  // datapath-only paths, so each holding register stays still from the rise of its
+  // request until the acknowledgement is back on the APB side.
+  bit          core_holding = 1'b0;
+  bit          flash_holding = 1'b0;
+  logic [3:0]  core_held;
+  logic [46:0] flash_held;
+
+  function automatic logic [46:0] flash_hold();
+    return {dut.u_config.u_sync.flash_hold_opcode, dut.u_config.u_sync.flash_hold_dummy,
+            dut.u_config.u_sync.flash_hold_addr4, dut.u_config.u_sync.flash_hold_mode_en,
+            dut.u_config.u_sync.flash_hold_mode_byte};
+  endfunction
+
+  always @(posedge apb_clk) begin
+    bit watch;
+    watch = test_mode === 1'b0 && !pins_unchecked;
+    if (watch && core_holding && dut.u_config.u_sync.core_hold !== core_held)
+      fail($sformatf("core holding register went from %h to %h before its acknowledgement returned",
+                     core_held, dut.u_config.u_sync.core_hold));
+    if (watch && flash_holding && flash_hold() !== flash_held)
+      fail($sformatf("flash holding registers went from %h to %h before their acknowledgement returned",
+                     flash_held, flash_hold()));
+    if (!core_holding) core_held = dut.u_config.u_sync.core_hold;
+    if (!flash_holding) flash_held = flash_hold();
+    core_holding = watch && dut.u_config.u_sync.core_req === 1'b1 && dut.u_config.u_sync.core_ack_sync !== 1'b1;
+    flash_holding = watch && dut.u_config.u_sync.flash_req === 1'b1 && dut.u_config.u_sync.flash_ack_sync !== 1'b1;
+  end
+`endif
 
   task automatic check_counters(int tag, int parity);
     u_apb.idle(8);
@@ -1763,6 +1796,23 @@ module ospi_tb;
         set_stop(1'b1);
       end
     join
+
+    // writes while APPLY_BUSY is 1 wait for a later APPLY
+    cfg = '{opcode: 32'hC3A5_5A3C, dummy: 5'd6, addr4: 1'b1, mode_en: 1'b1, mode_byte: 8'h69};
+    u_apb.write(REG_OPCODE, cfg.opcode);
+    u_apb.write(REG_TIMING, timing_word(cfg));
+    cfg_prev = cfg_cur;
+    cfg_cur = cfg;
+    cfg_prev_ok = 1'b1;
+    u_apb.write(REG_CTRL, 32'h1);
+    u_apb.write(REG_PREFETCH, 32'h0);
+    u_apb.write(REG_OPCODE, 32'h0F1E_2D3C);
+    u_apb.write(REG_TIMING, timing_word(CFG_RESET));
+    wait_status(32'h1, 32'h0);
+    cfg_prev_ok = 1'b0;
+    u_apb.check(REG_OPCODE, 32'h0F1E_2D3C);
+    port_random(2, 20, 32'h00c3_0000, 512, 10);
+    apply(cfg, 4'hF);
     check_counters(0, 0);
   endtask
 
