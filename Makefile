@@ -206,7 +206,7 @@ SIGNOFF_FLAGS ?=
 # with the project's own checks
 signoff: $(BUILD)/final.gds eco-gds eco-rtl
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory -k skew gating check checks proofs idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(MAKE) --no-print-directory -k skew gating check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  exit $$status

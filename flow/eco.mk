@@ -67,7 +67,7 @@ eco eco-gds: $(ECO_BUILD)/grouted.def
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256 $(ECO_BUILD)/final.gds
 
 # every own check on the ECO's database: schedule, gating, floorplan and scan, four-state
-# run, cell shares, scan shift, the proofs and the idle ratio
+# run, cell shares, scan shift, the proofs, the bench's internal monitors and the idle ratio
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256
 
 .PHONY: eco-checks
@@ -80,6 +80,8 @@ eco-checks: eco-gds eco-rtl
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO)/checks CHECKS_RTL="$(ECO_RTL_SOURCES)" \
 	  CELLS_DEF=$(ECO_BUILD)/final.def SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory proofs PROOF_RTL=$(CURDIR)/$(ECO)/rtl PROOF_OUT=$(CURDIR)/$(ECO)/proofs || status=1; \
+	$(MAKE) --no-print-directory monitors SIM_RTL_DIR=$(ECO)/rtl SIM_TB_DIR=$(ECO)/tb MONITOR_DESIGN=eco/design.json \
+	  MONITOR_DIR=$(ECO)/monitors || status=1; \
 	$(MAKE) --no-print-directory idle-ratio POWER=$(ECO)/power POWER_STAGES=$(ECO_BUILD) POWER_BENCH=$(ECO)/tb || status=1; \
 	exit $$status
 
