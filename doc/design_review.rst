@@ -331,3 +331,93 @@ early end, the first command after a flash or core reset, an APPLY that raises o
 CS_HIGH during a gap, the engine's clock gate during a gap, the held continuous read, the
 reset values in the register, holding register and flash shadow, and the timing and
 gating rules of the new paths.
+
+Release 1.1 review, epoch acknowledgement
+-----------------------------------------
+
+Release 1.1 also steps the epoch acknowledgement one count an edge (C-5). The change
+reaches the flash engine and a crossing, so it was given to another reviewer who had no
+part in it, with only the requirements, the specification and the change. The reviewer
+found no case where the stepped acknowledgement is wrong while the link is up, and found
+the one-bit step to hold at every edge but a clear. A-1 to A-10 are its findings. The
+reviewer could not see the RTL outside the change, so A-6, A-7, A-8 and A-10 were
+settled against the RTL, as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - Crossing checks still said that the acknowledgement is loaded from the
+       synchronized epoch, against the new Cancel text.
+     - text
+     - Crossing checks says which proof covers the acknowledgement in each release.
+     - make proofs (gray ack passes on release 1.1's RTL, fails on release 1.0's)
+   * - A-2
+     - "Holds at zero while the link is down" is wrong: it holds its last value until the
+       flash side's clear, and an invalidate can move the core's epoch after its clear.
+     - text
+     - Link reset gives the hold, the clear and the catch-up after link-up.
+     - no test aims at the hold while the link is down, and the bench's internal monitor of the acknowledgement skips those edges
+   * - A-3
+     - Cancel still said that the engine returns the epoch, and "quiet edge" was not
+       defined.
+     - text
+     - Cancel defines the quiet edge and the count modulo 16.
+     - no test aims at the wording
+   * - A-4
+     - The lead argument rested on a probe being recorded only while acknowledged, which
+       the specification contradicts elsewhere, and gave no number.
+     - text
+     - Ring gives the sources of the lead and the lead of three that a bounded search
+       found, and says that no bound is proved. Rules the models forced says "raised".
+     - run r016 (bounded search)
+   * - A-5
+     - The lead bound is found by search, not proved, and the link model, with its epoch
+       modulo 3 and a loaded acknowledgement, cannot represent it.
+     - risk
+     - Open. A bounded search on the whole-link harness found a lead of three with the
+       link up and none of four within 171 steps (release 1.0) and 189 (release 1.1);
+       an unbounded proof of a lead of at most three or four was undecided after 25
+       minutes. Only equality is compared, so any lead under 16 is safe. What they
+       leave out says what the link model cannot show.
+     - run r016
+   * - A-6
+     - If no link clear came after power-on, the acknowledgement would stay unknown or
+       start at a random value.
+     - risk
+     - Settled by the RTL: the flash side starts in its fault step, the core's request is
+       low at power-on, and the flash side's clear comes before the first link-up. Link
+       reset says so.
+     - the four-state run of every test on release 1.1's RTL, which starts with every flop unknown
+   * - A-7
+     - The link-up flag must stay low from the flash side's clear until the core's
+       cleared epoch has arrived, or the acknowledgement runs ahead.
+     - risk
+     - Settled by the RTL: the flag rises only from the synchronized request, after the
+       eight-cycle clear. Link reset says so.
+     - no test aims at it; the bounded search of run r016 found no lead above three with the link up
+   * - A-8
+     - An invalidate's wait step could now wait on an acknowledgement that holds while
+       the link is down.
+     - risk
+     - Settled by the RTL: the wait step ends when the core's link is down. Invalidate
+       says so.
+     - no test aims at the wait step with the link down
+   * - A-9
+     - The case that motivated the change had no directed test.
+     - risk
+     - A directed test sweeps an invalidate against a demand cancel.
+     - test=epoch_steps in release 1.1's bench (entry +test=cancel,epoch_steps): 16 offsets of a demand miss against an invalidate, one of which moves the synchronized epoch by two; with the internal monitors (make monitors) it fails on release 1.0's RTL and on 1.1's with the fix taken out
+   * - A-10
+     - The acknowledgement now matches later, by one quiet flash cycle a count of lead,
+       and the specification did not say which epoch the engine compares.
+     - risk
+     - Cancel says that the engine's start, stale drop, hold and early end compare the
+       synchronized epoch, never the acknowledgement, and gives the cost of the lead.
+     - no test measures the delay

@@ -455,10 +455,11 @@ counts is safe. The epoch counts on at a cancel, which needs a speculative in-fl
 entry, and at the first step of an invalidate. A probe is raised only while the flash
 side has acknowledged the current epoch, but a probe already in the lookup pipeline at a
 cancel is still recorded after it, and the next demand miss cancels again. An invalidate
-waits in its second step until the flash side has acknowledged. With the link up, the
-whole-link check of `Crossing checks`_ found the epoch leading the flash side's
-acknowledgement by three (a cancel, a probe recorded after it, a second cancel and an
-invalidate's), on release 1.0's RTL and on release 1.1's. No upper bound is proved. A
+waits in its second step until the flash side has acknowledged. With the link up, a
+bounded search on the whole-link harness of `Crossing checks`_ found the epoch leading
+the flash side's acknowledgement by three (a cancel, a probe recorded after it, a second
+cancel and an invalidate's), on release 1.0's RTL and on release 1.1's, and no lead of
+four within 171 and 189 steps (run r016). No upper bound is proved. A
 one-bit toggle is not enough, because a cancel and an invalidate in one flash cycle would
 bring it back to the value that the flash side holds.
 
@@ -659,7 +660,7 @@ whenever the rules allow), resets of both sides at once, and a reset and an inva
 one run. Its invalidate run checks invariants and stuck states but not liveness, whose
 pass alone takes longer than five minutes. It loads the acknowledgement with the epoch, as
 release 1.0 does, and counts the epoch modulo 3, so it cannot show the lead of three that
-the whole-link check found (see `Cancel`_).
+the search on the whole-link harness found (see `Ring`_).
 
 The pipeline model leaves out line buffers and bursts, beat parity errors and their
 scrub, tag errors seen on one read only, the tracker algorithm, epochs and late
@@ -800,8 +801,9 @@ traffic contains each case, and whether a run forces it on purpose.
      - cancel
      - partly
 
-Cases without a directed test yet are a probe, a demand miss and an invalidate in one
-flash cycle, a flash reset while a demand command is still queued, the epoch running
+Release 1.1's +test=epoch_steps sweeps a demand miss against an invalidate while a held
+read runs, so that the epoch moves by two before the flash side acknowledges. Cases
+without a directed test yet are a flash reset while a demand command is still queued, the epoch running
 ahead through repeated probes and cancels (no run checks how far ahead), two ports
 waiting on a prefetched line behind a full ring, a held stream that fills the ring while
 nothing is read, overlapping installs of two completed slots, a read that meets its
@@ -921,9 +923,12 @@ release 1.1's RTL and fails on release 1.0's.
        ``u_config.u_parity_events`` and ``u_config.u_tag_events``
      - ``synchroniser``
      - ``make proofs`` proves the one-bit steps of every count. ``ack_gray`` is proved
-       on release 1.1's RTL and fails on release 1.0's. There a cancel and an invalidate a
-       core cycle or two apart move the epoch by two within one flash period, and the idle
-       engine acknowledges both at one edge, which changes two bits. The proofs leave out
+       on release 1.1's RTL and fails on release 1.0's. There a cancel and an invalidate up
+       to about eight core cycles apart, while the engine still waits for the cancelled
+       read's beats, leave the epoch two ahead, and the engine acknowledges both at one
+       edge, which changes two bits. The bench's internal monitors (``make monitors``)
+       check the same one-bit steps in every test and fail on release 1.0's RTL in
+       +test=invalidate and +test=flash_reset,link_cancel. The proofs leave out
        the clears of the link counts, which
        +test=core_reset and +test=flash_reset run, and the return of an event count to
        zero at a core reset, which no test runs with a nonzero count.
@@ -933,11 +938,13 @@ release 1.1's RTL and fails on release 1.0's.
        ``invalidate_request`` and ``invalidate_ack`` of ``u_config.u_sync``, and
        ``core_valid`` and ``echo`` of both event counters
      - ``synchroniser``
-     - That the data is held from request to acknowledge is not covered, because no
-       assertion watches the holding registers during a transfer. +test=config applies
-       configurations while a stream runs, and the testbench's flash model rejects a
-       command that matches neither the new nor the previous configuration, so a torn
-       load is seen only when it makes such a command.
+     - The bench's internal monitors (``make monitors``) check that ``core_hold`` and the
+       ``flash_hold_*`` registers stay still from the rise of their request until its
+       acknowledgement is seen, and +test=config writes PREFETCH, OPCODE and TIMING while
+       APPLY_BUSY is 1 to give them a case. ``flash_hold_cs_high`` of release 1.1 is not
+       watched. The sign-off's bench leaves the monitors out, and the testbench's flash
+       model rejects a command that matches neither the new nor the previous
+       configuration, so there a torn load is seen only when it makes such a command.
    * - Status levels ``core_ready`` of ``u_cache.u_refill``, and ``core_cfg_ready`` and
        ``flash_cfg_ready`` of ``u_config.u_sync``
      - ``synchroniser``
