@@ -503,6 +503,13 @@ frozen check), so the LEF and the chip's floorplan need no change. The timing mo
 written again from the ECO's database, and the 16 new flops lengthen the APB chain by 8
 and one flash chain by 8 (see `Test mode and scan`_).
 
+Release 1.1 also mends a crossing fault of release 1.0. The flash side's epoch
+acknowledgement, a Gray-coded count, could change in two bits at one flash edge when a
+demand-miss cancel and an invalidate came close together, so the core could sample a
+value that was never sent. Whether that can cause a wrong read was not established. The
+acknowledgement now counts one step an edge. Release 1.1 should be used in place of
+release 1.0.
+
 Open items
 ----------
 
