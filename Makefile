@@ -290,9 +290,18 @@ endef
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 # the patched copy of release 1.1: its design and bench
 CI_ECO_CHECKS := lock,design,bench
+# The patched copy's checks run beside the rest, so that CI keeps near its 20 minutes;
+# the cores are shared between the two sign-off runs.
+CI_SIGNOFF_JOBS ?= 10
+CI_ECO_JOBS ?= 5
 
+.PHONY: ci ci-main ci-eco
 ci:
-	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
+	@$(MAKE) --no-print-directory -j2 ci-main ci-eco
+	@echo "ci: 12 passed, 0 failed"
+
+ci-main:
+	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
 	$(call ci_step,$(MAKE) ci-flow,ci-flow)
 	$(call ci_step,$(MAKE) equivalence,equivalence)
 	$(call ci_step,$(MAKE) signoff-early,signoff-early)
@@ -303,8 +312,10 @@ ci:
 	$(call ci_step,$(MAKE) scan-shift,scan-shift)
 	$(call ci_step,$(MAKE) scan-fails,scan-fails)
 	$(call ci_step,$(PYTHON) model/ospi_ref.py --self-test,model)
-	$(call ci_step,$(MAKE) --no-print-directory eco-rtl && $(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco,eco)
-	@echo "ci: 12 passed, 0 failed"
+
+# its log is printed whole when it fails, and stays in build/ci-eco.log
+ci-eco:
+	$(call ci_step,{ $(MAKE) --no-print-directory eco-rtl && $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(CI_ECO_JOBS) --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco; } > build/ci-eco.log 2>&1 || { cat build/ci-eco.log; false; },eco)
 
 clean:
 	rm -rf $(BUILD)
