@@ -223,11 +223,12 @@ the flow, and the last column names the run or check that covers each.
        acknowledgement by three, where the specification says two.
      - medium
      - ``make proofs`` proves the one-bit steps of every other Gray count and refutes a
-       binary copy of each. The acknowledgement is open: the released RTL is frozen, and
-       stepping it one count an edge needs a functional ECO of its own. Whether a torn
-       sample of it can do harm was not established.
-     - make proofs (the acknowledgement's check fails, a listed miss), crossing table in
-       the specification
+       binary copy of each. Release 1.0's RTL is frozen and keeps the fault. Release 1.1
+       steps the acknowledgement one count an edge (rows A-1 to A-10). Whether a torn
+       sample of it can do harm in release 1.0 was not established.
+     - make proofs (the acknowledgement's check fails on release 1.0's RTL, a listed
+       miss, and passes on release 1.1's), make monitors, crossing table in the
+       specification
    * - C-6
      - The mutant score stayed one short (25 of 30 over all modules, 26 needed), and the
        five survivors were all described as changing no output at the pins, which is

@@ -24,16 +24,16 @@ ospi_eco,bench_fullload_from_ns,12909.7
 ospi_eco,bench_fullload_to_ns,25409.7
 ospi_eco,bench_hit_cycles_per_beat,1
 ospi_eco,bench_hit_latency_cycles,5
-ospi_eco,cell_area_um2,5483.51
+ospi_eco,cell_area_um2,5482.84
 ospi_eco,core_area_um2,33678.5
 ospi_eco,die_area_um2,35315.4
-ospi_eco,excepted_endpoints,3154
+ospi_eco,excepted_endpoints,3152
 ospi_eco,exceptions,22
-ospi_eco,hold_slack_ns,0.004934
+ospi_eco,hold_slack_ns,0.004777
 ospi_eco,max_delays_ns,1.25
 ospi_eco,period_ns,1.25
-ospi_eco,power_mw,59.4348
+ospi_eco,power_mw,59.4351
 ospi_eco,setup_slack_ns,0.104438
-ospi_eco,synth_cells,32649
-ospi_eco,timed_endpoints,29667
-ospi_eco,wire_length_um,362635
+ospi_eco,synth_cells,32671
+ospi_eco,timed_endpoints,29666
+ospi_eco,wire_length_um,362770

@@ -10,33 +10,35 @@ asynchronous to it. The block is flat (top module `ospi`), is timed in
 functional and scan shift modes, and is handed to chip integration as a hard
 macro, one instance per flash device.
 
-<img src="runs/r015_routed.png" width="320" alt="routed layout of release 1.1, run r015">
+<img src="runs/r017_routed.png" width="320" alt="routed layout of release 1.1, run r017">
 
-**Release 1.1 is not signed off, and neither is release 1.0.** Run r015, `make
+**Release 1.1 is not signed off, and neither is release 1.0.** Run r017, `make
 signoff SIGNOFF_FLAGS=--record` and `make handoff` from a fresh clone of commit
-132312e (with the fixes of commits 0be0aeb and 73a6a64 for a second pass, see the run record) with an empty build folder, runs the sign-off on both databases: release 1.0's
-(configuration `ospi`) and release 1.1's, a functional ECO on it (configuration
-`ospi_eco`). Both end `SIGNOFF OPEN`: every layout, timing, DRC, LVS, power,
-IR, structure, equivalence, crossing, bench, coverage and gate-level check
-passes in both modes, and one item stands open in `signoff/pending` for each,
-the mutant score. Release 1.0 catches 25 of 30 mutants over all modules and
-release 1.1 24 of 30, where 26 are needed. What keeps each under the bar is the
-check's own proof of a mutant that is equivalent (11 in both, proved by `make
-proofs`; 4 in release 1.1, which the check proved itself on release 1.0's RTL):
-that proof is cut off by a fixed 20-second limit that the `patience` setting did
-not raise (run r012), so the row's reason starts with `tool:`, and the mutant
-that the check would draw in its place is unknown. The other survivors are
-classed in `signoff/pending` and in the design review (C-6). The release was
-run without `--release`.
+9e251ce with an empty build folder, runs the sign-off on both databases: release
+1.0's (configuration `ospi`) and release 1.1's, a functional ECO on it
+(configuration `ospi_eco`). Both end `SIGNOFF OPEN`: every layout, timing, DRC,
+LVS, power, IR, structure, equivalence, crossing, bench, coverage and gate-level
+check passes in both modes, and one item stands open in `signoff/pending` for
+each, the mutant score. Each release catches 25 of 30 mutants over all modules,
+where 26 are needed. What keeps each under the bar is the check's own proof of
+a mutant that is equivalent (11 in both, proved by `make proofs`; 4 in release
+1.1, which the check proved itself on release 1.0's RTL): that proof is cut off
+by a fixed 20-second limit that the `patience` setting did not raise (run
+r012), so the row's reason starts with `tool:`, and the mutant that the check
+would draw in its place is unknown. The other survivors are classed in
+`signoff/pending` and in the design review (C-6). The release was run without
+`--release`.
 
-One of the project's own checks fails and stays in as a listed miss: the proof
-that the epoch acknowledgement crosses to the core one bit at a time (`make
-proofs`, `tests/proofs/gray_ack.sh`). A cancel and an invalidate a core cycle or
-two apart move the epoch by two within one flash period, and the idle flash
-engine acknowledges both at one edge, changing two bits of a Gray-coded count
-(design review C-5). Both releases carry it; a fix needs an ECO of its own.
-Every other own check passes on both databases. The hand-off views are built
-from release 1.1's database.
+Every own check passes on release 1.1's database. On release 1.0's, two fail and
+stay in as listed misses of that release: the proof that the epoch
+acknowledgement crosses to the core one bit at a time (`make proofs`,
+`tests/proofs/gray_ack.sh`) and the bench with its internal monitors (`make
+monitors`), which sees the same two-bit step in two of its runs. A cancel and an
+invalidate close together move the epoch by two within one flash period, and
+release 1.0's idle flash engine acknowledges both at one edge, changing two bits
+of a Gray-coded count (design review C-5). Whether that can cause a wrong read
+was not established. Release 1.1 mends it, and should be used in place of
+release 1.0. The hand-off views are built from release 1.1's database.
 
 ## Release 1.1: the chip-select ECO
 
@@ -51,35 +53,45 @@ changed registers' fan-in cones into the database, and the release's own route,
 final and GDS stages follow. Ports, pins, pin order, outline and every placed
 cell of release 1.0 are unchanged (the frozen check).
 
-| ECO figure (run r015) | Goal | Result |
+Release 1.1 also mends the crossing fault of release 1.0 above: the flash
+engine's epoch acknowledgement now counts up one step at each quiet flash edge,
+and holds while the link is down, in place of taking the synchronized epoch
+whole, so that its Gray copy changes one bit an edge. The specification's Cancel,
+Ring and Link reset sections give the rules, and the design review's section on
+release 1.1's acknowledgement gives its findings. The same RTL patch carries
+both changes.
+
+| ECO figure (run r017) | Goal | Result |
 |---|---|---|
-| Cells added (433 copied gates, 16 registers, buffers) | 561 | 482 |
-| Cells removed (old gates that drove nothing) | 282 | 255 |
-| Cells resized | 45 | 0 |
+| Cells added (copied gates, 16 registers, buffers) | 574 | 508 |
+| Cells removed (old gates that drove nothing) | 326 | 295 |
+| Cells resized | 46 | 1 |
 | Start cells moved | 0 | 0 |
-| Nets rerouted | 1,653 | 1,230 |
+| Nets rerouted | 1,728 | 1,306 |
 
 The goals follow from the patch's own estimate by fixed factors
-(`signoff/ospi_eco.toml`). Setup slack stays +104.4 ps and hold slack goes from
-+8.6 ps to +4.9 ps; the idle ratio stays 7.22% of full load (15.21% to
-15.47% of the workload run, whose commands now wait four cycles between them).
-The APB chain grows from 267 to 275 flops and one flash chain from 424 to 432.
-Run r013 records the ECO's trials, three of them failed.
+(`signoff/ospi_eco.toml`), set again before the first ECO run of the enlarged
+patch (run r016). Setup slack stays +104.4 ps and hold slack goes from +8.6 ps
+to +4.8 ps; the idle ratio stays 7.22% of full load (15.21% to 15.47% of the
+workload run, whose commands now wait four cycles between them). The APB chain
+grows from 267 to 275 flops and one flash chain from 424 to 432. Runs r013 and
+r016 record the ECO's trials, three of them failed; run r015 the first release
+1.1, without the acknowledgement's fix.
 
 ## Targets and results
 
-Figures are from run r015, release 1.1's database, unless marked 1.0. Figures
+Figures are from run r017, release 1.1's database, unless marked 1.0. Figures
 marked *estimate* rest on the typical-only views of the memory macros.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Setup slack, both modes, SS/TT/FF, extracted | 0 ps | +104.4 ps | sign-off |
-| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +4.9 ps (1.0: +8.6 ps) | sign-off |
+| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +4.8 ps (1.0: +8.6 ps) | sign-off |
 | Core tree insertion, unscheduled core_clk flops | 350 ps | 265.5 ps | schedule check |
-| Skew among unscheduled core_clk flops | 80 ps | 35.6 ps | schedule check |
+| Skew among unscheduled core_clk flops | 80 ps | 35.5 ps (1.0: 35.6 ps) | schedule check |
 | Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups, worst 8.1 ps | schedule check |
 | Hold buffers, share of standard-cell area | 8% | 2.23% (1.0: 2.24%) | cell check |
-| SLVT share of cells | 28% | 4.55% (1.0: 4.53%) | cell check |
+| SLVT share of cells | 28% | 4.56% (1.0: 4.53%) | cell check |
 | Idle power against full load (standard cells) | 15% | 7.22% | idle power check |
 | Static IR drop per rail | 3% | 1.02% (estimate) | sign-off |
 | Die area (outline goal) | 35,316 um2 | 35,315 um2 | sign-off |
@@ -90,7 +102,7 @@ marked *estimate* rest on the typical-only views of the memory macros.
 | Hit burst, cycles per beat | 1.0 | 1.000 | testbench |
 | Flash cycles per line, continuous burst | 16 | 16.00 | testbench |
 | RTL line and branch coverage | 90% | 99.3% and 98.0% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 80.0% (open) and 75%; 1.0: 83.3% (open) and 80% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 83.3% (open) and 80%, in both releases | sign-off |
 
 The three exit criteria of the requirements stand as follows. Sign-off passes in
 both modes for both releases except the mutant score above. The schedule table
@@ -102,7 +114,7 @@ hold-buffer share (2.23%) and the idle ratio (7.22% of full load) are within
 target.
 
 The core is 224.748 um by 149.850 um (33,678.5 um2), fixed at the RTL freeze,
-with 32,658 cells after synthesis of release 1.0 (32,649 for 1.1's RTL) and
+with 32,658 cells after synthesis of release 1.0 (32,671 for 1.1's RTL) and
 12,874 um2 of macros. Power at full load is 59.4 mW at TT in the sign-off's
 power check, 51.6 mW of it in the macros (*estimate*);
 [doc/power.rst](doc/power.rst) gives the breakdown and the project's own
@@ -146,6 +158,7 @@ holds every result and starts empty.
 | `make eco-checks` | the project's own checks on release 1.1's database |
 | `make handoff` | release 1.1's views: GDS, LEF, Liberty per mode and corner checked against flat timing, netlist, SPEF, SDC per mode, schedule, chains and power report (`make handoff-1.0` for release 1.0's) |
 | `make proofs` | the refill-gate equivalence and the Gray steps of every count that crosses a domain |
+| `make monitors` | every bench run with the internal monitors compiled in (one-bit steps of every crossing Gray count, stable holding registers of the configuration crossing) |
 | `make power-report RUN=rNNN` | the power report from a sign-off run's checks |
 | `make sim-verilator` | every testbench run in Verilator |
 | `make ci` | the test command: what continuous integration runs (`.ci/run`) |
@@ -162,9 +175,24 @@ OpenROAD, KLayout and rumur.
 The testbench (`tb/`) is written from the interface specification and has
 fifteen tests in twelve bench entries: workload, idle, hits, core_reset,
 flash_reset with link_cancel, apb_reset with checks, invalidate with walk_end,
-cancel, contention, config, errors and fullload. Release 1.1's bench patch adds
-a chip-select gap monitor to every test and the cs_high test, beside config.
-All pass in Verilator and in the four-state simulator, on both releases' RTL. The
+cancel, contention, config, errors and fullload. The config test also writes the
+configuration while APPLY_BUSY is 1. Release 1.1's bench patch adds a
+chip-select gap monitor to every test, the cs_high test beside config, and the
+epoch_steps test beside cancel, which sweeps a demand miss against an invalidate
+until the epoch moves by two. All pass in Verilator and in the four-state
+simulator, on both releases' RTL.
+
+The bench also holds internal monitors, which the sign-off's bench leaves out
+because it may not reach inside the design (it runs on the netlists too): every
+Gray count that crosses a domain must change one bit an edge and agree with its
+binary copy, and the configuration crossing's holding registers must stay still
+from request to acknowledgement. `make monitors` compiles them in
+(`OSPI_INTERNAL_CHECKS`) and runs every bench entry. They pass on release 1.1's
+RTL and fail on release 1.0's (run r017). They do not count toward the
+sign-off's mutant score: mutant 24, a broken step of the epoch, fails 10 of the
+12 runs with the monitors and survives the sign-off's bench. The holding
+register of release 1.1's chip-select high time (`flash_hold_cs_high`) is not
+watched. The
 fullload test builds full load as the specification defines it, and the
 sign-off's power and IR-drop analysis takes its steady window. The protocol
 models (`model/`) check the flash link and the lookup pipeline. A Python
