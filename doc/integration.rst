@@ -520,9 +520,13 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - The mutant check catches 25 of 30 mutants over all modules, where 26 are needed.
-       The survivors change no output at the pins, and the item stands open in the
-       sign-off's pending list. Every other check passes.
+     - The mutant check catches 25 of 30 mutants over all modules in each release, where
+       26 are needed, and the item stands open in the sign-off's pending list. The check's
+       own proof of an equivalent survivor is cut off by its time limit. The bench, which
+       checks read data, status and every flash command, passes on each survivor; one
+       (23) was seen to move the timing of a read taken during a cache walk, which the
+       specification leaves free.
+       Every other check passes.
    * - Macros
      - The macros are black boxes in the GDS, in DRC and in LVS, and their timing views
        are typical only.

@@ -66,6 +66,11 @@ eco-place: $(ECO_BUILD)/grouted.def
 eco eco-gds: $(ECO_BUILD)/grouted.def
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256 $(ECO_BUILD)/final.gds
 
+# the picture of the ECO's routed database, as the run records keep it
+.PHONY: eco-picture
+eco-picture: eco-gds
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256 $(ECO_BUILD)/final.png
+
 # every own check on the ECO's database: schedule, gating, floorplan and scan, four-state
 # run, cell shares, scan shift, the proofs, the bench's internal monitors and the idle ratio
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grouted.def -o $(ECO_BUILD)/groute.sha256

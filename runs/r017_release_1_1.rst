@@ -20,7 +20,8 @@ it left no record.
    :width: 400
 
 The picture is release 1.1's routed database (``build/eco/flow/final.def``), drawn with
-``flow/picture.tcl`` at a width of 600.
+``flow/picture.tcl`` at a width of 600; ``make eco-picture``, added after the run, draws
+the same file byte for byte from the run's build.
 
 Release 1.0 (``ospi``)
 ----------------------

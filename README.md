@@ -156,6 +156,7 @@ holds every result and starts empty.
 | `make signoff` | the whole sign-off and the project's own checks, for release 1.0's database and for release 1.1's ECO on it |
 | `make eco` | release 1.1: the patched RTL, its synthesis, the ECO on release 1.0's routed database, route, final timing and GDS under `build/eco` |
 | `make eco-checks` | the project's own checks on release 1.1's database |
+| `make eco-picture` | the picture of release 1.1's routed database, as the run records keep it |
 | `make handoff` | release 1.1's views: GDS, LEF, Liberty per mode and corner checked against flat timing, netlist, SPEF, SDC per mode, schedule, chains and power report (`make handoff-1.0` for release 1.0's) |
 | `make proofs` | the refill-gate equivalence and the Gray steps of every count that crosses a domain |
 | `make monitors` | every bench run with the internal monitors compiled in (one-bit steps of every crossing Gray count, stable holding registers of the configuration crossing) |
@@ -163,6 +164,14 @@ holds every result and starts empty.
 | `make sim-verilator` | every testbench run in Verilator |
 | `make ci` | the test command: what continuous integration runs (`.ci/run`) |
 | `make model` | the two Murphi protocol models (outside CI) |
+
+CI runs release 1.0's sign-off checks (lock, design, bench, coverage and
+mutants) beside release 1.1's patched copy (lock, design and bench), then the
+flow through global placement with its checks, the equivalence proof of that
+netlist, the early sign-off, the floorplan, four-state, scan and reference-model
+checks. On a clean clone of commit 86828ac with an empty HOME, `.ci/run` passed
+in 16 min 40 s (release 1.0's sign-off checks 618 s, the patched copy's 649 s
+beside them), against the requirements' aim of 20 minutes.
 
 The tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst), the only place that names them. The
