@@ -364,7 +364,7 @@ settled against the RTL, as the fix column says.
        flash side's clear, and an invalidate can move the core's epoch after its clear.
      - text
      - Link reset gives the hold, the clear and the catch-up after link-up.
-     - no test aims at the hold while the link is down, and the bench's internal monitor of the acknowledgement skips those edges
+     - release 1.1's internal monitor of the acknowledgement (make monitors) watches every edge but the flash side's clear, so a change of more than one bit while the link is down fails it (run r018); no test aims at an invalidate while the link is down
    * - A-3
      - Cancel still said that the engine returns the epoch, and "quiet edge" was not
        defined.

@@ -928,7 +928,10 @@ release 1.1's RTL and fails on release 1.0's.
        read's beats, leave the epoch two ahead, and the engine acknowledges both at one
        edge, which changes two bits. The bench's internal monitors (``make monitors``)
        check the same one-bit steps in every test and fail on release 1.0's RTL in
-       +test=invalidate and +test=flash_reset,link_cancel. The proofs leave out
+       +test=invalidate and +test=flash_reset,link_cancel. Release 1.0's bench lets the
+       acknowledgement jump while the link is down, where it follows the synchronized
+       epoch; release 1.1's bench watches it at every edge but the flash side's clear,
+       since it holds while the link is down. The proofs leave out
        the clears of the link counts, which
        +test=core_reset and +test=flash_reset run, and the return of an event count to
        zero at a core reset, which no test runs with a nonzero count.
