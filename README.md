@@ -10,11 +10,12 @@ asynchronous to it. The block is flat (top module `ospi`), is timed in
 functional and scan shift modes, and is handed to chip integration as a hard
 macro, one instance per flash device.
 
-<img src="runs/r017_routed.png" width="320" alt="routed layout of release 1.1, run r017">
+<img src="runs/r019_routed.png" width="320" alt="routed layout of release 1.1, run r019">
 
-**Release 1.1 is not signed off, and neither is release 1.0.** Run r017, `make
+**Release 1.1 is not signed off, and neither is release 1.0.** Run r019, `make
 signoff SIGNOFF_FLAGS=--record` and `make handoff` from a fresh clone of commit
-9e251ce with an empty build folder, runs the sign-off on both databases: release
+9d26490 with an empty build folder, runs the sign-off on both databases (run
+r017, on commit 9e251ce, gave the same figures): release
 1.0's (configuration `ospi`) and release 1.1's, a functional ECO on it
 (configuration `ospi_eco`). Both end `SIGNOFF OPEN`: every layout, timing, DRC,
 LVS, power, IR, structure, equivalence, crossing, bench, coverage and gate-level
@@ -61,7 +62,7 @@ Ring and Link reset sections give the rules, and the design review's section on
 release 1.1's acknowledgement gives its findings. The same RTL patch carries
 both changes.
 
-| ECO figure (run r017) | Goal | Result |
+| ECO figure (run r019) | Goal | Result |
 |---|---|---|
 | Cells added (copied gates, 16 registers, buffers) | 574 | 508 |
 | Cells removed (old gates that drove nothing) | 326 | 295 |
@@ -80,7 +81,7 @@ r016 record the ECO's trials, three of them failed; run r015 the first release
 
 ## Targets and results
 
-Figures are from run r017, release 1.1's database, unless marked 1.0. Figures
+Figures are from run r019, release 1.1's database, unless marked 1.0. Figures
 marked *estimate* rest on the typical-only views of the memory macros.
 
 | Target (requirements) | Limit | Measured | Source |
@@ -171,7 +172,8 @@ flow through global placement with its checks, the equivalence proof of that
 netlist, the early sign-off, the floorplan, four-state, scan and reference-model
 checks. On a clean clone of commit 86828ac with an empty HOME, `.ci/run` passed
 in 16 min 40 s (release 1.0's sign-off checks 618 s, the patched copy's 649 s
-beside them), against the requirements' aim of 20 minutes.
+beside them), against the requirements' aim of 20 minutes. It passed again on
+commit 9d26490, run beside release run r019 with fewer cores.
 
 The tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst), the only place that names them. The
@@ -197,7 +199,7 @@ Gray count that crosses a domain must change one bit an edge and agree with its
 binary copy, and the configuration crossing's holding registers must stay still
 from request to acknowledgement. `make monitors` compiles them in
 (`OSPI_INTERNAL_CHECKS`) and runs every bench entry. They pass on release 1.1's
-RTL and fail on release 1.0's (run r017). They do not count toward the
+RTL and fail on release 1.0's (runs r017 and r019). They do not count toward the
 sign-off's mutant score: mutant 24, a broken step of the epoch, fails 10 of the
 12 runs with the monitors and survives the sign-off's bench. The holding
 register of release 1.1's chip-select high time (`flash_hold_cs_high`) is not
