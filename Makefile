@@ -199,15 +199,17 @@ gating-fails:
 signoff-layout: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A configuration
+# with nothing pending gets --release in its own flags (SIGNOFF_ECO_FLAGS for release 1.1).
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Both configurations: the release 1.0 database, then the ECO on it (release 1.1), each
 # with the project's own checks
 signoff: $(BUILD)/final.gds eco-gds eco-rtl
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  exit $$status
 

@@ -150,6 +150,13 @@ What the sign-off command notes that it left out or estimated:
 The repository builds from its own checkout and the installed tools. `build/`
 holds every result and starts empty.
 
+A release sign-off runs alone on the machine, with no CI or other run beside it.
+The mutant check proves a mutant equivalent under a fixed CPU-time limit, so
+whether the proof of an equivalent mutant finishes, and with it the mutant score,
+depends on the machine's load. Release 1.1's is `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_ECO_FLAGS="--record --release"` from a fresh clone,
+then `make handoff`.
+
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch, with timing at SS |
