@@ -6,11 +6,28 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_SOURCES ?= rtl/ospi_pkg.sv $(filter-out rtl/ospi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A speed grade gives its core_clk period in ps and its own settings file, which the
+# constraints and every flow script read from the environment. The releases give neither.
+GRADE_PERIOD :=
+GRADE_SETTINGS :=
+ifneq ($(GRADE_PERIOD),)
+export CORE_CLK_PERIOD := $(GRADE_PERIOD)
+else
+unexport CORE_CLK_PERIOD
+endif
+ifneq ($(GRADE_SETTINGS),)
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+else
+unexport FLOW_GRADE_SETTINGS
+endif
+SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
+GRADE_STAMP := $(if $(GRADE_PERIOD), period $(GRADE_PERIOD))
+
 FLOW_ENV := FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC)
-SETUP_SCRIPTS := flow/settings.tcl flow/setup.tcl
+SETUP_SCRIPTS := $(SETTINGS) flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
-STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl $(FLOW_HOOKS)
+STAGE_SCRIPTS := $(SETTINGS) flow/corners.tcl $(FLOW_HOOKS)
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/cts.tcl flow/skew.tcl flow/shift.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) flow/route.tcl flow/skew.tcl
 DETAIL_SCRIPTS := $(STAGE_SCRIPTS) flow/detail.tcl flow/detail_mode.tcl
@@ -31,7 +48,7 @@ endef
 
 # synthesis
 $(BUILD)/synth.sha256: FORCE
-	$(call stamp,$@,$(RTL_SOURCES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC),$(SYNTH_VERSION))
+	$(call stamp,$@,$(RTL_SOURCES) tools/synth.tcl $(SETTINGS) $(FUNC_SDC),$(SYNTH_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sha256
 	@mkdir -p $(@D)
@@ -42,7 +59,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 # floorplan, scan swap and power grid
 $(BUILD)/floorplan.sha256: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$@,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha256
 	$(FLOW_ENV) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v $(PNR) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 \
@@ -54,7 +71,7 @@ floorplan: $(BUILD)/floorplan.def
 
 # global placement, scan stitch and timing at the slow corner
 $(BUILD)/place.sha256: $(BUILD)/floorplan.def FORCE
-	$(call stamp,$@,$< $(PLACE_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(PLACE_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/placed.def: $(BUILD)/place.sha256
 	$(FLOW_ENV) $(PNR) flow/place.tcl > $(BUILD)/place.log 2>&1 \
@@ -66,7 +83,7 @@ place: $(BUILD)/placed.def
 
 # clock trees, the skew schedule and repair at both corners, then hold of the shift paths
 $(BUILD)/cts.sha256: $(BUILD)/placed.def FORCE
-	$(call stamp,$@,$< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/cts.def: $(BUILD)/cts.sha256
 	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/cts.tcl > $(BUILD)/cts.log 2>&1 \
@@ -81,7 +98,7 @@ cts: $(BUILD)/cts.def
 
 # global route, judged before the detailed route
 $(BUILD)/groute.sha256: $(BUILD)/cts.def FORCE
-	$(call stamp,$@,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),$(PNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/grouted.def: $(BUILD)/groute.sha256
 	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/route.tcl > $(BUILD)/groute.log 2>&1 \
@@ -93,7 +110,7 @@ groute: $(BUILD)/grouted.def
 
 # detailed route
 $(BUILD)/route.sha256: $(BUILD)/grouted.def FORCE
-	$(call stamp,$@,$< $(DETAIL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(DETAIL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/routed.def: $(BUILD)/route.sha256
 	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/detail.tcl > $(BUILD)/route.log 2>&1 \
@@ -108,7 +125,7 @@ route: $(BUILD)/routed.def
 
 # fill, the final DEF and netlist, extraction and timing of both modes at both corners
 $(BUILD)/final.sha256: $(BUILD)/routed.def FORCE
-	$(call stamp,$@,$< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION))
+	$(call stamp,$@,$< $(FINAL_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(PNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/final.def: $(BUILD)/final.sha256
 	$(STAGE_ENV) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 \
@@ -131,7 +148,7 @@ gds: $(BUILD)/final.gds
 
 # worst slack into and out of each scheduled group, one corner a session, since a
 # session with both corners mixes them in some figures
-SKEW_SLACK_SCRIPTS := flow/settings.tcl flow/skew_slack.tcl
+SKEW_SLACK_SCRIPTS := $(SETTINGS) flow/skew_slack.tcl
 SKEW_SLACK := $(BUILD)/skew_slack_slow.txt $(BUILD)/skew_slack_fast.txt
 
 $(BUILD)/skew_slack_%.txt: $(BUILD)/final.def $(SKEW_SLACK_SCRIPTS) $(FUNC_SDC)
@@ -142,9 +159,11 @@ $(BUILD)/skew_slack_%.txt: $(BUILD)/final.def $(SKEW_SLACK_SCRIPTS) $(FUNC_SDC)
 .PHONY: skew-slack
 skew-slack: $(SKEW_SLACK)
 
-# insertion delay, skew and the schedule of the routed design, with each group's balance point
+# insertion delay, skew and the schedule of the routed design, with each group's balance
+# point; a speed grade has its own schedule document
+SCHEDULE_DOC ?= doc/schedule.rst
 skew: $(BUILD)/final.def $(SKEW_SLACK)
-	@$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule doc/schedule.rst \
+	@$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule $(SCHEDULE_DOC) \
 	  > $(BUILD)/check_skew.txt; status=$$?; cat $(BUILD)/check_skew.txt; exit $$status
 
 # The check passes a good report and must fail each bad one under tests/cases. A bad
@@ -170,7 +189,7 @@ skew-fails:
 # setup and hold into every clock gate's enable, one corner a session
 GATING_SLACK := $(BUILD)/gating_slack_slow.txt $(BUILD)/gating_slack_fast.txt
 
-$(BUILD)/gating_slack_%.txt: $(BUILD)/final.def flow/settings.tcl flow/gating_slack.tcl $(FUNC_SDC)
+$(BUILD)/gating_slack_%.txt: $(BUILD)/final.def $(SETTINGS) flow/gating_slack.tcl $(FUNC_SDC)
 	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC) GATING_CORNER=$* $(PNR) flow/gating_slack.tcl > $(BUILD)/gating_slack_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/gating_slack_$*.log; exit 1; }
 	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/gating_slack_$*.log
@@ -325,6 +344,7 @@ clean:
 # hand-off views of the routed block
 include flow/handoff.mk
 include flow/eco.mk
+include flow/grade.mk
 
 # the project's other checks
 -include tools/checks.mk

@@ -9,7 +9,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # core_clk
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# The speed grades share these constraints: a grade sets CORE_CLK_PERIOD in ps, and the
+# crossing and pin bounds below follow it as one core cycle.
+set core_period 1250
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -79,7 +85,7 @@ set crossings {
 }
 foreach {launch capture} $crossings {
   # one core cycle bounds the wire and logic of each crossing, whatever the clock tree
-  set_max_delay 1250 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   # hold between unrelated edges means nothing
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
@@ -90,7 +96,7 @@ set_input_delay {*}$flash_outside 0 [get_ports flash_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set reset_inputs [get_ports {core_rst_n flash_rst_n apb_rst_n}]
 # a reset pin only clears its domain's two-flop synchronizer, so one core cycle bounds it
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # the synchronizer times the release, so the pin itself has no removal check
 set_false_path -hold -from $reset_inputs
 
@@ -100,10 +106,10 @@ set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside 0 $scan_inputs
 set_output_delay {*}$core_outside 0 $scan_outputs
 # scan_en holds every SI pin deselected here, so the scan pins are static and one core cycle bounds them
-set_max_delay 1250 -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
 # static scan inputs have no hold check in this mode
 set_false_path -hold -from $scan_inputs
 # a scan output only copies a functional flop here, so one core cycle bounds it
-set_max_delay 1250 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 # nothing samples the scan outputs in this mode
 set_false_path -hold -to $scan_outputs

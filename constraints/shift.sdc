@@ -30,15 +30,21 @@ set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 
+# the bounds below are one core cycle of the grade, as in the functional mode
+set core_period 1250
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+}
+
 # scan ports
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$tester 0 $scan_inputs
 set_output_delay {*}$tester 0 $scan_outputs
-# no tester budget is given, so the crossings' bound of 1250 ps covers the way from each scan pin to its chain
-set_max_delay 1250 -ignore_clock_latency -from $scan_inputs
+# no tester budget is given, so the crossings' bound of one core cycle covers the way from each scan pin to its chain
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
 # the same bound from the end of each chain to its scan pin
-set_max_delay 1250 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 
 # functional ports
 set functional_inputs [get_ports {ahb_*_hsel ahb_*_haddr* ahb_*_htrans* ahb_*_hburst* ahb_*_hsize* ahb_*_hwrite ahb_*_hprot* ahb_*_hready
@@ -48,11 +54,11 @@ set functional_outputs [get_ports {ahb_*_hrdata* ahb_*_hreadyout ahb_*_hresp phy
 set_input_delay {*}$tester 0 $functional_inputs
 set_output_delay {*}$tester 0 $functional_outputs
 # the tester holds the functional inputs while the chains shift, so the same bound covers them
-set_max_delay 1250 -ignore_clock_latency -from $functional_inputs
+set_max_delay $core_period -ignore_clock_latency -from $functional_inputs
 # held inputs have no hold check
 set_false_path -hold -from $functional_inputs
 # nothing samples the functional outputs during shift, so the same bound covers them
-set_max_delay 1250 -ignore_clock_latency -to $functional_outputs
+set_max_delay $core_period -ignore_clock_latency -to $functional_outputs
 # unsampled outputs have no hold check
 set_false_path -hold -to $functional_outputs
 
@@ -60,6 +66,6 @@ set_false_path -hold -to $functional_outputs
 set reset_inputs [get_ports {core_rst_n flash_rst_n apb_rst_n}]
 set_input_delay {*}$tester 0 $reset_inputs
 # a reset pin only clears its domain's two-flop synchronizer, so the same bound covers it
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # the synchronizer times the release, so the pin itself has no removal check
 set_false_path -hold -from $reset_inputs

@@ -1273,6 +1273,154 @@ repair, and by the earliest offset that the tree can build. A group whose balanc
 lies within 20 ps of nominal stays there. The clock skew schedule gives the figures, the
 balance points, the intended and achieved offsets and the margin of each group.
 
+Speed grade at 900 MHz
+----------------------
+
+The performance variant of the chip runs its fabric, and so core_clk, at 900 MHz. The
+grade is release 1.1's RTL implemented again for a core_clk period of 1,111 ps, in
+release 1.1's outline, pins and pin order, so that it can take release 1.1's place.
+flash_clk (200 MHz), apb_clk and scan_clk keep their periods, and every target of the
+requirements holds at the new period. The outside budgets of the ports stay the same in
+picoseconds, because the crossbar hop, the PHY and the APB wires do not change with the
+clock, so the grade's margin comes out of the time inside the block.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A core cycle of 1,111 ps less the 40 ps setup uncertainty leaves 1,071 ps per stage,
+139 ps less than at 800 MHz. The cell figures are those of `Timing budgets`_. The
+schedule column is release 1.1's achieved offsets (data macros 29 to 31 ps early, tag
+macro 36 ps early), because the first intent of 100 to 120 ps could not be built, and
+the grade derives its own schedule from its own slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 10 10 12 14 13 10 20
+
+   * - Stage
+     - Launch
+     - Capture
+     - Schedule
+     - Left at 1,111
+     - Estimated need
+     - Margin
+     - Release 1.1, routed worst at 1,250
+   * - L1
+     - 105
+     - 50
+     - -35
+     - 881
+     - 340
+     - 541
+     - 189.6 into the tag macro
+   * - L2
+     - 240
+     - 30
+     - +35
+     - 836
+     - 520
+     - 316
+     - 152.8 out of the tag macro
+   * - L3
+     - 105
+     - 50
+     - -30
+     - 886
+     - 240
+     - 646
+     - 310.3 into the data macros
+   * - L4
+     - 240
+     - 30
+     - +30
+     - 831
+     - 580
+     - 251
+     - 146.5 out of the data macros
+   * - abort
+     - 105
+     - 30
+     - 0
+     - 936
+     - 420
+     - 516
+     - 140.2 into the L3 miss register
+
+All figures are in picoseconds and derated as in `Timing budgets`_. The last column is
+the worst setup slack at SS into or out of the group's clock pins in the clock skew
+schedule (run r010), at the 800 MHz period. Release 1.1 keeps release 1.0's core_clk
+logic and placement, so these paths are unchanged in it. A path keeps positive slack at 1,111 ps only where it had more than 139 ps at
+1,250 ps, so the L2, L4 and abort figures leave 14, 8 and 1 ps before any work. The
+tracker loop had 97.2 ps into the trackers and 80.7 ps out of them, so both sides of
+that loop miss by 42 and 58 ps at 1,111 ps as release 1.1 is built, and a clock offset
+that helps one side takes as much from the other.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A root gate receives its clock about 230 ps before the flops at nominal insertion that
+drive its enable, so its enable path has 1,071 - 230 - 30 = 811 ps from the launching
+edge, of which the flop's clock-to-output takes 105 ps. A port's leaf gate receives its
+clock about 110 ps early, and the address decode from the AHB pins has
+1,071 - 560 - 110 - 50 = 351 ps, against 490 ps at 800 MHz. The worst gate enables of
+release 1.0 (321.4 ps at a port's leaf gate and 381.7 ps at the refill gate, run r011)
+would keep about 182 and 243 ps at 1,111 ps.
+
+Port budgets at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 14 42
+
+   * - Interface
+     - Outside
+     - Inside at 800 MHz
+     - Inside at 900 MHz
+     - Derivation
+   * - AHB inputs
+     - 560 ps
+     - 620 ps
+     - 481 ps
+     - 1,111 - 40 - 560 - 30 (setup of the port register)
+   * - AHB outputs
+     - 500 ps
+     - 605 ps
+     - 466 ps
+     - 1,111 - 40 - 500 - 105 (clock-to-output of the port flop)
+   * - PHY inputs and outputs
+     - 1,750 ps
+     - 3,100 ps
+     - 3,100 ps
+     - 5,000 - 150 - 1,750, flash_clk unchanged
+   * - APB inputs and outputs
+     - 5,000 ps
+     - 4,700 ps
+     - 4,700 ps
+     - 10,000 - 300 - 5,000, apb_clk unchanged
+
+The port budgets count from the mean clock arrival at the registers, so the insertion
+delay of the tree drops out, and only a port register's own offset from that mean comes
+off its budget. The sign-off holds port registers within 5% of the period or 30 ps of the
+mean, which at 1,111 ps is 55.6 ps. An AHB input-to-output path would have
+1,071 - 560 - 500 = 11 ps, so the rule that no AHB output depends on an input in the same
+cycle holds more firmly. Every crossing between the functional clocks, each reset pin and
+each scan pin is held to one core cycle, 1,111 ps, in both modes, and the longest
+crossing (about 230 um, about 250 ps buffered) keeps over 850 ps. Hold does not depend on
+the period, and the FF corner keeps release 1.1's margins.
+
+Latency, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline and the bench figures are counted in cycles and are unchanged: a hit's first
+beat five core cycles after its address phase (5.56 ns), one beat per cycle, and a line
+every 16 flash cycles. The synchronizers of the crossings take two core cycles, which are
+shorter now. Dynamic power scales with the clock by 900/800, and the macro figures for
+the IR drop are 3.375 mW per 256x128 macro and 1.35 mW for the prefetch macro. The
+ungated tree and the full-load activity both scale with the clock while leakage does not,
+so the idle ratio changes little from release 1.1's 7.22%, and extra SLVT cells for
+closure add leakage to both sides.
+
 Floorplan
 ---------
 

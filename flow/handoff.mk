@@ -7,7 +7,7 @@ HANDOFF_MODELS := $(addprefix func_,$(HANDOFF_FUNC_CORNERS)) $(addprefix shift_,
 HANDOFF_LIBS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/$(TOP)_$(model).lib)
 HANDOFF_FLATS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/flat_$(model).txt)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef _func.sdc _shift.sdc)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl
+HANDOFF_SCRIPTS := flow/handoff.tcl $(SETTINGS)
 HANDOFF_ENV := FLOW_RESULTS=$(BUILD)
 
 # The flat reference drives every input with this transition in ps. A model arc may be

@@ -31,6 +31,7 @@ set slow_libs [concat $slow_libs $macro_libs]
 
 # synthesis
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+set synth_effort medium
 set thread_count 4
 
 # floorplan
@@ -190,3 +191,8 @@ set skew_tap_distance_cost 0.1
 # an abort-loop group of one register gets its own tap when 10 ps off its offset
 set skew_loop_tap_pins 1
 set skew_loop_tolerance 10
+
+# a speed grade's own settings, which replace those above where the grade differs
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

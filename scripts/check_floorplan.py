@@ -94,12 +94,14 @@ def read_def(path):
     for item in statements(text, "PINS"):
         words = item.split()
         place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", item)
-        layer = re.search(r"\+ LAYER (\S+)", item)
+        layer = re.search(r"\+ LAYER (\S+)(?: MASK \d+)? \( (\S+) (\S+) \) \( (\S+) (\S+) \)", item)
         net = re.search(r"\+ NET (\S+)", item)
         pins[words[1]] = {
             "x": int(place.group(1)) / units if place else None,
             "y": int(place.group(2)) / units if place else None,
             "layer": layer.group(1) if layer else None,
+            "shape": tuple(int(value) / units for value in layer.groups()[1:]) if layer else None,
+            "orient": re.search(r"\+ (?:PLACED|FIXED) \( \S+ \S+ \) (\S+)", item).group(1) if place else None,
             "net": net.group(1) if net else None,
             "special": "+ SPECIAL" in item,
         }
@@ -263,6 +265,85 @@ def check_layers(design, settings, limits, report):
     layers |= design["routed_layers"]
     above = sorted(layer for layer in layers if int(layer[1:]) > int(high[1:]))
     report.check(not above, "signal layers", f"used {sorted(layers)}")
+
+
+def read_abstract(path):
+    """Size and the first shape of every signal pin of the block's own LEF."""
+    size = None
+    pins = {}
+    pin = None
+    use = None
+    shape = None
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE" and pin is None:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin, use, shape = words[1], None, None
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif pin and words[0] == "LAYER" and shape is None:
+            shape = [words[1]]
+        elif pin and words[0] == "RECT" and shape is not None and len(shape) == 1:
+            shape += [float(value) for value in words[1:5]]
+        elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+            if use not in ("POWER", "GROUND"):
+                pins[pin] = shape
+            pin = None
+    if size is None or not pins:
+        raise ValueError(f"{path}: no SIZE or no signal pin")
+    return size, pins
+
+
+def check_reference(design, path, report):
+    """Outline, pins and pin order against another release's abstract."""
+    size, reference = read_abstract(path)
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(abs(width - size[0]) < 0.001 and abs(height - size[1]) < 0.001, "reference outline",
+                 f"die {width:.3f} x {height:.3f} um against the reference's {size[0]:.3f} x {size[1]:.3f} um")
+
+    placed = {}
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["shape"] is None or pin["orient"] != "N":
+            continue
+        x1, y1, x2, y2 = pin["shape"]
+        placed[unescape(name)] = (pin["layer"], pin["x"] + x1 - die[0], pin["y"] + y1 - die[1],
+                                  pin["x"] + x2 - die[0], pin["y"] + y2 - die[1])
+    names = {unescape(name) for name in reference}
+    missing = sorted(names - set(placed))
+    extra = sorted(set(placed) - names)
+    report.check(not missing and not extra, "reference pins",
+                 f"{len(placed)} pins against {len(names)}" + (f", missing {missing[:3]}" if missing else "")
+                 + (f", not in the reference {extra[:3]}" if extra else ""))
+    moved = []
+    for name, shape in reference.items():
+        plain = unescape(name)
+        if plain not in placed or shape is None or len(shape) != 5:
+            continue
+        layer, *box = placed[plain]
+        if layer != shape[0] or any(abs(a - b) > 0.001 for a, b in zip(box, shape[1:])):
+            moved.append(plain)
+    report.check(not moved, "reference pin places", f"{len(names) - len(moved)} of {len(names)} on the reference's layer and shape"
+                 + (f", not {', '.join(moved[:3])}" if moved else ""))
+
+    # order along each edge, by the centre of each pin
+    def order(pins):
+        edges = {}
+        for name, (layer, x1, y1, x2, y2) in pins.items():
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+            edge = min(distances, key=distances.get)
+            edges.setdefault(edge, []).append((y if edge in ("west", "east") else x, name))
+        return {edge: [name for _, name in sorted(items)] for edge, items in edges.items()}
+
+    wanted = order({unescape(name): tuple(shape) for name, shape in reference.items() if shape and len(shape) == 5})
+    found = order({name: shape for name, shape in placed.items() if name in names})
+    unequal = sorted(edge for edge in set(wanted) | set(found) if wanted.get(edge) != found.get(edge))
+    report.check(not unequal, "reference pin order",
+                 "every edge in the reference's order" if not unequal else f"differs on {', '.join(unequal)}")
 
 
 def check_chains(design, settings, masters, report):
@@ -464,6 +545,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/ospi.limits.toml")
     parser.add_argument("--start", help="DEF at the start of placement, for utilization")
+    parser.add_argument("--reference", help="another release's LEF abstract, whose outline, pins and pin order must hold")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -477,6 +559,11 @@ def main():
     check_pins(design, settings, report)
     check_layers(design, settings, limits, report)
     check_chains(design, settings, masters, report)
+    if args.reference:
+        try:
+            check_reference(design, args.reference, report)
+        except (OSError, ValueError) as error:
+            report.check(False, "reference", str(error))
 
     if report.failures:
         print(f"floorplan check failed: {', '.join(sorted(set(report.failures)))}")

@@ -118,7 +118,8 @@ def simulate(run, netlist, cells, out, simulator, windows):
     activity = os.path.join(folder, "nets.vcd")
     if os.path.exists(activity):
         os.remove(activity)
-    command = shlex.split(simulator) + ["-f", files, "--top", "power_dump", f"+test={run}", "+period_ns=1.25",
+    command = shlex.split(simulator) + ["-f", files, "--top", "power_dump", f"+test={run}",
+                                        f"+period_ns={CLOCKS['core_clk']}",
                                         f"+activity={activity}", f"+settle_cycles={settle}",
                                         f"+window_cycles={window}"]
     log_path = os.path.join(folder, "sim.log")
@@ -296,9 +297,12 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--bench-dir", default="tb", help="testbench folder (the ECO's patched copy)")
     parser.add_argument("--min-annotated-pct", type=float, default=90.0)
+    parser.add_argument("--core-period", type=float, default=CLOCKS["core_clk"],
+                        help="core_clk period in ns (a speed grade's)")
     args = parser.parse_args()
     global BENCH
     BENCH = bench_files(args.bench_dir)
+    CLOCKS["core_clk"] = args.core_period
 
     try:
         stage, definition, netlist, spef = pick_stage(args.stage_dir)

@@ -1,0 +1,1 @@
+# the 900 MHz grade's settings, where they differ from release 1.1's
