@@ -5,7 +5,10 @@ POWER_SIM := poppy sim --threads 2 -nospecify --two-state=random:1 --two-state-m
 POWER_ANALYZER := laypnr -threads 2 -no_splash -exit
 # the bench folder: the ECO passes its patched copy
 POWER_BENCH ?= tb
-POWER_TOOLS = --simulator "$(POWER_SIM)" --analyzer "$(POWER_ANALYZER)" --bench-dir $(POWER_BENCH)
+# a speed grade's core_clk period in ns; empty for the releases
+POWER_CORE_PERIOD ?=
+POWER_TOOLS = --simulator "$(POWER_SIM)" --analyzer "$(POWER_ANALYZER)" --bench-dir $(POWER_BENCH) \
+  $(if $(POWER_CORE_PERIOD),--core-period $(POWER_CORE_PERIOD))
 
 POWER_RECORDED = --fullload-activity $(POWER)/fullload/nets.vcd --workload-activity $(POWER)/workload/nets.vcd
 

@@ -17,10 +17,17 @@ set_keep_registers
 read_slang -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
+# a grade may keep room in synthesis for what layout takes, by a late derate above the
+# constraints' own
+if {[info exists synth_late_derate]} {
+  set_timing_derate -cell_delay -late $synth_late_derate
+  set_timing_derate -net_delay -late $synth_late_derate
+}
+
 # the cell inside every clock gate wrapper stays, even one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
-synthesize -effort medium -stages [file dirname $netlist]/stages
+synthesize -effort $synth_effort -stages [file dirname $netlist]/stages
 
 write_verilog $netlist
 report_design_area
