@@ -1295,7 +1295,7 @@ the grade derives its own schedule from its own slacks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 10 10 12 14 13 10 20
+   :widths: 10 9 9 11 12 12 17 20
 
    * - Stage
      - Launch
@@ -1303,57 +1303,81 @@ the grade derives its own schedule from its own slacks.
      - Schedule
      - Left at 1,111
      - Estimated need
-     - Margin
      - Release 1.1, routed worst at 1,250
+     - Left at 1,111 from the routed worst
    * - L1
      - 105
      - 50
      - -35
      - 881
      - 340
-     - 541
      - 189.6 into the tag macro
+     - 50.6
    * - L2
      - 240
      - 30
      - +35
      - 836
      - 520
-     - 316
      - 152.8 out of the tag macro
+     - 13.8
    * - L3
      - 105
      - 50
      - -30
      - 886
      - 240
-     - 646
      - 310.3 into the data macros
+     - 171.3
    * - L4
      - 240
      - 30
      - +30
      - 831
      - 580
-     - 251
      - 146.5 out of the data macros
+     - 7.5
    * - abort
      - 105
      - 30
      - 0
      - 936
      - 420
-     - 516
      - 140.2 into the L3 miss register
+     - 1.2
+   * - trackers
+     - 105
+     - 30
+     - 0
+     - 936
+     -
+     - 97.2 into, 80.7 out of the trackers
+     - -41.8 and -58.3
 
-All figures are in picoseconds and derated as in `Timing budgets`_. The last column is
-the worst setup slack at SS into or out of the group's clock pins in the clock skew
+All figures are in picoseconds and derated as in `Timing budgets`_. The routed worst
+is the worst setup slack at SS into or out of the group's clock pins in the clock skew
 schedule (run r010), at the 800 MHz period. Release 1.1 keeps release 1.0's core_clk
-logic and placement, so these paths are unchanged in it. A path keeps positive slack at 1,111 ps only where it had more than 139 ps at
-1,250 ps, so the L2, L4 and abort figures leave 14, 8 and 1 ps before any work. The
-tracker loop had 97.2 ps into the trackers and 80.7 ps out of them, so both sides of
-that loop miss by 42 and 58 ps at 1,111 ps as release 1.1 is built, and a clock offset
-that helps one side takes as much from the other.
+logic and placement, so these paths are unchanged in it. The estimate of need at
+800 MHz left 390 to 785 ps of margin where the routed layout kept 140 to 310 ps, so the
+last column, the routed slack less 139 ps, is the figure that the grade starts from.
+
+L1 and L2 together keep 64.4 ps and L3 and L4 together 178.8 ps, so the tag and data
+macro offsets can balance each pair. The grade's schedule sets them at the balance points
+of its own routed slacks (the tag macro near 54 ps early by release 1.1's figures), and
+each side must keep more than the 20 ps that an achieved offset may lie from its intent.
+L2 and L4 start at a macro output, so they rest on the macros' typical-only view with its
+10% derate and are estimates.
+
+The tracker loop cannot be balanced by the clock: its two sides sum to -100.1 ps, and an
+offset of the tracker registers moves slack from one side to the other. Both sides are
+single-cycle logic behind registers. Into the trackers, the observed line fans out to a
+23-bit difference in each of the twelve trackers, the near tests and the claim priority.
+Out of them, each tracker's probe line is a 23-bit sum of its last line and its stride,
+and a priority choice over the twelve requests feeds the sequencer's probe register,
+beside the observed line's compare against the 16 ring slots. At 800 MHz synthesis built
+the sums as ripple-carry chains, which met that clock, and the grade closes the loop by
+synthesis for the shorter period, placement and threshold choice alone, with the RTL
+unchanged. The abort loop's L3 miss register, with 1.2 ps to spare, is closed the same way.
 
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
@@ -1399,27 +1423,45 @@ Port budgets at 900 MHz
      - 4,700 ps
      - 10,000 - 300 - 5,000, apb_clk unchanged
 
-The port budgets count from the mean clock arrival at the registers, so the insertion
-delay of the tree drops out, and only a port register's own offset from that mean comes
-off its budget. The sign-off holds port registers within 5% of the period or 30 ps of the
-mean, which at 1,111 ps is 55.6 ps. An AHB input-to-output path would have
+The port budgets count from the mean clock arrival at the registers of each check, with
+its derates, so the insertion delay of the tree drops out, and only a port register's
+own offset from that mean comes off its budget. The sign-off holds the registers on port
+paths within 5% of the period or 30 ps of the mean on ASAP7. Taking the tighter 30 ps,
+the inside budgets net of an offset are 451 ps for AHB inputs and 436 ps for AHB outputs,
+and the leaf gate's decode keeps 321 ps, all tighter than at 800 MHz, so a port register
+that passed at 800 MHz is timed again. An AHB input-to-output path would have
 1,071 - 560 - 500 = 11 ps, so the rule that no AHB output depends on an input in the same
 cycle holds more firmly. Every crossing between the functional clocks, each reset pin and
 each scan pin is held to one core cycle, 1,111 ps, in both modes, and the longest
-crossing (about 230 um, about 250 ps buffered) keeps over 850 ps. Hold does not depend on
-the period, and the FF corner keeps release 1.1's margins.
+crossing (about 230 um, about 250 ps buffered) keeps over 850 ps.
+
+Hold on a same-edge check does not depend on the period, but the grade's own schedule
+and its closure do move it. A macro clock taken earlier takes as much from the hold of
+the paths out of the macro, SLVT cells added for setup shorten the FF delays, and a hold
+buffer added on L2 or L4 costs setup where little is left. Hold is therefore timed again
+at FF in both modes on the grade's database, each offset stays within the FF hold slack
+less the 15 ps margin of hold repair, and the hold-buffer share is reported against 8%.
 
 Latency, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline and the bench figures are counted in cycles and are unchanged: a hit's first
 beat five core cycles after its address phase (5.56 ns), one beat per cycle, and a line
-every 16 flash cycles. The synchronizers of the crossings take two core cycles, which are
-shorter now. Dynamic power scales with the clock by 900/800, and the macro figures for
-the IR drop are 3.375 mW per 256x128 macro and 1.35 mW for the prefetch macro. The
-ungated tree and the full-load activity both scale with the clock while leakage does not,
-so the idle ratio changes little from release 1.1's 7.22%, and extra SLVT cells for
-closure add leakage to both sides.
+every 16 flash cycles. What changes is the ratio of the clocks. A flash cycle now holds
+four or five core edges and an APB cycle nine or ten, against four and eight, and the
+phase between core and flash edges drifts from cycle to cycle, so the bench, its internal
+monitors and the full-load run are run at 1.111 ns. The synchronizers of the crossings
+take two core cycles, which are shorter now, and the counts that the specification gives
+in core cycles against a slower clock (a flash cycle, the APB samples of the event
+counters) grow by one.
+
+Dynamic power scales with the clock by 900/800, and the macro figures for the IR drop are
+3.375 mW per 256x128 macro and 1.35 mW for the prefetch macro. Release 1.1's static drop
+was 1.02% of the supply (6.4 mV of 0.63 V, an estimate), so at 9/8 of the current it is
+about 1.15% (7.2 mV), against the limit of 3% (18.9 mV). The ungated tree and the
+full-load activity both scale with the clock while leakage does not, so the idle ratio
+changes little from release 1.1's 7.22%, and SLVT cells added for closure add leakage
+to both sides.
 
 Floorplan
 ---------
