@@ -18,3 +18,4 @@ r016,2026-12-21,mutant retry and ECO trial of the stepped acknowledgement (worki
 r017,2026-12-21,release 1.1 ECO with the stepped acknowledgement (clean checkout),104.4,0.0,4.8,0,0,5482.8,32671
 r018,2026-12-21,release 1.1 bench monitors with the link down (no layout),,,,,,,
 r019,2026-12-21,release 1.1 ECO from the last code commit (clean checkout),104.4,0.0,4.8,0,0,5482.8,32671
+r020,2026-12-21,release 1.1 alone on the machine (clean checkout),104.4,0.0,4.8,0,0,5482.8,32671

@@ -12,23 +12,32 @@ macro, one instance per flash device.
 
 <img src="runs/r019_routed.png" width="320" alt="routed layout of release 1.1, run r019">
 
-**Release 1.1 is not signed off, and neither is release 1.0.** Run r019, `make
-signoff SIGNOFF_FLAGS=--record` and `make handoff` from a fresh clone of commit
-9d26490 with an empty build folder, runs the sign-off on both databases (run
-r017, on commit 9e251ce, gave the same figures): release
-1.0's (configuration `ospi`) and release 1.1's, a functional ECO on it
-(configuration `ospi_eco`). Both end `SIGNOFF OPEN`: every layout, timing, DRC,
-LVS, power, IR, structure, equivalence, crossing, bench, coverage and gate-level
-check passes in both modes, and one item stands open in `signoff/pending` for
-each, the mutant score. Each release catches 25 of 30 mutants over all modules,
-where 26 are needed. What keeps each under the bar is the check's own proof of
-a mutant that is equivalent (11 in both, proved by `make proofs`; 4 in release
-1.1, which the check proved itself on release 1.0's RTL): that proof is cut off
-by a fixed 20-second limit that the `patience` setting did not raise (run
-r012), so the row's reason starts with `tool:`, and the mutant that the check
-would draw in its place is unknown. The other survivors are classed in
-`signoff/pending` and in the design review (C-6). The release was run without
-`--release`.
+**Release 1.1 is not signed off, and neither is release 1.0.** Run r020 is
+release 1.1's sign-off from a fresh clone of commit 8ac58c3 with an empty build
+folder, run alone on the machine: `make signoff`, then `make handoff`, and the
+ECO configuration's sign-off with `--release` in the same clone. Its verdicts:
+
+```
+SIGNOFF OPEN ospi (not signed off): 27 passed; open: mutants
+SIGNOFF FAIL ospi_eco (not signed off): 29 passed; failed: mutants
+```
+
+Release 1.1 (configuration `ospi_eco`, a functional ECO on release 1.0's routed
+database) passes every layout, timing, DRC, LVS, power, IR, structure,
+equivalence, crossing, bench, coverage, gate-level, lock, goal and record check
+in both modes, and fails only the mutant score: 25 of 30 mutants over all
+modules are caught, where 26 are needed. Release 1.0 (configuration `ospi`)
+stands the same, with its mutant row open. What keeps both under the bar is the
+check's own proof of an equivalent mutant (11 in both, proved by `make proofs`;
+4 in release 1.1, which the check proves on release 1.0's RTL), which runs
+under a fixed CPU-time limit. That result depends on the machine and its load:
+a run of commit ad94665 alone on another machine of the same kind proved
+mutant 4 and passed the check with 26 of 30, and run r020 alone on this machine
+did not. The rows in `signoff/pending` start with `tool:` and give both
+results; the other survivors are classed there and in the design review (C-6).
+Of the three exit criteria, sign-off does not pass for either release, while
+the schedule table shows every offset within 20 ps and the hold-buffer share
+and idle ratio are within target.
 
 Every own check passes on release 1.1's database. On release 1.0's, two fail and
 stay in as listed misses of that release: the proof that the epoch
@@ -62,7 +71,7 @@ Ring and Link reset sections give the rules, and the design review's section on
 release 1.1's acknowledgement gives its findings. The same RTL patch carries
 both changes.
 
-| ECO figure (run r019) | Goal | Result |
+| ECO figure (runs r019 and r020) | Goal | Result |
 |---|---|---|
 | Cells added (copied gates, 16 registers, buffers) | 574 | 508 |
 | Cells removed (old gates that drove nothing) | 326 | 295 |
@@ -81,8 +90,9 @@ r016 record the ECO's trials, three of them failed; run r015 the first release
 
 ## Targets and results
 
-Figures are from run r019, release 1.1's database, unless marked 1.0. Figures
-marked *estimate* rest on the typical-only views of the memory macros.
+Figures are from run r020, release 1.1's database, unless marked 1.0 (run r019 gave
+the same). Figures marked *estimate* rest on the typical-only views of the memory
+macros.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -141,9 +151,8 @@ What the sign-off command notes that it left out or estimated:
   coding of the counts that cross (see above).
 - Equivalence and RTL checks compare with `scan_en` and `test_mode` at 0 and
   leave the scan outputs out.
-- The run's clone had no copy of the locked limits beside it, so its lock check
-  had nothing to compare; `signoff run ... --only lock` passed for both
-  configurations in the working copy of the same commit.
+- The lock check of run r020 compared the clone with the locked files beside it
+  and passed in both configurations.
 
 ## Building and testing
 
@@ -153,9 +162,11 @@ holds every result and starts empty.
 A release sign-off runs alone on the machine, with no CI or other run beside it.
 The mutant check proves a mutant equivalent under a fixed CPU-time limit, so
 whether the proof of an equivalent mutant finishes, and with it the mutant score,
-depends on the machine's load. Release 1.1's is `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_ECO_FLAGS="--record --release"` from a fresh clone,
-then `make handoff`.
+depends on the machine's load and on the machine itself (run r020). Release
+1.1's is `make signoff SIGNOFF_ECO_FLAGS=--release` from a fresh clone, then
+`make handoff`. A release compares its figures with `runs/signoff.csv` and may
+not write them, so `--record` goes only to a configuration that is not
+released.
 
 | Command | Result |
 |---|---|
