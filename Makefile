@@ -219,17 +219,22 @@ signoff-layout: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A configuration
-# with nothing pending gets --release in its own flags (SIGNOFF_ECO_FLAGS for release 1.1).
+# with nothing pending gets --release alone in its own flags (SIGNOFF_ECO_FLAGS for
+# release 1.1, SIGNOFF_GRADE_FLAGS for the grade), since a release compares its figures
+# with the record and may not write it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 
-# Both configurations: the release 1.0 database, then the ECO on it (release 1.1), each
-# with the project's own checks
-signoff: $(BUILD)/final.gds eco-gds eco-rtl
+# Every configuration: the release 1.0 database, the ECO on it (release 1.1) and the
+# 900 MHz grade (release 1.2), each with the project's own checks
+signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP)_900.toml $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
+	  $(MAKE) --no-print-directory grade-checks || status=1; \
 	  exit $$status
 
 # equivalence proofs of mutants that no test can catch, and the one-bit steps of the
@@ -254,9 +259,13 @@ RUN ?= unrecorded
 POWER_FROM ?= 1.1
 POWER_REPORT_INPUTS_1.1 := --power build/eco/power --cells build/eco/checks/cells.txt --signoff build/signoff-eco/report.json
 POWER_REPORT_INPUTS_1.0 := --power build/power --cells build/checks/cells.txt --signoff build/signoff-full/report.json
+# (the 900 MHz grade's with POWER_FROM=900, into its own document)
+POWER_REPORT_INPUTS_900 := --power build/g900/power --cells build/g900/checks/cells.txt --signoff build/signoff-900/report.json \
+  --title "Warrigal-OSPI power report, 900 MHz grade"
+POWER_REPORT_OUT = $(if $(filter 900,$(POWER_FROM)),doc/power_900.rst,doc/power.rst)
 power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_REPORT_INPUTS_$(POWER_FROM)) --run $(RUN) \
-	  --commit $$(git rev-parse --short HEAD) --out doc/power.rst
+	  --commit $$(git rev-parse --short HEAD) --out $(POWER_REPORT_OUT)
 
 # the shift constraints on the placed design
 $(BUILD)/placed_check_setup_shift.rpt: $(BUILD)/placed.def $(SHIFT_SDC) flow/check_mode.tcl
@@ -315,11 +324,15 @@ CI_ECO_CHECKS := lock,design,bench
 # the cores are shared between the two sign-off runs.
 CI_SIGNOFF_JOBS ?= 10
 CI_ECO_JOBS ?= 5
+# the 900 MHz grade: its design and bench, then its flow through global placement with
+# the early sign-off
+CI_GRADE_CHECKS := lock,design,bench
+CI_GRADE_JOBS ?= 4
 
-.PHONY: ci ci-main ci-eco
+.PHONY: ci ci-main ci-eco ci-grade
 ci:
-	@$(MAKE) --no-print-directory -j2 ci-main ci-eco
-	@echo "ci: 12 passed, 0 failed"
+	@$(MAKE) --no-print-directory -j3 ci-main ci-eco ci-grade
+	@echo "ci: 13 passed, 0 failed"
 
 ci-main:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
@@ -333,6 +346,13 @@ ci-main:
 	$(call ci_step,$(MAKE) scan-shift,scan-shift)
 	$(call ci_step,$(MAKE) scan-fails,scan-fails)
 	$(call ci_step,$(PYTHON) model/ospi_ref.py --self-test,model)
+
+# its log is printed whole when it fails, and stays in build/ci-grade.log
+ci-grade:
+	$(call ci_step,{ $(MAKE) --no-print-directory grade-design \
+	  && $(SIGNOFF) run signoff/$(TOP)_900.toml -j $(CI_GRADE_JOBS) --only $(CI_GRADE_CHECKS) --out build/signoff-ci-900 \
+	  && $(MAKE) --no-print-directory grade-ci-flow && $(MAKE) --no-print-directory grade-signoff-early; } \
+	  > build/ci-grade.log 2>&1 || { cat build/ci-grade.log; false; },grade)
 
 # its log is printed whole when it fails, and stays in build/ci-eco.log
 ci-eco:

@@ -83,20 +83,21 @@ $(HANDOFF)/model_arcs.rpt: $(HANDOFF_LIBS) $(HANDOFF_FLATS) scripts/check_models
 	cp $(HANDOFF_WORK)/model_arcs.rpt $@
 
 # insertion, skew and the schedule's offsets of this layout, as the skew check reports them
-$(HANDOFF)/skew_schedule.txt: $(BUILD)/final.def $(SKEW_SLACK) doc/schedule.rst scripts/check_skew.py
+$(HANDOFF)/skew_schedule.txt: $(BUILD)/final.def $(SKEW_SLACK) $(SCHEDULE_DOC) scripts/check_skew.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule doc/schedule.rst \
+	$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule $(SCHEDULE_DOC) \
 	  > $(HANDOFF_WORK)/skew_schedule.txt \
 	  || { cat $(HANDOFF_WORK)/skew_schedule.txt; exit 1; }
 	cp $(HANDOFF_WORK)/skew_schedule.txt $@
 
 # the power report is written elsewhere, and the hand-off is incomplete without it
+HANDOFF_POWER ?= doc/power.rst
 $(HANDOFF)/power.rst: FORCE
 	@mkdir -p $(@D)
-	@test -s doc/power.rst || { echo "FAIL doc/power.rst is missing or empty: the hand-off has no power report"; exit 1; }
-	cp doc/power.rst $@
+	@test -s $(HANDOFF_POWER) || { echo "FAIL $(HANDOFF_POWER) is missing or empty: the hand-off has no power report"; exit 1; }
+	cp $(HANDOFF_POWER) $@
 
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP).sv
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(TOP) --rtl $(dir $(firstword $(RTL_SOURCES)))$(TOP).sv
 
 HANDOFF_DOCUMENTS := $(addprefix $(HANDOFF)/,model_arcs.rpt skew_schedule.txt scan_chains.txt power.rst)
 
