@@ -16,7 +16,7 @@ Group               Clock      SS      SS     SS     SS     FF      FF     FF   
 ==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
 macros_ways01_low   core_clk   395.7   146.5  116.7  256.3  796.6   529.9  34.7  213.2  -30.0    tree reach   -30    -30       -28.6     18.6
 macros_ways23_low   core_clk   313.9   217.5  112.1  226.6  759.1   568.0  30.4  195.9  -30.0    tree reach   -30    -30       -30.5     19.5
-macro_tag           core_clk   189.6   152.8  90.9   146.4  653.9   530.7  21.6  155.0  -54.6    setup        none   -35       -36.2     18.8
+macro_tag           core_clk   189.6   152.8  90.9   146.4  653.9   530.7  21.6  155.0  -54.6    setup        -35    -35       -36.2     18.8
 macros_ways01_high  core_clk   402.9   200.8  87.5   253.5  803.4   565.7  24.6  203.6  -30.0    tree reach   -30    -30       -30.9     19.1
 macros_ways23_high  core_clk   310.3   239.6  86.1   241.3  755.7   578.7  23.2  202.8  -30.0    tree reach   -30    -30       -29.0     19.0
 prefetch_read       core_clk   732.8   782.7  112.9  221.8  967.7   833.5  12.5  217.2  +23.8    FF hold in   none   +25       +26.3     18.7

@@ -79,6 +79,23 @@ foreach clock [all_clocks] {
 # a buffer at every data port, beside its pin, and one at each clock pin in front of
 # its multiplexer
 buffer_ports
+if {$port_buffers_kept} {
+  set kept {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [$port getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend kept [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "cts: [llength $kept] input buffers kept through repair"
+}
 foreach clock [all_clocks] {
   set port [get_full_name [lindex [get_property $clock sources] 0]]
   set driver [lindex [[[$block findBTerm $port] getNet] getITerms] 0]

@@ -1,1 +1,20 @@
 # the 900 MHz grade's settings, where they differ from release 1.1's
+
+# synthesis
+# Ports are timed from the registers' mean clock arrival, as the constraints time them
+# after the tree. In run r021 synthesis counted the AHB inputs from the clock's source, a
+# 145 ps tree and more earlier, built the port registers' address compares for area, and
+# those paths kept -0.6 to +1.5 ps after routing (final_setup.rpt, ahb_i1_haddr[27] to
+# lead_hold[1]), while outputs were timed a tree's depth too tight.
+set synth_port_latency 1
+set synth_port_clocks {core_clk flash_clk apb_clk}
+
+# repair
+# Setup repair took the buffer off ten late AHB inputs in run r021, and the sign-off's
+# electrical check failed them (port_buffers: ports that meet logic with no buffer).
+set port_buffers_kept 1
+
+# skew schedule
+# The groups keep release 1.1's offsets. Run r021 put the L3 miss register's balance at
+# +23.7 ps (FF hold in), and run r022, with the synthesis above, at +14.9 ps, inside the
+# nominal band, so it stays at nominal.

@@ -2,12 +2,16 @@
 # core_clk at 1.111 ns in release 1.1's outline and pins. make grade-design writes the
 # design description, release 1.1's with the grade's core_clk period.
 include = "signoff/ospi_900.limits.toml"
-design = "build/g900/design.json"
+design = "$grade/design.json"
+
+# the grade's build folder; a trial run in another folder gives -D grade=FOLDER
+[vars]
+grade = "build/g900"
 
 [files]
-synth = "build/g900/flow/synth/ospi.v"
-def = "build/g900/flow/final.def"
-gds = "build/g900/flow/final.gds"
+synth = "$grade/flow/synth/ospi.v"
+def = "$grade/flow/final.def"
+gds = "$grade/flow/final.gds"
 
 # the release's constraints, with the grade's core_clk period
 [[mode]]
