@@ -24,6 +24,14 @@ if {[info exists synth_late_derate]} {
   set_timing_derate -net_delay -late $synth_late_derate
 }
 
+# The constraints count port delays from the registers' mean clock arrival once the tree
+# is built. Without a latency, synthesis counts them from the clock's source and gives
+# inputs the depth of its estimated tree, so a grade may give the clocks a latency of
+# its own, under which the ports are timed as the sign-off times them.
+if {[info exists synth_port_latency]} {
+  set_clock_latency $synth_port_latency [get_clocks $synth_port_clocks]
+}
+
 # the cell inside every clock gate wrapper stays, even one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
