@@ -242,10 +242,12 @@ signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design
 # PROOF_RTL names the RTL folder (the ECO passes its patched copy)
 PROOF_RTL ?= $(CURDIR)/rtl
 PROOF_OUT ?= $(CURDIR)/build/proofs
+# the clock harness of the whole-link proof: the grade passes its own ratio of clocks
+PROOF_CLOCKS ?= gray_link_clocks.v
 .PHONY: proofs
 proofs:
 	@status=0; \
-	  export PROOF_RTL=$(PROOF_RTL); \
+	  export PROOF_RTL=$(PROOF_RTL) PROOF_CLOCKS=$(PROOF_CLOCKS); \
 	  sh tests/proofs/refill_gate.sh $(PROOF_OUT)/refill_gate || status=1; \
 	  sh tests/proofs/gray_counts.sh $(PROOF_OUT)/gray_counts || status=1; \
 	  sh tests/proofs/gray_ack.sh $(PROOF_OUT)/gray_ack || status=1; \

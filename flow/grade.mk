@@ -78,7 +78,8 @@ grade-checks: grade-design grade-gds eco-gds
 	tail -1 $(GRADE_BUILD)/check_floorplan.txt; \
 	$(MAKE) --no-print-directory -k checks CHECKS=$(GRADE)/checks CHECKS_RTL="$(GRADE_RTL_SOURCES)" \
 	  CELLS_DEF=$(GRADE_BUILD)/final.def SCAN_NETLIST=$(GRADE_BUILD)/final.v SCAN_CHAINS=$(GRADE_BUILD)/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory proofs PROOF_RTL=$(CURDIR)/$(GRADE)/rtl PROOF_OUT=$(CURDIR)/$(GRADE)/proofs || status=1; \
+	$(MAKE) --no-print-directory proofs PROOF_RTL=$(CURDIR)/$(GRADE)/rtl PROOF_OUT=$(CURDIR)/$(GRADE)/proofs \
+	  PROOF_CLOCKS=gray_link_clocks_900.v || status=1; \
 	$(MAKE) --no-print-directory monitors SIM_RTL_DIR=$(GRADE)/rtl SIM_TB_DIR=$(GRADE)/tb MONITOR_DESIGN=$(GRADE_DESIGN) \
 	  SIM_PERIOD=$(GRADE_CORE_PERIOD_NS) MONITOR_DIR=$(GRADE)/monitors || status=1; \
 	$(GRADE_MAKE) idle-ratio POWER=$(GRADE)/power POWER_BENCH=$(GRADE)/tb POWER_CORE_PERIOD=$(GRADE_CORE_PERIOD_NS) || status=1; \

@@ -5,7 +5,8 @@
 # epoch equals the acknowledgement or leads it by one, and this check decides whether the
 # link keeps to that. A copy whose acknowledgement is loaded in binary must be refuted too.
 # The lookup side, the PHY and the resets are narrowed as gray_link.sv describes, so a
-# pass here would hold for that setting only.
+# pass here would hold for that setting only. PROOF_CLOCKS names another clock harness,
+# such as gray_link_clocks_900.v for the 900 MHz grade, whose trace is printed by step.
 #
 # Edges with the link down are left out. The flash side clears its half first and then
 # waits, with flash_up 0, for the core to clear its own half. In release 1.0 its
@@ -48,7 +49,7 @@ read_slang $rtl/ospi_pkg.sv $root/sim/ICGx2_ASAP7_75t_L.v $rtl/ospi_clock_gate.s
   $rtl/ospi_gray_sync.sv $rtl/ospi_link_reset.sv $rtl/ospi_tracker.sv $rtl/ospi_tracker_bank.sv \
   $rtl/ospi_fetch.sv $rtl/ospi_cmd_fifo.sv $engine $rtl/ospi_link.sv \
   $proofs/gray_steps.sv $proofs/gray_link.sv $defines --top gray_link_check
-read_verilog -formal $proofs/gray_link_clocks.v
+read_verilog -formal $proofs/${PROOF_CLOCKS:-gray_link_clocks.v}
 hierarchy -top gray_link_clocks
 proc
 flatten
@@ -83,6 +84,7 @@ if [ -s design.aiw ]; then
   yosys-witness aiw2yw design.aiw design.ywa trace.yw > /dev/null
   yosys -q -p "read_rtlil design.il; sim -hdlname -r trace.yw -scope gray_link_clocks -vcd trace.vcd" > /dev/null
   python3 - trace.vcd <<'PY'
+import os
 import sys
 
 # values of the named signals at every step, one step a core half period (0.625 ns)
@@ -124,7 +126,8 @@ rows.append((time, dict(values)))
 def number(row, key):
     return int(row.get(key, "0"), 2)
 
-columns = ["ns", "core", "flash", "up", "demand", "probe", "inval", "cancel", "epoch",
+step_ns = 0.625 if os.environ.get("PROOF_CLOCKS", "gray_link_clocks.v") == "gray_link_clocks.v" else None
+columns = ["ns" if step_ns else "step", "core", "flash", "up", "demand", "probe", "inval", "cancel", "epoch",
            "epoch_gray", "flash_epoch", "engine", "ack", "ack_gray", "bad"]
 print("  ".join(f"{c:>7}" for c in columns))
 last = max(i for i, (t, row) in enumerate(rows) if row.get("bad") == "1")
@@ -136,7 +139,7 @@ for t, row in rows[max(0, last - 44):last + 1]:
     if not (core or flash):
         continue
     miss = row.get("miss") == "1"
-    cells = [f"{t / 10 * 0.625:.2f}", "^" if core else "", "^" if flash else "", row.get("up"),
+    cells = [f"{t / 10 * step_ns:.2f}" if step_ns else str(t // 10), "^" if core else "", "^" if flash else "", row.get("up"),
              "1" if miss and row.get("demand") == "1" else "0",
              "1" if miss and row.get("demand") == "0" else "0", row.get("invalidate"),
              row.get("cancel"), number(row, "epoch"), row.get("epoch_gray"),
