@@ -13,6 +13,11 @@ set synth_port_clocks {core_clk flash_clk apb_clk}
 # Setup repair took the buffer off ten late AHB inputs in run r021, and the sign-off's
 # electrical check failed them (port_buffers: ports that meet logic with no buffer).
 set port_buffers_kept 1
+# Hold on the routed design is repaired to the 15 ps that the schedule's balance points
+# assume. In run r023 the fetch epoch group kept 16.6 ps of FF hold in and 13.3 ps out
+# after the routed repair's 8 ps, so no offset left the margin on both sides and the
+# schedule check failed it.
+set routed_hold_margin 15
 
 # skew schedule
 # The groups keep release 1.1's offsets. Run r021 put the L3 miss register's balance at

@@ -140,12 +140,14 @@ set root_gate_pitch 3.0
 
 # repair after the tree, at both corners, in ps
 set setup_margin 10
+set hold_margin 15
+# hold margin of the repair on extracted wires after the detailed route
+set routed_hold_margin 8
+# extraction at sign-off reads slews up to a quarter above the estimates
+set slew_margin 25
 # whether the buffer at each data input stays through repair, which may otherwise take
 # it off a late input path
 set port_buffers_kept 0
-set hold_margin 15
-# extraction at sign-off reads slews up to a quarter above the estimates
-set slew_margin 25
 
 # routing
 # each threshold needs its own fill, since the filler takes the implant of its row
