@@ -23,9 +23,9 @@ proc hook_wire_values {} {
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
 
-# hold on extracted wires, routed again
+# hold on extracted wires, routed again, to the settings' routed margin
 proc hook_after_route {} {
-  repair_routed_timing -skip_layers -hold_margin 8 -hold_args [options_hold] \
+  repair_routed_timing -skip_layers -hold_margin $::routed_hold_margin -hold_args [options_hold] \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
 
