@@ -422,3 +422,91 @@ settled against the RTL, as the fix column says.
      - Cancel says that the engine's start, stale drop, hold and early end compare the
        synchronized epoch, never the acknowledgement, and gives the cost of the lead.
      - no test measures the delay
+
+900 MHz grade review
+--------------------
+
+The grade's timing budgets and port budgets at 1.111 ns (the specification, Speed grade
+at 900 MHz) were given to another reviewer who had no part in them, with only the
+requirements, the specification and the derivation, to break them against budgets
+across boundaries and corners. The reviewer found the arithmetic of every table right and
+G-1 to G-8 below. The specification was corrected for G-2, G-3, G-4, G-6 and G-8 before
+the grade's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The tracker loop kept 97.2 ps into the trackers and 80.7 ps out of them at
+       1.25 ns, so both sides miss by 42 and 58 ps at 1.111 ns as release 1.1 is built,
+       and no clock offset can mend both, since one moves slack from one side to the
+       other.
+     - high
+     - Synthesis for the shorter period, placement and threshold choice, with the RTL
+       unchanged. The derivation states the loop's two sides.
+     - run r021 (48.0 ps from a tracker's stride to the probe register, 49.1 ps from the
+       observed line to the ring's done flags, both routed at SS), and the grade's
+       sign-off slack
+   * - G-2
+     - The stage table's estimated margins (251 to 646 ps) were far from the routed
+       margins, which leave L2, L4 and the abort loop 13.8, 7.5 and 1.2 ps at 1.111 ns,
+       less than an offset may lie from its intent.
+     - medium
+     - The table starts from release 1.1's routed slack less 139 ps, and the grade sets
+       its schedule at the balance points of its own routed slacks.
+     - the schedule check and table of the grade (the clock skew schedule of the 900 MHz
+       grade)
+   * - G-3
+     - The port budgets did not take off the port registers' offset from the mean clock
+       arrival, which the sign-off allows up to 30 ps or 5% of the period, and which at
+       1.111 ns leaves less than at 1.25 ns.
+     - medium
+     - The specification gives the budgets net of a 30 ps offset (451 ps in, 436 ps out,
+       321 ps for the leaf gate's decode).
+     - the sign-off's clocks and slack checks (port skew and port paths), run r021 and
+       on
+   * - G-4
+     - "The FF corner keeps release 1.1's margins" does not follow: the grade's schedule,
+       its SLVT cells and its hold buffers all move hold at FF.
+     - medium
+     - Hold is timed again at FF in both modes, each offset within the FF hold slack
+       less 15 ps, and the hold-buffer share reported.
+     - the sign-off's hold slack in both modes, the schedule check and the cell check on
+       the grade's database
+   * - G-5
+     - The whole-link acknowledgement check and the bench ran at 4 core edges a flash
+       cycle. At 1.111 ns a flash cycle holds 4 or 5, and the phase drifts.
+     - medium
+     - The bench, its internal monitors and the full-load run run at 1.111 ns, and the
+       acknowledgement's whole-link proof has a harness at 900 MHz against 200 MHz.
+     - the grade's bench (every run at 1.111 ns passes, run r021), make monitors at
+       1.111 ns, and the proof with tests/proofs/gray_link_clocks_900.v, which passes on
+       release 1.1's RTL and fails on release 1.0's
+   * - G-6
+     - The IR drop statement gave no figure to scale from.
+     - low
+     - Release 1.1's drop (1.02%) scaled by 9/8 is about 1.15%, against 3%.
+     - the grade's sign-off IR check
+   * - G-7
+     - Each Gray-coded count is bounded as a whole by one core cycle, so two of its bits
+       could in principle arrive far enough apart to be sampled on different edges. The
+       fault is older than the grade.
+     - low
+     - None in the grade. The bound is a maximum delay of one core cycle, and the Gray
+       counts' paths are short (a register and a synchronizer's first stage); their
+       spread was not reported.
+     - not covered: no report of the arrival spread over each count's bits
+   * - G-8
+     - Counts that the specification gives in core cycles against slower clocks (four
+       core cycles a flash cycle, the APB samples of the event counts) change at
+       1.111 ns.
+     - low
+     - The specification says that these counts grow by one, and the bench runs at
+       1.111 ns.
+     - the grade's bench, test=config and test=checks

@@ -19,3 +19,7 @@ r017,2026-12-21,release 1.1 ECO with the stepped acknowledgement (clean checkout
 r018,2026-12-21,release 1.1 bench monitors with the link down (no layout),,,,,,,
 r019,2026-12-21,release 1.1 ECO from the last code commit (clean checkout),104.4,0.0,4.8,0,0,5482.8,32671
 r020,2026-12-21,release 1.1 alone on the machine (clean checkout),104.4,0.0,4.8,0,0,5482.8,32671
+r021,2026-12-21,900 MHz grade routed with release 1.1's settings (working copy),12.1,0.0,11.2,1,0,5582.2,33674
+r022,2026-12-21,900 MHz grade routed with ports timed in synthesis (working copy),28.8,0.0,10.4,4,0,5534.3,33510
+r023,2026-12-21,900 MHz grade routed with input buffers kept (clean checkout),14.1,0.0,9.1,2,0,5571.1,33510
+r024,2026-12-21,900 MHz grade routed with routed hold at 15 ps (clean checkout),10.9,0.0,13.4,2,0,5581.9,33510
