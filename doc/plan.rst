@@ -1457,8 +1457,9 @@ counters) grow by one.
 
 Dynamic power scales with the clock by 900/800, and the macro figures for the IR drop are
 3.375 mW per 256x128 macro and 1.35 mW for the prefetch macro. Release 1.1's static drop
-was 1.02% of the supply (6.4 mV of 0.63 V, an estimate), so at 9/8 of the current it is
-about 1.15% (7.2 mV), against the limit of 3% (18.9 mV). The ungated tree and the
+was 1.02% (7.12 mV on the 0.7 V supply of the sign-off's power analysis, an estimate), so
+at 9/8 of the current it is about 1.15% (8.0 mV), against the limit of 3%. The ungated
+tree and the
 full-load activity both scale with the clock while leakage does not, so the idle ratio
 changes little from release 1.1's 7.22%, and SLVT cells added for closure add leakage
 to both sides.

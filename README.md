@@ -172,11 +172,14 @@ released.
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch, with timing at SS |
 | `make final gds` | clock trees, routing, timing at SS and FF on extracted wires, and the GDS |
-| `make signoff` | the whole sign-off and the project's own checks, for release 1.0's database and for release 1.1's ECO on it |
+| `make signoff` | the whole sign-off and the project's own checks, for release 1.0's database, release 1.1's ECO on it and the 900 MHz grade (release 1.2) |
 | `make eco` | release 1.1: the patched RTL, its synthesis, the ECO on release 1.0's routed database, route, final timing and GDS under `build/eco` |
 | `make eco-checks` | the project's own checks on release 1.1's database |
 | `make eco-picture` | the picture of release 1.1's routed database, as the run records keep it |
 | `make handoff` | release 1.1's views: GDS, LEF, Liberty per mode and corner checked against flat timing, netlist, SPEF, SDC per mode, schedule, chains and power report (`make handoff-1.0` for release 1.0's) |
+| `make grade-gds` | release 1.2, the 900 MHz grade: synthesis of release 1.1's patched RTL at 1.111 ns and every layout stage to the GDS, under `build/g900` (each stage also as `make grade-STAGE`) |
+| `make grade-checks` | the project's own checks on the grade's database, with its floorplan, outline and pins checked against release 1.1's abstract |
+| `make grade-handoff` | the grade's views, as `make handoff` gives release 1.1's, into `build/handoff-900` |
 | `make proofs` | the refill-gate equivalence and the Gray steps of every count that crosses a domain |
 | `make monitors` | every bench run with the internal monitors compiled in (one-bit steps of every crossing Gray count, stable holding registers of the configuration crossing) |
 | `make power-report RUN=rNNN` | the power report from a sign-off run's checks |
@@ -185,10 +188,15 @@ released.
 | `make model` | the two Murphi protocol models (outside CI) |
 
 CI runs release 1.0's sign-off checks (lock, design, bench, coverage and
-mutants) beside release 1.1's patched copy (lock, design and bench), then the
-flow through global placement with its checks, the equivalence proof of that
+mutants) beside release 1.1's patched copy (lock, design and bench) and the
+900 MHz grade (lock, design and bench at 1.111 ns, then its flow through global
+placement with its checks and the early sign-off), then release 1.0's flow
+through global placement with its checks, the equivalence proof of that
 netlist, the early sign-off, the floorplan, four-state, scan and reference-model
-checks. On a clean clone of commit 86828ac with an empty HOME, `.ci/run` passed
+checks. The grade's coverage, mutants, layout, timing, gate-level and power
+checks and its own checks run only in `make signoff`. The grade's part alone
+took 1,046 s on a clean clone of commit f6b7af3, with other work on the machine;
+the whole of CI with it was not timed. On a clean clone of commit 86828ac with an empty HOME, `.ci/run` passed
 in 16 min 40 s (release 1.0's sign-off checks 618 s, the patched copy's 649 s
 beside them), against the requirements' aim of 20 minutes. It passed again on
 commit 9d26490, run beside release run r019 with fewer cores.
