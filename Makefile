@@ -25,7 +25,9 @@ GRADE_STAMP := $(if $(GRADE_PERIOD), period $(GRADE_PERIOD))
 
 FLOW_ENV := FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC)
 SETUP_SCRIPTS := $(SETTINGS) flow/setup.tcl
-FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+# files that a grade's settings name, such as its pin table
+GRADE_INPUTS :=
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(GRADE_INPUTS)
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 STAGE_SCRIPTS := $(SETTINGS) flow/corners.tcl $(FLOW_HOOKS)
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/cts.tcl flow/skew.tcl flow/shift.tcl

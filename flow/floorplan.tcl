@@ -141,6 +141,26 @@ for {set stretch 0} {$stretch <= $scan_chain_count} {incr stretch} {
 }
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner
 
+# a grade that takes another release's place puts every pin exactly where that release has it
+if {$pin_table ne ""} {
+  set table [open $pin_table]
+  set placed 0
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr placed
+  }
+  close $table
+  set ports [llength [lmap port [$block getBTerms] {expr {[$port getSigType] in {POWER GROUND} ? [continue] : $port}}]]
+  if {$placed != $ports} {
+    error "floorplan: $placed pins in $pin_table for $ports signal ports"
+  }
+  puts "floorplan: $placed pins placed from $pin_table"
+}
+
 source [file join [file dirname [info script]] scan_swap.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
 

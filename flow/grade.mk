@@ -11,8 +11,16 @@ GRADE_DESIGN := $(GRADE)/design.json
 # release 1.1's abstract, against which the grade's pins and outline are checked
 RELEASE_LEF := build/handoff/$(TOP).lef
 GRADE_RTL_SOURCES = $(GRADE)/rtl/ospi_pkg.sv $(filter-out $(GRADE)/rtl/ospi_pkg.sv,$(sort $(wildcard $(GRADE)/rtl/*.sv)))
+# release 1.1's pins, which the grade keeps; make pin-table writes the table again from
+# release 1.1's routed database
+GRADE_PIN_TABLE := flow/pins_release_1_1.txt
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_SOURCES="$(GRADE_RTL_SOURCES)" \
-  GRADE_PERIOD=$(GRADE_CORE_PERIOD) GRADE_SETTINGS=$(GRADE_FILE) SCHEDULE_DOC=$(GRADE_SCHEDULE)
+  GRADE_PERIOD=$(GRADE_CORE_PERIOD) GRADE_SETTINGS=$(GRADE_FILE) SCHEDULE_DOC=$(GRADE_SCHEDULE) \
+  GRADE_INPUTS=$(GRADE_PIN_TABLE)
+
+.PHONY: pin-table
+pin-table: eco-gds
+	$(PYTHON) scripts/pin_table.py $(ECO_BUILD)/final.def --release 1.1 --out $(GRADE_PIN_TABLE)
 
 GRADE_STAGES := synth floorplan place cts groute route final gds picture skew gating
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-rtl grade-design grade-checks grade-ci-flow \
@@ -76,6 +84,7 @@ grade-checks: grade-design grade-gds eco-gds
 	  --start $(GRADE_BUILD)/floorplan.def --limits signoff/$(TOP)_900.limits.toml \
 	  --reference $(RELEASE_LEF) > $(GRADE_BUILD)/check_floorplan.txt || status=1; \
 	tail -1 $(GRADE_BUILD)/check_floorplan.txt; \
+	$(MAKE) --no-print-directory grade-reference-fails || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECKS=$(GRADE)/checks CHECKS_RTL="$(GRADE_RTL_SOURCES)" \
 	  CELLS_DEF=$(GRADE_BUILD)/final.def SCAN_NETLIST=$(GRADE_BUILD)/final.v SCAN_CHAINS=$(GRADE_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory proofs PROOF_RTL=$(CURDIR)/$(GRADE)/rtl PROOF_OUT=$(CURDIR)/$(GRADE)/proofs \
@@ -84,6 +93,20 @@ grade-checks: grade-design grade-gds eco-gds
 	  SIM_PERIOD=$(GRADE_CORE_PERIOD_NS) MONITOR_DIR=$(GRADE)/monitors || status=1; \
 	$(GRADE_MAKE) idle-ratio POWER=$(GRADE)/power POWER_BENCH=$(GRADE)/tb POWER_CORE_PERIOD=$(GRADE_CORE_PERIOD_NS) || status=1; \
 	exit $$status
+
+# The check against release 1.1's abstract must reject a copy in which two pins trade
+# places.
+.PHONY: grade-reference-fails
+grade-reference-fails:
+	@mkdir -p $(GRADE)/cases
+	@sed -E -f tests/cases/reference_swap.sed $(RELEASE_LEF) > $(GRADE)/cases/reference_swap.lef
+	@if cmp -s $(RELEASE_LEF) $(GRADE)/cases/reference_swap.lef; then echo "reference_swap: the script changes nothing"; exit 1; fi
+	@if FLOW_GRADE_SETTINGS=$(GRADE_FILE) $(PYTHON) scripts/check_floorplan.py $(GRADE_BUILD)/final.def \
+	  --start $(GRADE_BUILD)/floorplan.def --limits signoff/$(TOP)_900.limits.toml \
+	  --reference $(GRADE)/cases/reference_swap.lef > $(GRADE)/cases/reference_swap.txt; then \
+	  echo "reference_swap: accepted, but it must fail"; exit 1; \
+	fi
+	@grep '^FAIL reference' $(GRADE)/cases/reference_swap.txt | sed "s/^/reference_swap: /"
 
 # the grade's hand-off views, as release 1.1's
 grade-handoff: grade-gds

@@ -1,5 +1,11 @@
 # the 900 MHz grade's settings, where they differ from release 1.1's
 
+# floorplan
+# Every pin goes where release 1.1 has it. In run r024 the pin placer put 342 of the 618
+# signal pins elsewhere for the grade's netlist, and the pin order changed on the east,
+# north and west edges (the floorplan check against release 1.1's abstract).
+set pin_table flow/pins_release_1_1.txt
+
 # synthesis
 # Ports are timed from the registers' mean clock arrival, as the constraints time them
 # after the tree. In run r021 synthesis counted the AHB inputs from the clock's source, a

@@ -64,6 +64,8 @@ set prefetch_edge_gap 4.0
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner 4.0
+# a table of pins to place exactly, for a grade that keeps another release's pins
+set pin_table ""
 # core_clk stands in the middle of the north edge, over the lookup pipeline, so that the
 # ungated branch of its tree stays short
 set pin_sides {

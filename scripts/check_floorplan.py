@@ -427,7 +427,8 @@ def check_chains(design, settings, masters, report):
     def scan_reader(net, depth=0):
         """The one scan input behind a net, through buffers and inverters that repair put in."""
         found = [inst for inst, pin in readers.get(net, []) if pin == "SI" and inst in scan_flops]
-        if depth < 8:
+        # shift-mode hold repair can string eight buffers and more behind a scan pin
+        if depth < 32:
             for inst, pin in readers.get(net, []):
                 if is_repeater(inst):
                     output = next((connection.get((inst, name)) for name, direction in
