@@ -2,7 +2,7 @@ r024: the grade with routed hold repaired to 15 ps
 ==================================================
 
 Run r024 is run r023 with the routed hold repair at 15 ps (``routed_hold_margin``), on
-commit 0476ffe in a fresh clone. It is the grade's settings as released.
+commit 0476ffe in a fresh clone. Its pins turned out not to be release 1.1's (run r026).
 
 .. image:: r024_routed.png
    :width: 400

@@ -23,3 +23,5 @@ r021,2026-12-21,900 MHz grade routed with release 1.1's settings (working copy),
 r022,2026-12-21,900 MHz grade routed with ports timed in synthesis (working copy),28.8,0.0,10.4,4,0,5534.3,33510
 r023,2026-12-21,900 MHz grade routed with input buffers kept (clean checkout),14.1,0.0,9.1,2,0,5571.1,33510
 r024,2026-12-21,900 MHz grade routed with routed hold at 15 ps (clean checkout),10.9,0.0,13.4,2,0,5581.9,33510
+r025,2026-12-21,release 1.2 attempt (clean checkout) stopped: the grade's pins were not release 1.1's,,,,,,,
+r026,2026-12-21,900 MHz grade routed on release 1.1's pins (working copy),8.0,0.0,13.8,2,0,5582.1,33510
