@@ -510,6 +510,33 @@ value that was never sent. Whether that can cause a wrong read was not establish
 acknowledgement now counts one step an edge. Release 1.1 should be used in place of
 release 1.0.
 
+900 MHz grade (release 1.2)
+---------------------------
+
+The chip's performance variant runs core_clk at 900 MHz. The grade is release 1.1's
+function, built again for a core_clk period of 1.111 ns, and takes release 1.1's place
+without a change to the chip's floorplan: the outline, every signal pin's layer, shape and
+position, the pin order, the supply straps, the blockages and the port budgets in
+picoseconds are release 1.1's. The grade's pins are placed from a table written from
+release 1.1's routed database, and the project's floorplan check holds the grade's
+layout to release 1.1's abstract. ``make grade-handoff`` builds the grade's views into
+``build/handoff-900`` under the same names as release 1.1's.
+
+What integration sees differently:
+
+* The timing models and ``ospi_func.sdc`` state core_clk at 1.111 ns, and the one-cycle
+  bounds of the reset and scan pins in both modes are 1,111 ps where release 1.1 has
+  1,250 ps. flash_clk, apb_clk and scan_clk are unchanged.
+* The netlist, parasitics and GDS are the grade's own. Cell and net names inside the
+  block differ from release 1.1's, and so do the scan chains' order and lengths, which
+  ``scan_chains.txt`` gives.
+* Power at full load rises with the clock (the specification's figures scaled by
+  900/800 for the macros), and the IR drop with it.
+* The core_clk insertion of the grade's unscheduled registers is 231.2 to 291.3 ps
+  (nominal 270.7 ps, run r026) against release 1.1's 230.0 to 265.5 ps (nominal
+  254.6 ps, run r020), so a top that clocks its interface registers at the block's mean
+  arrival takes the latency arcs of the grade's own models.
+
 Open items
 ----------
 

@@ -88,6 +88,65 @@ grows from 267 to 275 flops and one flash chain from 424 to 432. Runs r013 and
 r016 record the ECO's trials, three of them failed; run r015 the first release
 1.1, without the acknowledgement's fix.
 
+## Release 1.2: the 900 MHz grade
+
+Release 1.2 is release 1.1's design for the chip's performance variant, whose
+fabric runs core_clk at 900 MHz: release 1.1's RTL and bench, implemented again
+for a core_clk period of 1.111 ns in release 1.1's outline, pins and pin order.
+flash_clk, apb_clk and scan_clk keep their periods. It builds under `build/g900`
+from copies of release 1.1's patched RTL and bench (`make grade-gds`), with the
+release's flow scripts and the grade's settings (`flow/grade_900.tcl`), and its
+configuration `signoff/ospi_900.toml` includes the grade's locked limits. The
+constraints are the release's files, whose core_clk period and one-cycle bounds
+follow one variable (`CORE_CLK_PERIOD`, 1,250 ps unless a grade sets it). The
+specification's Speed grade at 900 MHz derives the budgets at 1.111 ns, and the
+design review's 900 MHz grade review (G-1 to G-8) gives what a fresh reviewer
+found in them.
+
+| Item | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Ports in synthesis | timed from the clock's source | timed from the registers' clock (run r021) |
+| Input buffers | may be removed by repair | kept through repair (run r021) |
+| Hold margin of the routed repair | 8 ps | 15 ps (run r023) |
+| Pins | placed by the pin placer | placed from release 1.1's pin table (run r024) |
+| Cells after synthesis | 32,671 | 33,510 |
+| Standard-cell area | 5,482.8 um2 | 5,582.1 um2 |
+| SLVT share | 4.56% | 5.38% |
+| Hold-buffer share | 2.23% | 2.49% |
+| Skew schedule | tag -35 ps, data macros -30 ps, prefetch read +25 ps | the same offsets, derived again (doc/schedule_900.rst) |
+
+The two path classes that limited release 1.1 at 1.25 ns were closed by
+synthesis for the shorter period: the tracker's probe sum, still a ripple chain
+but in SLVT cells, keeps 22.8 ps, and the observed line's fan-out into the
+ring's flags 23.6 ps (run r024), where the new tree clocks the sequencer's
+flops 5 ps after the trackers' rather than 8 ps before. The worst paths of the
+grade are the AHB address inputs into the port registers that stay on the
+ungated branch, the earliest registers of core_clk (runs r021 to r026).
+
+Figures of run r026, the grade's settings as they stand, from the sign-off's
+timing groups and the project's checks run on that database:
+
+| Target (requirements) | Limit | Measured | Source |
+|---|---|---|---|
+| Setup slack, both modes, SS/TT/FF, extracted, at 1.111 ns | 0 ps | +8.0 ps | sign-off (slack) |
+| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +13.8 ps | sign-off (slack) |
+| Core tree insertion, unscheduled core_clk flops | 350 ps | 291.3 ps | schedule check |
+| Skew among unscheduled core_clk flops | 80 ps | 60.1 ps | schedule check |
+| Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups, worst 19.6 ps | schedule check |
+| Hold buffers, share of standard-cell area | 8% | 2.49% | cell check |
+| SLVT share of cells | 28% | 5.38% | cell check |
+| Outline, pins and pin order | release 1.1's | equal, 618 of 618 pins | floorplan check |
+| Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 at 1.111 ns | testbench, run r021 |
+
+**Release 1.2 is not signed off.** No release run of the grade is recorded:
+run r025 was stopped when the grade's pins turned out not to be release 1.1's,
+and none has been recorded since run r026's fix. On run r026's database the
+sign-off ran its slack and electrical groups only, and the project ran its
+schedule, gating, cell and floorplan checks. The grade's idle ratio, IR drop,
+power, gate-level, coverage and mutant checks and its other own checks have
+not run on it. Its mutant score is expected to stand as release 1.1's, since it
+has release 1.1's RTL and bench, and a pending row says so.
+
 ## Targets and results
 
 Figures are from run r020, release 1.1's database, unless marked 1.0 (run r019 gave
