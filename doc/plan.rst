@@ -1379,6 +1379,17 @@ the sums as ripple-carry chains, which met that clock, and the grade closes the 
 synthesis for the shorter period, placement and threshold choice alone, with the RTL
 unchanged. The abort loop's L3 miss register, with 1.2 ps to spare, is closed the same way.
 
+Floorplan, pins and synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's outline, macro row, prefetch macro, power grid and pin
+sides. The pin placer orders the pins of each edge by the netlist, which the grade
+changes, so the grade places every signal pin from a table written from release 1.1's
+routed database, at its layer, centre and size. The grade's synthesis times the ports
+from the registers' mean clock arrival, as the constraints do once the tree is built,
+because a port register's budget at 1.111 ns leaves no room for the tree's depth that
+synthesis would otherwise credit to the inputs.
+
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 
