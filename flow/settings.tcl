@@ -200,6 +200,12 @@ set skew_loop_tap_pins 1
 set skew_loop_tolerance 10
 
 # a speed grade's own settings, which replace those above where the grade differs
+# (a relative path counts from the project's root, since some checks run in folders of
+# their own)
 if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-  source $::env(FLOW_GRADE_SETTINGS)
+  set grade_settings $::env(FLOW_GRADE_SETTINGS)
+  if {[file pathtype $grade_settings] eq "relative"} {
+    set grade_settings [file join [file dirname [file normalize [info script]]] .. $grade_settings]
+  }
+  source $grade_settings
 }
