@@ -452,7 +452,8 @@ the grade's first layout.
        unchanged. The derivation states the loop's two sides.
      - run r021 (48.0 ps from a tracker's stride to the probe register, 49.1 ps from the
        observed line to the ring's done flags, both routed at SS), and the grade's
-       sign-off slack
+       sign-off slack (+8.0 ps, run r027, on AHB inputs; the tracker loop keeps 39.7 ps
+       in and 54.5 ps out)
    * - G-2
      - The stage table's estimated margins (251 to 646 ps) were far from the routed
        margins, which leave L2, L4 and the abort loop 13.8, 7.5 and 1.2 ps at 1.111 ns,
@@ -492,7 +493,7 @@ the grade's first layout.
      - The IR drop statement gave no figure to scale from.
      - low
      - Release 1.1's drop (1.02%) scaled by 9/8 is about 1.15%, against 3%.
-     - the grade's sign-off IR check
+     - the grade's sign-off IR check (1.12%, run r027)
    * - G-7
      - Each Gray-coded count is bounded as a whole by one core cycle, so two of its bits
        could in principle arrive far enough apart to be sampled on different edges. The

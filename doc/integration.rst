@@ -530,8 +530,11 @@ What integration sees differently:
 * The netlist, parasitics and GDS are the grade's own. Cell and net names inside the
   block differ from release 1.1's, and so do the scan chains' order and lengths, which
   ``scan_chains.txt`` gives.
-* Power at full load rises with the clock (the specification's figures scaled by
-  900/800 for the macros), and the IR drop with it.
+* Power at full load is 66.5 mW at TT in the sign-off's power check, 57.8 mW of it in
+  the macros, against release 1.1's 59.4 mW, and the static drop inside the block is
+  1.12% (7.86 mV) against 1.02% (run r027, estimates on the macros' typical-only views).
+  The chip's grid may therefore take at most 1.88% at each instance's pins. The idle
+  ratio is 7.49% of full load at 900 MHz, and ``doc/power_900.rst`` gives the breakdown.
 * The core_clk insertion of the grade's unscheduled registers is 231.2 to 291.3 ps
   (nominal 270.7 ps, run r026) against release 1.1's 230.0 to 265.5 ps (nominal
   254.6 ps, run r020), so a top that clocks its interface registers at the block's mean
@@ -547,7 +550,8 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - The mutant check catches 25 of 30 mutants over all modules in each release, where
+     - The mutant check catches 25 of 30 mutants over all modules in each release and in
+       the 900 MHz grade (run r027), where
        26 are needed, and the item stands open in the sign-off's pending list. The check's
        own proof of an equivalent survivor is cut off by its time limit. The bench, which
        checks read data, status and every flash command, passes on each survivor; one

@@ -25,3 +25,4 @@ r023,2026-12-21,900 MHz grade routed with input buffers kept (clean checkout),14
 r024,2026-12-21,900 MHz grade routed with routed hold at 15 ps (clean checkout),10.9,0.0,13.4,2,0,5581.9,33510
 r025,2026-12-21,release 1.2 attempt (clean checkout) stopped: the grade's pins were not release 1.1's,,,,,,,
 r026,2026-12-21,900 MHz grade routed on release 1.1's pins (working copy),8.0,0.0,13.8,2,0,5582.1,33510
+r027,2026-12-22,release 1.2 (clean checkout): releases 1.0 and 1.1 and the 900 MHz grade,8.0,0.0,13.8,2,0,5585.3,33500

@@ -12,7 +12,10 @@ macro, one instance per flash device.
 
 <img src="runs/r019_routed.png" width="320" alt="routed layout of release 1.1, run r019">
 
-**Release 1.1 is not signed off, and neither is release 1.0.** Run r020 is
+**Releases 1.0, 1.1 and 1.2 are not signed off.** Release 1.2, the 900 MHz
+grade of release 1.1 (below), was run from a fresh clone of commit 703b51b as
+run r027, with all three configurations `SIGNOFF OPEN` on the mutant score
+alone. Run r020 is
 release 1.1's sign-off from a fresh clone of commit 8ac58c3 with an empty build
 folder, run alone on the machine: `make signoff`, then `make handoff`, and the
 ECO configuration's sign-off with `--release` in the same clone. Its verdicts:
@@ -109,11 +112,12 @@ found in them.
 | Input buffers | may be removed by repair | kept through repair (run r021) |
 | Hold margin of the routed repair | 8 ps | 15 ps (run r023) |
 | Pins | placed by the pin placer | placed from release 1.1's pin table (run r024) |
-| Cells after synthesis | 32,671 | 33,510 |
-| Standard-cell area | 5,482.8 um2 | 5,582.1 um2 |
+| Cells after synthesis | 32,671 | 33,500 |
+| Standard-cell area | 5,482.8 um2 | 5,585.3 um2 |
 | SLVT share | 4.56% | 5.38% |
 | Hold-buffer share | 2.23% | 2.49% |
 | Skew schedule | tag -35 ps, data macros -30 ps, prefetch read +25 ps | the same offsets, derived again (doc/schedule_900.rst) |
+| Power at full load, TT (estimate) | 59.4 mW at 800 MHz | 66.5 mW at 900 MHz (doc/power_900.rst) |
 
 The two path classes that limited release 1.1 at 1.25 ns were closed by
 synthesis for the shorter period: the tracker's probe sum, still a ripple chain
@@ -123,29 +127,44 @@ flops 5 ps after the trackers' rather than 8 ps before. The worst paths of the
 grade are the AHB address inputs into the port registers that stay on the
 ungated branch, the earliest registers of core_clk (runs r021 to r026).
 
-Figures of run r026, the grade's settings as they stand, from the sign-off's
-timing groups and the project's checks run on that database:
+Figures of run r027, release 1.2 from a fresh clone of commit 703b51b, whose
+grade database is byte for byte run r026's; the project's own checks ran on run
+r026's database (the run record says why):
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup slack, both modes, SS/TT/FF, extracted, at 1.111 ns | 0 ps | +8.0 ps | sign-off (slack) |
-| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +13.8 ps | sign-off (slack) |
+| Setup slack, both modes, SS/TT/FF, extracted, at 1.111 ns | 0 ps | +8.0 ps | sign-off |
+| Hold slack, both modes, SS/TT/FF, extracted | 0 ps | +13.8 ps | sign-off |
 | Core tree insertion, unscheduled core_clk flops | 350 ps | 291.3 ps | schedule check |
 | Skew among unscheduled core_clk flops | 80 ps | 60.1 ps | schedule check |
 | Scheduled offsets, achieved against intended | 20 ps | 11 of 11 groups, worst 19.6 ps | schedule check |
 | Hold buffers, share of standard-cell area | 8% | 2.49% | cell check |
 | SLVT share of cells | 28% | 5.38% | cell check |
-| Outline, pins and pin order | release 1.1's | equal, 618 of 618 pins | floorplan check |
-| Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 at 1.111 ns | testbench, run r021 |
+| Idle power against full load (standard cells), 900 MHz | 15% | 7.49% | idle power check |
+| Static IR drop per rail | 3% | 1.12% (estimate) | sign-off |
+| Die area, outline, pins and pin order | release 1.1's | equal, 618 of 618 pins | sign-off, floorplan check |
+| Longest scan chain against the mean | 10% | +4.3% (429 flops) | floorplan check |
+| Signal layers | M1 to M7 | M2 to M7 | floorplan check |
+| Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 at 1.111 ns | testbench |
+| Mutants caught, all and control | 85% and 70% | 83.3% (open) and 80% | sign-off |
 
-**Release 1.2 is not signed off.** No release run of the grade is recorded:
-run r025 was stopped when the grade's pins turned out not to be release 1.1's,
-and none has been recorded since run r026's fix. On run r026's database the
-sign-off ran its slack and electrical groups only, and the project ran its
-schedule, gating, cell and floorplan checks. The grade's idle ratio, IR drop,
-power, gate-level, coverage and mutant checks and its other own checks have
-not run on it. Its mutant score is expected to stand as release 1.1's, since it
-has release 1.1's RTL and bench, and a pending row says so.
+**Release 1.2 is not signed off.** Run r027 ended:
+
+```
+SIGNOFF OPEN ospi (not signed off): 27 passed; open: mutants
+SIGNOFF OPEN ospi_eco (not signed off): 28 passed; open: mutants
+SIGNOFF OPEN ospi_900 (not signed off): 27 passed; open: mutants
+```
+
+The grade passes every sign-off check but the mutant score, which stands as
+release 1.1's (25 of 30, the same survivors), and every own check on its
+database, including the acknowledgement's whole-link proof at 900 MHz against
+200 MHz and the bench's internal monitors at 1.111 ns. Of the exit criteria, the
+schedule table shows every offset within 20 ps and the hold-buffer share and
+idle ratio are within target; sign-off does not pass. The setup margin is thin
+(+8.0 ps, on AHB address inputs into port registers that the tree clocks 30 to
+40 ps early), and so is the command FIFO's write group in the schedule (0.4 ps
+inside its 20 ps).
 
 ## Targets and results
 
@@ -315,6 +334,8 @@ the flat timing.
 - [doc/interface.rst](doc/interface.rst): ports, PHY and registers, for verification
 - [doc/design_review.rst](doc/design_review.rst): the design review and the tests that cover it
 - [doc/schedule.rst](doc/schedule.rst): the clock skew schedule
+- [doc/schedule_900.rst](doc/schedule_900.rst): the clock skew schedule of the 900 MHz grade
 - [doc/power.rst](doc/power.rst): the power report (generated)
+- [doc/power_900.rst](doc/power_900.rst): the 900 MHz grade's power report (generated)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/](runs/): the run table and a record of each deciding run
