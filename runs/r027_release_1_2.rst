@@ -40,9 +40,19 @@ in a folder of its own, where the grade's settings file, given by a relative pat
 not be read. Commit 3a1838c resolves that path from the project's root, and the check then
 passed on the same database. This run was stopped once the grade's sign-off had ended, before
 its own copy of the grade's checks and the grade's hand-off, which would have repeated
-them on the same database at commit 703b51b with the idle-ratio fault. The hand-off views
-were then built from run r026's database (``make grade-handoff``), and the power report
-(``doc/power_900.rst``) from those checks and this run's sign-off.
+them on the same database at commit 703b51b with the idle-ratio fault. The power report
+(``doc/power_900.rst``) was then written from those checks and this run's sign-off, and
+the hand-off views were built by ``make grade-handoff`` in the working copy at commit
+3a1838c, whose rebuilt grade database is again byte for byte this run's:
+
+.. code-block:: text
+
+   PASS every view of ospi
+   func SS     2178 arcs compared, largest difference -1.88 ps (scan_in[1] setup fall), 0 faults
+   shift FF    1802 arcs compared, largest difference -1.89 ps (scan_in[1] setup fall), 0 faults
+
+The hand-off constraints state core_clk at 1.111 ns and the one-cycle bounds at
+1,111 ps.
 
 ==========================================  =========================================
 Own check on the grade's database           Result
