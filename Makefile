@@ -216,6 +216,43 @@ gating-fails:
 	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
 	done
 
+# Arrival spread over the bits of each Gray-coded count that crosses a clock domain, one
+# corner a session. The crossing bound limits each bit's delay alone; a count is sampled
+# whole only while its bits' spread, clock latencies included, stays below the shorter
+# of the two clock periods (design review, 900 MHz grade review, G-7).
+GRAY_COUNTS := u_link.u_cmd_fifo.read_gray u_link.u_cmd_fifo.write_gray u_link.u_engine.ack_gray \
+  u_link.u_engine.complete_gray u_link.u_fetch.epoch_gray u_link.u_fetch.free_gray \
+  u_config.u_parity_events.core_gray u_config.u_tag_events.core_gray
+GRAY_SPREAD := $(BUILD)/gray_spread_slow.txt $(BUILD)/gray_spread_fast.txt
+GRAY_CHECK = $(PYTHON) scripts/check_gray_spread.py $(addprefix --count ,$(GRAY_COUNTS))
+
+$(BUILD)/gray_spread_%.txt: $(BUILD)/final.def $(SETTINGS) flow/gray_spread.tcl $(FUNC_SDC)
+	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC) GRAY_CORNER=$* GRAY_COUNTS="$(GRAY_COUNTS)" $(PNR) flow/gray_spread.tcl \
+	  > $(BUILD)/gray_spread_$*.log 2>&1 || { tail -20 $(BUILD)/gray_spread_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOG_FAILURES)' $(BUILD)/gray_spread_$*.log
+
+.PHONY: gray-spread gray-spread-fails
+gray-spread: $(GRAY_SPREAD)
+	@$(GRAY_CHECK) $(GRAY_SPREAD) > $(BUILD)/check_gray_spread.txt; status=$$?; \
+	  cat $(BUILD)/check_gray_spread.txt; exit $$status
+
+# The check passes the good reports (the grade's routed database, run r027) and must
+# fail each copy that a script under tests/cases spoils.
+gray-spread-fails:
+	@mkdir -p $(BUILD)/cases
+	@$(GRAY_CHECK) tests/cases/gray_spread_good_slow.txt tests/cases/gray_spread_good_fast.txt \
+	  > $(BUILD)/cases/gray_spread_good.out \
+	  || { cat $(BUILD)/cases/gray_spread_good.out; echo "gray_spread_good: rejected, but it must pass"; exit 1; }
+	@for case in tests/cases/gray_spread_bad_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  sed -E -f $$case tests/cases/gray_spread_good_slow.txt > $(BUILD)/cases/$$name.txt; \
+	  if cmp -s tests/cases/gray_spread_good_slow.txt $(BUILD)/cases/$$name.txt; then echo "$$name: the script changes nothing"; exit 1; fi; \
+	  if $(GRAY_CHECK) $(BUILD)/cases/$$name.txt tests/cases/gray_spread_good_fast.txt > $(BUILD)/cases/$$name.out; then \
+	    cat $(BUILD)/cases/$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
+	done
+
 # sign-off of the routed layout alone, then the whole run with the project's own checks
 signoff-layout: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
@@ -232,7 +269,7 @@ SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 # 900 MHz grade (release 1.2), each with the project's own checks
 signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory -k skew gating check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  $(MAKE) --no-print-directory -k skew gating gray-spread check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_900.toml $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
@@ -336,7 +373,7 @@ CI_GRADE_JOBS ?= 4
 .PHONY: ci ci-main ci-eco ci-grade
 ci:
 	@$(MAKE) --no-print-directory -j3 ci-main ci-eco ci-grade
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 ci-main:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
@@ -345,6 +382,7 @@ ci-main:
 	$(call ci_step,$(MAKE) signoff-early,signoff-early)
 	$(call ci_step,$(MAKE) check,check)
 	$(call ci_step,$(MAKE) check-fails,check-fails)
+	$(call ci_step,$(MAKE) gray-spread-fails,gray-spread-fails)
 	$(call ci_step,$(MAKE) xprop,xprop)
 	$(call ci_step,$(MAKE) xprop-fails,xprop-fails)
 	$(call ci_step,$(MAKE) scan-shift,scan-shift)

@@ -499,10 +499,13 @@ the grade's first layout.
        could in principle arrive far enough apart to be sampled on different edges. The
        fault is older than the grade.
      - low
-     - None in the grade. The bound is a maximum delay of one core cycle, and the Gray
-       counts' paths are short (a register and a synchronizer's first stage); their
-       spread was not reported.
-     - not covered: no report of the arrival spread over each count's bits
+     - None in the design: the Gray counts' paths are short (a register and a
+       synchronizer's first stage, through inverters at most). A check of the spread
+       over each count's bits, clock latencies included, against the shorter of its two
+       clock periods was added after release 1.2 (the specification, Crossing checks).
+     - make gray-spread, on run r027's routed databases at SS: widest spread 172.9 ps
+       (the grade's epoch count, against 1,111 ps), 133.3 ps in release 1.1 and
+       132.8 ps in release 1.0 (against 1,250 ps); every count passes at SS and FF
    * - G-8
      - Counts that the specification gives in core cycles against slower clocks (four
        core cycles a flash cycle, the APB samples of the event counts) change at

@@ -934,7 +934,14 @@ release 1.1's RTL and fails on release 1.0's.
        since it holds while the link is down. The proofs leave out
        the clears of the link counts, which
        +test=core_reset and +test=flash_reset run, and the return of an event count to
-       zero at a core reset, which no test runs with a nonzero count.
+       zero at a core reset, which no test runs with a nonzero count. The crossing bound
+       limits each bit's delay alone. ``make gray-spread`` times every bit into its
+       first synchronizer stage on the routed database, at SS and FF one corner a
+       session, with the launch and capture clock latencies in each arrival, and fails
+       a count whose spread (the latest late arrival less the earliest early one)
+       reaches the shorter of its two clock periods, or a bit that reaches the other
+       domain through other logic than buffers and inverters. ``make signoff`` runs it
+       on all three databases.
    * - Handshake levels ``request``, ``acknowledge``, ``fault`` and ``flash_up`` of
        ``u_link.u_reset``, ``core_req``, ``core_ack``, ``core_reload``, ``flash_req``,
        ``flash_ack``, ``flash_reload``, ``inject_req``, ``inject_ack``,

@@ -78,7 +78,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/grout
 .PHONY: eco-checks
 eco-checks: eco-gds eco-rtl
 	@status=0; \
-	$(ECO_MAKE) -k skew gating || status=1; \
+	$(ECO_MAKE) -k skew gating gray-spread || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_BUILD)/final.def --start $(BUILD)/floorplan.def \
 	  --limits signoff/ospi_eco.limits.toml > $(ECO_BUILD)/check_floorplan.txt || status=1; \
 	tail -1 $(ECO_BUILD)/check_floorplan.txt; \

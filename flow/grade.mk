@@ -22,7 +22,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_SOURCES="$(GR
 pin-table: eco-gds
 	$(PYTHON) scripts/pin_table.py $(ECO_BUILD)/final.def --release 1.1 --out $(GRADE_PIN_TABLE)
 
-GRADE_STAGES := synth floorplan place cts groute route final gds picture skew gating
+GRADE_STAGES := synth floorplan place cts groute route final gds picture skew gating gray-spread
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-rtl grade-design grade-checks grade-ci-flow \
   grade-signoff-early grade-handoff grade-equivalence
 
@@ -78,7 +78,7 @@ grade-equivalence: grade-rtl
 # internal monitors and the idle ratio at the grade's period
 grade-checks: grade-design grade-gds eco-gds
 	@status=0; \
-	$(GRADE_MAKE) -k skew gating || status=1; \
+	$(GRADE_MAKE) -k skew gating gray-spread || status=1; \
 	$(ECO_MAKE) $(RELEASE_LEF) || status=1; \
 	FLOW_GRADE_SETTINGS=$(GRADE_FILE) $(PYTHON) scripts/check_floorplan.py $(GRADE_BUILD)/final.def \
 	  --start $(GRADE_BUILD)/floorplan.def --limits signoff/$(TOP)_900.limits.toml \
