@@ -26,3 +26,5 @@ r024,2026-12-21,900 MHz grade routed with routed hold at 15 ps (clean checkout),
 r025,2026-12-21,release 1.2 attempt (clean checkout) stopped: the grade's pins were not release 1.1's,,,,,,,
 r026,2026-12-21,900 MHz grade routed on release 1.1's pins (working copy),8.0,0.0,13.8,2,0,5582.1,33510
 r027,2026-12-22,release 1.2 (clean checkout): releases 1.0 and 1.1 and the 900 MHz grade,8.0,0.0,13.8,2,0,5585.3,33500
+r028,2026-12-22,mutant check of release 1.1 and the 900 MHz grade again (working copy; no layout),,,,,,,
+r029,2026-12-22,release 1.1 signed off (clean checkout; sign-off with --release -j 4),104.4,0.0,4.8,0,0,5482.8,32671
