@@ -258,21 +258,25 @@ signoff-layout: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A configuration
-# with nothing pending gets --release alone in its own flags (SIGNOFF_ECO_FLAGS for
-# release 1.1, SIGNOFF_GRADE_FLAGS for the grade), since a release compares its figures
-# with the record and may not write it.
+# with nothing pending gets --release without --record in its own flags
+# (SIGNOFF_ECO_FLAGS for release 1.1, SIGNOFF_GRADE_FLAGS for the grade), since a
+# release compares its figures with the record and may not write it. Release 1.1 and
+# the grade run their sign-off on SIGNOFF_RELEASE_JOBS cores: the mutant check's proofs
+# of equivalent mutants run under a fixed CPU-time limit, which one of them outran with
+# every core in use and met on four (runs r028 and r029).
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_RELEASE_JOBS ?= 4
 
 # Every configuration: the release 1.0 database, the ECO on it (release 1.1) and the
 # 900 MHz grade (release 1.2), each with the project's own checks
 signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating gray-spread check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	  $(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	  $(SIGNOFF) run signoff/$(TOP)_900.toml $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP)_900.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
 	  $(MAKE) --no-print-directory grade-checks || status=1; \
 	  exit $$status
 

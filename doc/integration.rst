@@ -550,10 +550,13 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - The mutant check catches 25 of 30 mutants over all modules in each release and in
-       the 900 MHz grade (run r027), where
-       26 are needed, and the item stands open in the sign-off's pending list. The check's
-       own proof of an equivalent survivor is cut off by its time limit. The bench, which
+     - Release 1.1 is signed off (run r029, with the sign-off on four cores): its
+       mutant check proved mutant 4 equivalent and caught 26 of 30. Release 1.0 catches
+       25 of 30 over all modules, where 26 are needed, and the item stands open in the
+       sign-off's pending list: the check's own proof of an equivalent survivor
+       (mutant 11) is cut off by its fixed CPU-time limit. The 900 MHz grade caught 25
+       of 30 in its release run (r027) and 26 of 30 on four cores (run r028); it is not
+       signed off until a whole sign-off of it passes with ``--release``. The bench, which
        checks read data, status and every flash command, passes on each survivor; one
        (23) was seen to move the timing of a read taken during a cache walk, which the
        specification leaves free.

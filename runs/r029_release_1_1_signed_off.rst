@@ -10,7 +10,8 @@ row for release 1.1, since run r028 showed nothing under it.
    sign-off and own checks, release 1.1's sign-off with ``--release`` at the command's
    default of every core, and every own check on release 1.1's database. It was stopped
    at 03:02, as the grade's sign-off began: release 1.2 stands as run r027 left it, and
-   the grade keeps its mutant row, so its sign-off could not have changed its verdict.
+   at that commit the grade kept its mutant row, so its sign-off could not have changed
+   its verdict. The grade's own checks were not run again.
 2. ``signoff run signoff/ospi_eco.toml --release -j 4`` in the same clone and build, from
    03:02 to 04:41.
 3. ``make handoff`` in the same clone.

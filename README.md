@@ -40,9 +40,12 @@ proof's times, and a release therefore runs its sign-off with `-j 4`.
 stays open on its mutant score (25 of 30, 26 needed; its row in
 `signoff/pending` starts with `tool:`) and is superseded by release 1.1.
 Release 1.2, the 900 MHz grade of release 1.1 (below), was run from a fresh
-clone of commit 703b51b as run r027 and stays `SIGNOFF OPEN` on the same
-mutant score; its row gives the grade's results. The surviving mutants are
-classed there and in the design review (C-6).
+clone of commit 703b51b as run r027 and ended `SIGNOFF OPEN` on the same
+mutant score. Its mutant check, on release 1.1's RTL, passed on four cores in
+run r028 (26 of 30), so its pending row is gone, but no whole sign-off of the
+grade has run with `--release` since, and release 1.2 stays unsigned until one
+passes. The surviving mutants are classed in the run records r028 and r029
+and in the design review (C-6).
 
 Every own check passes on release 1.1's database. On release 1.0's, two fail and
 stay in as listed misses of that release: the proof that the epoch
@@ -148,9 +151,9 @@ r026's database (the run record says why):
 | Longest scan chain against the mean | 10% | +4.3% (429 flops) | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7 | floorplan check |
 | Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 at 1.111 ns | testbench |
-| Mutants caught, all and control | 85% and 70% | 83.3% (open) and 80% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 83.3% and 80% (run r027); 86.7% and 80% on four cores (run r028) | sign-off |
 
-**Release 1.2 is not signed off.** Run r027 ended:
+**Release 1.2 is not signed off.** Run r027, its release run, ended:
 
 ```
 SIGNOFF OPEN ospi (not signed off): 27 passed; open: mutants
@@ -158,12 +161,18 @@ SIGNOFF OPEN ospi_eco (not signed off): 28 passed; open: mutants
 SIGNOFF OPEN ospi_900 (not signed off): 27 passed; open: mutants
 ```
 
-The grade passes every sign-off check but the mutant score, which stands as
-release 1.1's (25 of 30, the same survivors), and every own check on its
+The grade passed every sign-off check but the mutant score, which stood as
+release 1.1's did then (25 of 30, the same survivors), and every own check on its
 database, including the acknowledgement's whole-link proof at 900 MHz against
 200 MHz and the bench's internal monitors at 1.111 ns. Of the exit criteria, the
 schedule table shows every offset within 20 ps and the hold-buffer share and
-idle ratio are within target; sign-off does not pass. The setup margin is thin
+idle ratio are within target; sign-off did not pass. The grade's mutant check
+then passed on four cores (run r028: 26 of 30, mutant 4 set aside by the
+check's rule), as release 1.1's did in run r029, and its pending row was
+removed. What remains for release 1.2 is its sign-off with `--release` on four
+cores, alone on the machine (`make signoff SIGNOFF_GRADE_FLAGS=--release`, or
+`signoff run signoff/ospi_900.toml --release -j 4` after `make grade-gds
+grade-design`), then `make grade-handoff`. The setup margin is thin
 (+8.0 ps, on AHB address inputs into port registers that the tree clocks 30 to
 40 ps early), and so is the command FIFO's write group in the schedule (0.4 ps
 inside its 20 ps).
@@ -240,14 +249,15 @@ What the sign-off command notes that it left out or estimated:
 The repository builds from its own checkout and the installed tools. `build/`
 holds every result and starts empty.
 
-A release sign-off runs alone on the machine, with no CI or other run beside it,
-and gives a released configuration's sign-off four cores. The mutant check proves
+A release sign-off runs alone on the machine, with no CI or other run beside it. The mutant check proves
 a mutant equivalent under a fixed CPU-time limit, so whether the proof of an
 equivalent mutant finishes, and with it the mutant score, depends on the
 machine's load, the sign-off's own parallel runs included, and on the machine
-itself (runs r020, r028 and r029). Release 1.1's is `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_ECO_FLAGS="--release -j 4"` from a fresh clone,
-then `make handoff` (about 4 hours in all). A release compares its figures with `runs/signoff.csv` and may
+itself (runs r020, r028 and r029), so `make signoff` gives release 1.1's and
+the grade's sign-off four cores (`SIGNOFF_RELEASE_JOBS`). A release is `make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_ECO_FLAGS=--release
+SIGNOFF_GRADE_FLAGS=--release` from a fresh clone, then `make handoff` and
+`make grade-handoff` (about five and a half hours in all). A release compares its figures with `runs/signoff.csv` and may
 not write them, so `--record` goes only to a configuration that is not
 released.
 
