@@ -104,3 +104,8 @@ equivalence-fails: equivalence-inputs
 eco-equivalence: $(ECO_BUILD)/grouted.def
 	$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO)/eqcheck EQCHECK_NETLIST=$(ECO_BUILD)/grouted.v \
 	  EQCHECK_STAGES=$(ECO)/synth/stages EQCHECK_RTL="$(ECO_RTL_SOURCES)"
+
+# the 900 MHz grade's netlist at placement against its own RTL copy, in the grade's folder
+.PHONY: grade-equivalence
+grade-equivalence: grade-rtl
+	$(GRADE_MAKE) equivalence EQCHECK_DIR=$(GRADE)/eqcheck EQCHECK_RTL="$(GRADE_RTL_SOURCES)"
