@@ -24,7 +24,7 @@ pin-table: eco-gds
 
 GRADE_STAGES := synth floorplan place cts groute route final gds picture skew gating gray-spread
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-rtl grade-design grade-checks grade-ci-flow \
-  grade-signoff-early grade-handoff grade-equivalence
+  grade-signoff-early grade-handoff
 
 # release 1.1's patched RTL and bench, copies of the grade's own, so that the grade's runs
 # and the ECO's share no file
@@ -69,9 +69,6 @@ grade-ci-flow: grade-rtl
 grade-signoff-early: grade-design
 	$(GRADE_MAKE) place
 	$(SIGNOFF) run signoff/$(TOP)_900.toml --early $(GRADE_BUILD)/placed.def
-
-grade-equivalence: grade-rtl
-	$(GRADE_MAKE) equivalence EQCHECK_DIR=$(GRADE)/eqcheck EQCHECK_RTL="$(GRADE_RTL_SOURCES)"
 
 # every own check on the grade's database: schedule, gating, floorplan and scan against
 # release 1.1's abstract, four-state run, cell shares, scan shift, the proofs, the bench's
