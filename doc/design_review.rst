@@ -241,9 +241,11 @@ the flow, and the last column names the run or check that covers each.
        proof. 23 is timing that the specification leaves free. 3 changes state only while
        the link is down on both sides, and no pin showed it. On the patched RTL of
        release 1.1 mutant 4, which the check proved equivalent on the release RTL, joins
-       them for the same time limit.
+       them for the same time limit whenever the cores are busy; with the sign-off on
+       four cores the check proves it, and release 1.1 passes at 26 of 30.
      - runs r012 (patience), r014 (test=walk_end and test=link_cancel, which pass and
-       catch neither 23 nor 3), r013 (the patched RTL's draw), make proofs
+       catch neither 23 nor 3), r013 (the patched RTL's draw), make proofs, r028 and
+       r029 (mutant 4 proved on four cores)
 
 The first review also recomputed the core area, the width of the macro row, the
 north-edge pin count, the stage budgets and the longest crossing, and found them to hold.
