@@ -6,6 +6,10 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 RTL_SOURCES ?= rtl/ospi_pkg.sv $(filter-out rtl/ospi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A bad input's expected rejection: its FAIL and ERROR lines are printed in lower case
+# under the case's name, so that the log's upper-case FAIL lines are real failures only.
+EXPECTED_REJECTION = sed -E 's/\<(FAIL|ERROR)\>/\L\1/g; s/^/'"$$name"': bad input rejected as expected: /'
+
 # A speed grade gives its core_clk period in ps and its own settings file, which the
 # constraints and every flow script read from the environment. The releases give neither.
 GRADE_PERIOD :=
@@ -185,7 +189,7 @@ skew-fails:
 	  if $(PYTHON) scripts/check_skew.py $$arrivals --slack $$slack --schedule doc/schedule.rst > $(BUILD)/cases/$$name.out; then \
 	    cat $(BUILD)/cases/$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | $(EXPECTED_REJECTION); \
 	done
 
 # setup and hold into every clock gate's enable, one corner a session
@@ -213,7 +217,7 @@ gating-fails:
 	  if $(PYTHON) scripts/check_gating.py $$slow $$fast > $(BUILD)/cases/$$name.out; then \
 	    cat $(BUILD)/cases/$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | $(EXPECTED_REJECTION); \
 	done
 
 # Arrival spread over the bits of each Gray-coded count that crosses a clock domain, one
@@ -250,7 +254,7 @@ gray-spread-fails:
 	  if $(GRAY_CHECK) $(BUILD)/cases/$$name.txt tests/cases/gray_spread_good_fast.txt > $(BUILD)/cases/$$name.out; then \
 	    cat $(BUILD)/cases/$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | sed "s/^/$$name: /"; \
+	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | $(EXPECTED_REJECTION); \
 	done
 
 # sign-off of the routed layout alone, then the whole run with the project's own checks
@@ -340,7 +344,7 @@ check-fails: $(BUILD)/placed.def
 	  if $(PYTHON) scripts/check_floorplan.py $(BUILD)/cases/$$name.def --start $(BUILD)/floorplan.def > $(BUILD)/cases/$$name.txt; then \
 	    echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep '^FAIL' $(BUILD)/cases/$$name.txt | sed "s/^/$$name: /"; \
+	  grep '^FAIL' $(BUILD)/cases/$$name.txt | $(EXPECTED_REJECTION); \
 	done
 
 # synthesis and the flow through global placement, as CI runs them

@@ -103,7 +103,7 @@ grade-reference-fails:
 	  --reference $(GRADE)/cases/reference_swap.lef > $(GRADE)/cases/reference_swap.txt; then \
 	  echo "reference_swap: accepted, but it must fail"; exit 1; \
 	fi
-	@grep '^FAIL reference' $(GRADE)/cases/reference_swap.txt | sed "s/^/reference_swap: /"
+	@name=reference_swap; grep '^FAIL reference' $(GRADE)/cases/reference_swap.txt | $(EXPECTED_REJECTION)
 
 # the grade's hand-off views, as release 1.1's
 grade-handoff: grade-gds

@@ -118,7 +118,7 @@ handoff-fails: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func_SS.lib $(HANDOFF_WOR
 	    --model func SS $(HANDOFF_WORK)/cases/$$name.lib $(HANDOFF_WORK)/flat_func_SS.txt > $(HANDOFF_WORK)/cases/$$name.txt; then \
 	    echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -m 3 '^FAIL' $(HANDOFF_WORK)/cases/$$name.txt | sed "s/^/$$name: /"; \
+	  grep -m 3 '^FAIL' $(HANDOFF_WORK)/cases/$$name.txt | $(EXPECTED_REJECTION); \
 	done
 	@for case in tests/cases/handoff_lef_*.sed; do \
 	  test -f $$case || { echo "handoff-fails: no case under tests/cases"; exit 1; }; \
@@ -128,5 +128,5 @@ handoff-fails: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func_SS.lib $(HANDOFF_WOR
 	  if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/$$name.lef > $(HANDOFF_WORK)/cases/$$name.txt; then \
 	    echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -m 3 '^FAIL' $(HANDOFF_WORK)/cases/$$name.txt | sed "s/^/$$name: /"; \
+	  grep -m 3 '^FAIL' $(HANDOFF_WORK)/cases/$$name.txt | $(EXPECTED_REJECTION); \
 	done
