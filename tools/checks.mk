@@ -39,7 +39,7 @@ xprop-fails:
 	  printf '%s\n' tests/xprop_tb.sv $(addprefix $$dir/,$(CHECKS_RTL)) $(CHECKS_MODELS) > $$dir/files.f; \
 	  $(CHECKS_SIM) -f $$dir/files.f --top xprop_tb > $$dir/sim.log 2>&1; \
 	  status=$$?; \
-	  grep '^xprop: FAIL' $$dir/sim.log | sed "s/^/$$name: /"; \
+	  grep '^xprop: FAIL' $$dir/sim.log | $(EXPECTED_REJECTION); \
 	  if [ $$status -eq 0 ] || ! grep -q '^xprop: FAIL' $$dir/sim.log; then \
 	    echo "$$name: accepted (status $$status), but it must fail"; exit 1; \
 	  fi; \
@@ -60,7 +60,7 @@ cells-fails:
 	  if $(PYTHON) scripts/check_cells.py $$case > $(CHECKS)/cells_fails/$$name.txt; then \
 	    echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -E '^(FAIL|ERROR)' $(CHECKS)/cells_fails/$$name.txt | sed "s/^/$$name: /"; \
+	  grep -E '^(FAIL|ERROR)' $(CHECKS)/cells_fails/$$name.txt | $(EXPECTED_REJECTION); \
 	done
 
 # shift through every chain of the stitched netlist
@@ -80,5 +80,5 @@ scan-fails:
 	  if $(PYTHON) scripts/check_scan.py $$dir/netlist.v --out $$dir $(SCAN_OPTIONS) > $$dir/check.txt; then \
 	    cat $$dir/check.txt; echo "$$name: accepted, but it must fail"; exit 1; \
 	  fi; \
-	  grep -E 'FAIL|ERROR|SI of' $$dir/check.txt | sed "s/^/$$name: /"; \
+	  grep -E 'FAIL|ERROR|SI of' $$dir/check.txt | $(EXPECTED_REJECTION); \
 	done
