@@ -263,25 +263,30 @@ signoff-layout: $(BUILD)/final.gds
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A configuration
 # with nothing pending gets --release without --record in its own flags
-# (SIGNOFF_ECO_FLAGS for release 1.1, SIGNOFF_GRADE_FLAGS for the grade), since a
+# (SIGNOFF_ECO_FLAGS for release 1.1, SIGNOFF_GRADE_FLAGS for the grade,
+# SIGNOFF_SPARE_FLAGS for release 1.3), since a
 # release compares its figures with the record and may not write it. Release 1.1 and
-# the grade run their sign-off on SIGNOFF_RELEASE_JOBS cores: the mutant check's proofs
+# the grade (and release 1.3) run their sign-off on SIGNOFF_RELEASE_JOBS cores: the mutant check's proofs
 # of equivalent mutants run under a fixed CPU-time limit, which one of them outran with
 # every core in use and met on four (runs r028 and r029).
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_SPARE_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_RELEASE_JOBS ?= 4
 
-# Every configuration: the release 1.0 database, the ECO on it (release 1.1) and the
-# 900 MHz grade (release 1.2), each with the project's own checks
-signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design
+# Every configuration: the release 1.0 database, the ECO on it (release 1.1), the 900 MHz
+# grade (release 1.2) and release 1.1 with spare cells (release 1.3), each with the
+# project's own checks
+signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design spare-gds
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating gray-spread check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_900.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
 	  $(MAKE) --no-print-directory grade-checks || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP)_spare.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_SPARE_FLAGS) --out build/signoff-spare || status=1; \
+	  $(MAKE) --no-print-directory spare-checks || status=1; \
 	  exit $$status
 
 # equivalence proofs of mutants that no test can catch, and the one-bit steps of the
@@ -311,7 +316,10 @@ POWER_REPORT_INPUTS_1.0 := --power build/power --cells build/checks/cells.txt --
 # (the 900 MHz grade's with POWER_FROM=900, into its own document)
 POWER_REPORT_INPUTS_900 := --power build/g900/power --cells build/g900/checks/cells.txt --signoff build/signoff-900/report.json \
   --title "Warrigal-OSPI power report, 900 MHz grade"
-POWER_REPORT_OUT = $(if $(filter 900,$(POWER_FROM)),doc/power_900.rst,doc/power.rst)
+# (release 1.3's with POWER_FROM=1.3, into its own document)
+POWER_REPORT_INPUTS_1.3 := --power build/spare/power --cells build/spare/checks/cells.txt --signoff build/signoff-spare/report.json \
+  --title "Warrigal-OSPI power report, release 1.3 (spare cells)"
+POWER_REPORT_OUT = $(if $(filter 900,$(POWER_FROM)),doc/power_900.rst,$(if $(filter 1.3,$(POWER_FROM)),doc/power_1_3.rst,doc/power.rst))
 power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_REPORT_INPUTS_$(POWER_FROM)) --run $(RUN) \
 	  --commit $$(git rev-parse --short HEAD) --out $(POWER_REPORT_OUT)
@@ -415,6 +423,7 @@ clean:
 include flow/handoff.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/spare.mk
 
 # the project's other checks
 -include tools/checks.mk

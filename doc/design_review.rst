@@ -516,3 +516,142 @@ the grade's first layout.
      - The specification says that these counts grow by one, and the bench runs at
        1.111 ns.
      - the grade's bench, test=config and test=checks
+
+Spare cells (release 1.3)
+-------------------------
+
+The specification's section on spare cells was given, before the first spare run, to a
+reviewer who had no part in it, with only the requirements and the specification, to
+break it with fixes worked through it: a register's reset value changed in the APB
+registers, a gate added in the flash engine's command path, a flop added to a tracker,
+and a fix on a core_clk path with little slack. The first fix fitted in one group. The
+reviewer found S-1 to S-18 below. The section was corrected as the Fix column says before
+the spare stage first ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Spares added to release 1.3 are not in the base layers of release 1.1, which the
+       section named as the taped-out database.
+     - high
+     - The chip takes release 1.3 in place of release 1.1 once release 1.3 is signed
+       off; the specification and the integration notes say so.
+     - the integration notes
+   * - S-2
+     - The section's "10 to 20 ps" for a spare 19 um away was untimed and contradicts
+       the timing budgets' figures (about 35 ps a gate and 1 ps per um of buffered
+       wire), which give about 65 ps at 15 um, more in RVT at x1.
+     - high
+     - The estimate now follows the budgets and says that core_clk paths with less slack
+       are not fixable by spares. No faster or stronger spares were added: the job asks
+       for the design's main threshold, and a threshold cannot be changed in metal.
+     - none: no timed trial fix has been run; listed as open
+   * - S-3
+     - The section's RVT claim contradicts the power intent's "LVT is the default".
+     - medium
+     - The power intent now states the measured shares (RVT about 88% of area in run
+       r030's release 1.1 database).
+     - the cell check's shares
+   * - S-4
+     - A fix to every copy of a replicated unit (twelve trackers, four ports) needs one
+       spare per copy, and the plan gave no count near each unit.
+     - high
+     - The spare check reports the spare registers within the 37.5 um reach of each
+       control unit's registers.
+     - make spare-check on release 1.3's database
+   * - S-5
+     - A spare flop's clock rule ("the nearest leaf") can put it behind another clock
+       gate; the added load moves the leaf's skew and schedule; a short path into D is a
+       hold risk; there is no spare clock gate.
+     - high
+     - The metal-fix steps name the leaf of the clock gate that clocks the registers the
+       spare works with, and require the skew, schedule and FF hold checks again, with
+       the group's BUFx2 as a delay. No spare clock gate: the design's clock gates are
+       kept out of repair, and the section says that no gate has a spare.
+     - the specification, Metal fix; not exercised by a fix
+   * - S-6
+     - The units' reset is active-high, so "AND2 for the reset" needs an inverter, and
+       "NOR with the inverted reset" did not give a reset value of one; a reset, a
+       multiplexer and an output inversion need three inverters, the group had two.
+     - medium
+     - The text gives D = new AND NOT rst and D = new OR rst (NOR2 then INV), the
+       output QN, and the group holds three INVx1.
+     - the specification, Groups
+   * - S-7
+     - Putting a used spare flop on a chain needs SE on the scan enable too, within one
+       domain's chain; an unscanned flop captures an unknown in shift.
+     - medium
+     - The metal-fix steps give the chain rewire with SE, and the choice of listing the
+       register as unscanned.
+     - the specification, Metal fix
+   * - S-8
+     - A flop with its clock tied low is an unclocked endpoint, which constraints or the
+       chain checks may flag.
+     - medium
+     - The scan check sets spares apart by their prefix and fails a spare on a chain;
+       the sign-off's own handling of tied flops is taken as it reports it.
+     - make spare-checks; release 1.3's sign-off run
+   * - S-9
+     - One TIELOx1 drives all the group's inputs, and a fix had no constant one.
+     - medium
+     - A TIEHIx1 joins each group, its output open. The tie's fanout is left to the
+       sign-off's electrical check, since a constant net does not switch.
+     - release 1.3's sign-off electrical check
+   * - S-10
+     - The reach bounded only the spare register and NAND2, from registers.
+     - medium
+     - The check reports the reach to every spare kind; the bound stays on the two kinds
+       that the job names, from registers.
+     - make spare-check
+   * - S-11
+     - Counting whole control units twice put groups among data arrays (line buffers,
+       slot tags).
+     - medium
+     - Data arrays inside the control units count once (settings spare_data_arrays).
+     - the spare plan's tile table
+   * - S-12
+     - "Connect the spare's output to the loads" would hang a many-load signal on an x1
+       spare.
+     - medium
+     - The spare goes upstream of the signal's sized driver.
+     - the specification, Metal fix
+   * - S-13
+     - Placing into a routed database reroutes wires over the new cells; the layers a fix
+       may change were not named.
+     - medium
+     - The section says that the router reroutes the tie nets and any wire that crossed
+       a spare's pins, counted by the frozen check, and that a fix holds every base layer.
+     - release 1.3's frozen check (nets_rerouted)
+   * - S-14
+     - A used spare keeps its prefix and would stay out of the function's counts.
+     - medium
+     - The metal-fix steps rename a used spare without the prefix.
+     - the specification, Metal fix
+   * - S-15
+     - A reset-value fix of a multi-bit field needs a NOR2 and an INV per bit.
+     - low
+     - None beyond the reach count: such a fix takes one group per bit.
+     - make spare-check's count per unit
+   * - S-16
+     - A new crossing needs two flops near each other, and a group has one.
+     - low
+     - None in the groups; the metal-fix steps say that a synchronizer takes two groups.
+     - the specification, Metal fix
+   * - S-17
+     - The 900 MHz grade has no spares.
+     - medium
+     - None in this release; the specification says so.
+     - open
+   * - S-18
+     - Whether spare leakage is in the power figures was not said.
+     - low
+     - It is: the spares are in release 1.3's netlist, and its power and IR-drop figures
+       include their leakage.
+     - release 1.3's sign-off power and IR checks, make idle-ratio on its database

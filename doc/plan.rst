@@ -1706,3 +1706,180 @@ LVT is the default threshold. SLVT is used only on paths that need it, such as L
 and the way multiplexer, and is held to at most 28% of cells. RVT is used where it saves
 leakage without cost, mainly in the flash and APB domains, whose stages have several
 nanoseconds of slack. Hold buffers must stay under 8% of standard-cell area.
+
+The layouts do not follow that default. Synthesis, given all three thresholds, maps most
+cells to RVT, and repair adds LVT and SLVT where paths need them: in run r030's release
+1.1 database RVT holds about 88% of the standard-cell area, LVT about 7% and SLVT about
+5% (4.56% of cells). The LVT figures of the timing budgets are therefore on the fast side
+for most cells, and the signed-off timing of each release is the measure.
+
+Spare cells
+-----------
+
+Release 1.1 is signed off for the chip's tape-out. After tape-out a fix to the block is
+made in metal alone, by rewiring cells that already stand in the base layers, because new
+base masks mean a re-spin. Release 1.3 is release 1.1 with spare cells added to its routed
+database, so that such a fix is possible. The spares help only in the database that is
+taped out: the chip takes release 1.3 in place of release 1.1 once release 1.3 is signed
+off, and the integration notes say so. Its function, RTL, bench, pins, outline,
+floorplan, power grid, clock tree, scan chains and every placed cell are release 1.1's.
+The 900 MHz grade (release 1.2) has no spares.
+
+Groups
+~~~~~~
+
+A spare group holds the cells that the usual small fixes need: an inverted or gated
+condition, a changed select, a parity or compare bit, a reset value, or one more register.
+Every cell is RVT, the class that the design mostly uses (RVT cells hold 88% of release
+1.1's standard-cell area in run r030's database), at the drives that synthesis takes (no
+cell under x1). The cells take the name prefix ``spare_`` with the group's number, such as
+``spare_g07_nand2_1``, so that every check finds them by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``TIELOx1``
+     - 1
+     - the group's tie: drives every spare input of the group, on the net
+       ``spare_gNN_tie_lo``
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for a fix (an XOR as an inverter, an AND as a buffer); its output
+       is left unconnected
+   * - ``INVx1``
+     - 3
+     - an inverted condition or reset; the select complement of the multiplexer
+   * - ``BUFx2``
+     - 1
+     - a buffer for a long new wire, or a delay for a hold fix
+   * - ``NAND2x1``
+     - 2
+     - a gated condition; two make an AND-OR with the NOR
+   * - ``NOR2x1``
+     - 1
+     - a combined condition; the reset of a register that resets to one
+   * - ``AND2x2``
+     - 1
+     - the reset of a register that resets to zero, or a qualified enable
+   * - ``AOI21x1``
+     - 1
+     - a condition with an override, inverted
+   * - ``OAI21x1``
+     - 1
+     - the same with the other polarity
+   * - ``XOR2x1``
+     - 1
+     - a parity or compare bit, or a conditional inversion
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one ``INVx1`` on its select; the kit's library
+       here has no multiplexer cell
+   * - ``SDFHx1``
+     - 1
+     - a register of the design's kind: D, scan input SI, scan enable SE, clock CLK,
+       inverted output QN
+
+A group takes 106 sites (5.724 um of row) and 1.545 um2. The design's registers are
+muxed-scan flip-flops without a reset pin (``SDFHx1`` in 6,185 of release 1.1's 6,579
+scan flops), and their reset is synchronous: every unit takes an active-high ``rst``
+from its domain's reset synchronizer, and synthesis gates D with it. A spare register that
+resets to zero takes D from the group's ``AND2x2`` of the new value and the inverted
+``rst`` (one ``INVx1``); one that resets to one takes D = new OR ``rst``, the group's
+``NOR2x1`` followed by an ``INVx1``. The output is QN, inverted,
+as in the design's own registers. The six flops of the reset synchronizers, which have an
+asynchronous clear, have no spare, and a fix in them needs base layers.
+
+Ties and idle state
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare cell, the register's D, SI, SE and clock included, is tied low
+through the group's own ``TIELOx1``: never to a signal net and never straight to a rail,
+so that a fix cuts one tie connection in metal and keeps the rail intact. Every spare
+output is left unconnected, the ``TIEHIx1``'s too. The register's clock is held low, so
+it never clocks, and its scan enable is held low; it is on no scan chain. With every input
+still, the spares draw leakage only, and that leakage is in the power and IR-drop figures
+of release 1.3, since the spares are in its netlist. The tie net of a group reaches its 28
+inputs over the group's cells, which lie within a few microns of the group's point where
+the tile has free sites (the plan reports the farthest cell of each group).
+
+How many and where
+~~~~~~~~~~~~~~~~~~
+
+The spares take about 2% of the function's standard-cell area. Release 1.1's function
+has 5,479.7 um2 of standard cells (fill, taps, ties and macros aside, by the cell check
+on run r030's database), and 75 groups take 115.9 um2, 2.12% of it (1,125 cells). The
+function's cell counts in the README and every share the checks bound are counted without
+the spares; the cell check gives the shares with them too.
+
+The core is cut into 12 by 8 tiles of 18.73 um by 18.73 um. Every tile that holds a
+register gets one group, so that every register has a group within its own tile: 50 of
+the 96 tiles, the others lying over the macros. The remaining 25 groups go to the tiles
+in proportion to a weight by the largest remainder. The weight is the tile's registers,
+with the control registers of the units that fixes most often touch counted twice: the
+APB register file ``u_config.u_regs``, the flash engine ``u_link.u_engine``, the fetch
+sequencer ``u_link.u_fetch``, the trackers ``u_link.u_trackers`` and the port front-ends
+``u_cache.g_port``. Their data arrays count once, since fixes rarely touch them: the
+ports' line buffers, the slot-tag array, the prefetch write data and the engine's line
+assembly. A tile with k groups has its registers sorted from west to east and cut into k
+slices of equal count, and each group's point is the mean place of its slice's
+registers, so that groups sit where registers are dense.
+
+Each cell of a group, the largest first, goes to the free sites nearest its group's point:
+sites held only by fill, in any row. No cell of release 1.1 moves, only the fill under a
+spare is removed, and the release's detailed-route stage fills the gaps that are left.
+The router reroutes the new tie nets and any wire of release 1.1 that crossed a spare's
+pins; the sign-off's frozen check counts those nets. The placement is written by
+``scripts/spare_plan.py`` from release 1.1's routed DEF and the settings, and the spare
+stage carries it out.
+
+Reach
+~~~~~
+
+The reach is the largest distance, along the axes, from any register of core_clk,
+flash_clk or apb_clk to the nearest spare register and to the nearest spare NAND2. From
+the grid, every register shares its tile with a group, so it lies within one tile's width
+plus its height of that group's point, 37.5 um. The spare check measures both distances
+on the routed layout and fails a reach beyond 37.5 um; a failure means a denser grid or
+more groups, not a wider limit. It also reports the reach to every other spare kind, and
+the number of spare registers within 37.5 um of each control unit's registers, which
+bounds a fix that touches every copy of a replicated unit, such as all twelve trackers.
+The plan on release 1.1's routed database gives 14.7 um to a spare register and 14.3 um
+to a spare NAND2.
+
+Metal fix
+~~~~~~~~~
+
+A fix after tape-out takes these steps, all in the layers above the base:
+
+1. Find the groups nearest the point of change in the spare map of the hand-off (every
+   spare's instance, cell, place and group).
+2. For each spare input that the fix uses, cut its connection to the tie net and connect
+   it to the fix's net. Inputs that the fix leaves alone stay tied.
+3. Connect the spare's output to its loads. Where the changed signal has many loads, the
+   spare goes upstream of the signal's sized driver, which keeps driving them.
+4. For a register, connect its clock to the leaf net of the clock gate that clocks the
+   registers it works with, not merely the nearest leaf: a register behind another gate,
+   or ungated, updates on other edges. The added load and wire move that leaf's skew, so
+   the skew and schedule checks run again, and a short path from a neighbour into D needs
+   the hold check at FF (the group's ``BUFx2`` is the delay). A new crossing between
+   domains needs two registers in one group's reach, from two groups.
+5. A register left out of the chains is not scanned and, clocked by scan_clk in shift,
+   captures an unknown value: the fix either puts it in the chain of its own domain, by
+   connecting its SI to a neighbour's output, its SE to the neighbour's scan enable and
+   the next flop's SI to its output, with the chain list updated, or the test notes list
+   it as unscanned.
+6. In the fixed database a used spare is renamed without the ``spare_`` prefix, so that it
+   joins the function's cell counts and shares.
+7. Route the changed nets on the routed database with every base layer held (the
+   sign-off's frozen base layers), and sign off the result as a release.
+
+A fix on a path with little slack pays for the spare's distance and its x1 drive. By the
+figures of the timing budgets (about 35 ps per gate level and about 1 ps per um of
+buffered wire, for LVT), a spare 15 um away costs about 65 ps on a core_clk path, more
+in RVT and at x1, so core_clk paths with less slack than that are not fixable by spares
+alone: a timed trial fix has not been run. Spares of one threshold cannot be changed to
+another in metal. A clock gate has no spare.

@@ -77,6 +77,8 @@ def main():
                         help="LEF file or glob, repeatable (default: the platform's lef/*.lef)")
     parser.add_argument("--hold-pattern", default=r"(^|[/.])hold\d+$",
                         help="regular expression for instance names given by hold repair")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of spare cells, which are counted apart from the function's cells")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT)
     parser.add_argument("--hold-limit", type=float, default=HOLD_BUFFER_LIMIT)
     args = parser.parse_args()
@@ -116,8 +118,17 @@ def main():
     hold_cells = 0
     hold_area = 0.0
     skipped = {}
+    # spares: tied cells outside the function, counted apart, the tie cells of their groups too
+    spare_cells = 0
+    spare_area = 0.0
+    spare_slvt = 0
     for name, master in components:
         lef_class = masters[master]["class"]
+        if args.spare_prefix and name.startswith(args.spare_prefix):
+            spare_cells += 1
+            spare_area += masters[master]["area"]
+            spare_slvt += master.endswith("_SL")
+            continue
         if lef_class != "CORE":
             skipped[lef_class or "none"] = skipped.get(lef_class or "none", 0) + 1
             continue
@@ -143,6 +154,15 @@ def main():
     print(f"slvt cells {slvt_cells}, hold buffers {hold_cells} ({hold_area:.3f} um2)")
     print(f"FIGURE slvt_pct {slvt_pct:.2f}")
     print(f"FIGURE hold_buffer_pct {hold_pct:.2f}")
+    if spare_cells:
+        # with the spares among the cells: the shares that a count of every placed cell gives
+        slvt_with = 100.0 * (slvt_cells + spare_slvt) / (cells + spare_cells)
+        hold_with = 100.0 * hold_area / (cell_area + spare_area)
+        print(f"spare cells {spare_cells} ({spare_area:.3f} um2, {100.0 * spare_area / cell_area:.2f}% of the "
+              f"function's area), set apart by the prefix {args.spare_prefix}: spares, tied inactive, outside the function")
+        print(f"FIGURE spare_cells {spare_cells}")
+        print(f"FIGURE slvt_pct_with_spares {slvt_with:.2f}")
+        print(f"FIGURE hold_buffer_pct_with_spares {hold_with:.2f}")
 
     failed = False
     if slvt_pct > args.slvt_limit:

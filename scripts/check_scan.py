@@ -362,6 +362,8 @@ def main():
     parser.add_argument("--models", help="folder of the kit's RVT cell models")
     parser.add_argument("--macro-model", action="append", default=[], help="Verilog model of a macro or project cell")
     parser.add_argument("--pad", type=int, default=16, help="bits shifted beyond the chain length")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of spare flops, which must be on no chain and are counted apart")
     parser.add_argument("--simulator", help="simulator command; it gets -f FILES --top scan_shift_tb")
     args = parser.parse_args()
 
@@ -398,6 +400,20 @@ def main():
                     failed = True
 
         chained = {flop for chain in chains if chain["error"] is None for flop in chain["flops"]}
+        # spare flops: on no chain, and set apart from the function's scan flops
+        spares = {flop for flop in scan_flops if args.spare_prefix and flop.startswith(args.spare_prefix)}
+        for chain in chains:
+            on_chain = [flop for flop in chain["flops"] if flop in spares]
+            if on_chain:
+                print(f"chain {chain['index']}: holds the spare flop {on_chain[0]}; spares stay on no chain")
+                chain["error"] = "holds a spare flop"
+                failed = True
+        if spares:
+            on_any = {flop for chain in chains for flop in chain["flops"]}
+            spare_chained = sum(1 for flop in spares if flop in on_any)
+            print(f"{len(spares)} spare flops set apart by the prefix {args.spare_prefix}, "
+                  f"{spare_chained} of them on a chain (spares stay tied inactive, on no chain)")
+        scan_flops = scan_flops - spares
         loose = sorted(scan_flops - chained)
         if not any(chain["flops"] for chain in chains):
             raise CheckError("no scan chain found")
