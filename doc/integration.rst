@@ -51,6 +51,9 @@ Views
      - Domain, length and flops of each scan chain, from ``scan_in`` to ``scan_out``.
    * - ``power.rst``
      - The power report of the block.
+   * - ``spare_map.txt``
+     - Release 1.3 only: every spare cell's instance, cell, place and group (see
+       `Release 1.3: spare cells`_).
 
 Outline and pins
 ----------------
@@ -540,6 +543,31 @@ What integration sees differently:
   254.6 ps, run r020), so a top that clocks its interface registers at the block's mean
   arrival takes the latency arcs of the grade's own models.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.1 with 1,125 spare cells in its base layers: 75 groups of 15
+RVT cells (inverters, a buffer, NAND2, NOR2, AND2, AOI21, OAI21, XOR2, AO22 as a
+multiplexer, a muxed-scan register and a tie-low and tie-high cell), placed in free sites
+of release 1.1's routed database. Ports, pins, pin order, outline, clock tree, every
+connection of the function and every placed cell are release 1.1's (the sign-off's
+frozen check), so the LEF, the chip's floorplan and the block's function need no
+change; the netlist, GDS, parasitics and timing models are written again from release
+1.3's database. The spares help only in the database that is taped out: the chip takes
+release 1.3 in place of release 1.1 once release 1.3 is signed off.
+
+``make spare-handoff`` builds release 1.3's views into ``build/handoff-1.3``, under release
+1.1's names, with one more file, ``spare_map.txt``: every spare's instance, cell, place
+(lower-left corner in um, orientation) and group. A metal fix uses it as the
+specification's section on spare cells says: find the groups nearest the change, cut the
+spare inputs that the fix needs from their group's tie net (``spare_gNN_tie_lo``) and
+connect them to the fix's nets, connect the spare's output, and, for a register, clock it
+from the leaf of the clock gate that clocks the registers it works with; then route with
+every base layer held and sign the result off. A used spare is renamed without the
+``spare_`` prefix. Every spare input is tied low through its group's tie cell and every
+spare output is open, so the spares draw leakage only; their registers are on no scan
+chain.
+
 Open items
 ----------
 
@@ -550,16 +578,15 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - Release 1.1 is signed off (run r029, with the sign-off on four cores): its
-       mutant check proved mutant 4 equivalent and caught 26 of 30. Release 1.0 catches
-       25 of 30 over all modules, where 26 are needed, and the item stands open in the
-       sign-off's pending list: the check's own proof of an equivalent survivor
-       (mutant 11) is cut off by its fixed CPU-time limit. The 900 MHz grade caught 25
-       of 30 in its release run (r027) and 26 of 30 on four cores (run r028); it is not
-       signed off until a whole sign-off of it passes with ``--release``. The bench, which
-       checks read data, status and every flash command, passes on each survivor; one
-       (23) was seen to move the timing of a read taken during a cache walk, which the
-       specification leaves free.
+     - Release 1.1 is signed off (run r029, with the sign-off on four cores, and again
+       in run r030), and so is the 900 MHz grade, release 1.2 (run r030, four cores,
+       26 of 30 mutants caught). Release 1.0 catches 25 of 30 over all modules, where
+       26 are needed, and the item stands open in the sign-off's pending list: the
+       check's own proof of an equivalent survivor (mutant 11) is cut off by its fixed
+       CPU-time limit in most runs. The bench, which checks read data, status and every
+       flash command, passes on each survivor; one (23) was seen to move the timing of
+       a read taken during a cache walk, which the specification leaves free.
+       Release 1.3 (spare cells) is not yet released from a fresh clone.
        Every other check passes.
    * - Macros
      - The macros are black boxes in the GDS, in DRC and in LVS, and their timing views

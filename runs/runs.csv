@@ -28,3 +28,4 @@ r026,2026-12-21,900 MHz grade routed on release 1.1's pins (working copy),8.0,0.
 r027,2026-12-22,release 1.2 (clean checkout): releases 1.0 and 1.1 and the 900 MHz grade,8.0,0.0,13.8,2,0,5585.3,33500
 r028,2026-12-22,mutant check of release 1.1 and the 900 MHz grade again (working copy; no layout),,,,,,,
 r029,2026-12-22,release 1.1 signed off (clean checkout; sign-off with --release -j 4),104.4,0.0,4.8,0,0,5482.8,32671
+r030,2026-12-22,release 1.2 signed off and release 1.1 again (clean checkout; every configuration; --release -j 4 for 1.1 and the grade),8.0,0.0,13.8,,0,5585.3,33500

@@ -12,40 +12,40 @@ macro, one instance per flash device.
 
 <img src="runs/r019_routed.png" width="320" alt="routed layout of release 1.1, run r019">
 
-**Release 1.1 is signed off**, by run r029 from a fresh clone of commit
-b67804e with an empty build folder, alone on the machine: `make signoff`
-(release 1.0's and release 1.1's sign-off and every own check on both
-databases), then release 1.1's sign-off again with `--release -j 4` in the
-same clone, then `make handoff`. Its verdicts:
+**Releases 1.1 and 1.2 are signed off.** Release 1.2, the 900 MHz grade, is
+signed off by run r030, from a fresh clone of commit 150303c with an empty build
+folder, alone on the machine: `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_ECO_FLAGS=--release SIGNOFF_GRADE_FLAGS=--release`, then `make handoff
+grade-handoff`. Release 1.1 is signed off by run r029 (a fresh clone of commit
+b67804e, its sign-off with `--release -j 4`), and passed again in run r030.
+Run r030's verdicts:
 
 ```
 SIGNOFF OPEN ospi (not signed off): 27 passed; open: mutants
-SIGNOFF FAIL ospi_eco (not signed off): 29 passed; failed: mutants    (every core)
-SIGNOFF PASS ospi_eco: 30 passed                                      (-j 4, --release)
+SIGNOFF PASS ospi_eco: 30 passed              (--release, -j 4)
+SIGNOFF PASS ospi_900: 29 passed              (--release, -j 4)
 ```
 
 Release 1.1 (configuration `ospi_eco`, a functional ECO on release 1.0's routed
-database) passes every check of the sign-off in functional and scan shift
-modes with nothing pending, and every own check on its database; it meets the
-three exit criteria: sign-off passes, the schedule table shows every offset
-within 20 ps (worst 8.1 ps off), and the hold-buffer share (2.23%) and idle
-ratio (7.22% of full load) are within target. The same configuration failed
-the mutant score in the same run with every core in use: the check proves an
-equivalent mutant (4, `flash_rst` held off the link acknowledge) under a fixed
-CPU-time limit, and the proof finishes only when the sign-off's own parallel
-runs leave the cores lightly shared. The run record gives both results and the
-proof's times, and a release therefore runs its sign-off with `-j 4`.
+database) and release 1.2 (configuration `ospi_900`) pass every check of the
+sign-off in functional and scan shift modes with nothing pending, and every own
+check on their databases; each meets the three exit criteria: sign-off passes,
+the schedule table shows every offset within 20 ps (worst 8.1 ps and 19.6 ps
+off), and the hold-buffer share (2.23%, 2.49%) and idle ratio (7.22%, 7.49% of
+full load) are within target. The mutant check proves equivalent mutants under
+a fixed CPU-time limit, so its score depends on the machine's load: release 1.1
+failed it in run r029 with every core in use, and a release therefore runs its
+sign-off with `-j 4`. The run records r029 and r030 give every result.
 
-**Releases 1.0 and 1.2 are not signed off.** Release 1.0 (configuration `ospi`)
-stays open on its mutant score (25 of 30, 26 needed; its row in
-`signoff/pending` starts with `tool:`) and is superseded by release 1.1.
-Release 1.2, the 900 MHz grade of release 1.1 (below), was run from a fresh
-clone of commit 703b51b as run r027 and ended `SIGNOFF OPEN` on the same
-mutant score. Its mutant check, on release 1.1's RTL, passed on four cores in
-run r028 (26 of 30), so its pending row is gone, but no whole sign-off of the
-grade has run with `--release` since, and release 1.2 stays unsigned until one
-passes. The surviving mutants are classed in the run records r028 and r029
-and in the design review (C-6).
+**Release 1.0 is not signed off.** It (configuration `ospi`) stays open on its
+mutant score (25 of 30 in run r030, 26 needed; its row in `signoff/pending`
+starts with `tool:` and gives every result, including a whole run that caught 26
+when the proof of mutant 11 finished) and is superseded by release 1.1. The
+surviving mutants are classed in the run records r028 to r030 and in the design
+review (C-6).
+
+**Release 1.3**, release 1.1 with spare cells for metal-only fixes, is built and
+checked (below) but not yet released from a fresh clone.
 
 Every own check passes on release 1.1's database. On release 1.0's, two fail and
 stay in as listed misses of that release: the proof that the epoch
@@ -133,8 +133,9 @@ grade are the AHB address inputs into the port registers that stay on the
 ungated branch, the earliest registers of core_clk (runs r021 to r026).
 
 Figures of run r027, release 1.2 from a fresh clone of commit 703b51b, whose
-grade database is byte for byte run r026's; the project's own checks ran on run
-r026's database (the run record says why):
+grade database is byte for byte run r026's; run r030, the grade's release run,
+gave the same sign-off figures (setup +8.0 ps, hold +13.8 ps, IR 1.12%, 33,500
+cells) and the same own-check figures:
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -151,36 +152,22 @@ r026's database (the run record says why):
 | Longest scan chain against the mean | 10% | +4.3% (429 flops) | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7 | floorplan check |
 | Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 at 1.111 ns | testbench |
-| Mutants caught, all and control | 85% and 70% | 83.3% and 80% (run r027); 86.7% and 80% on four cores (run r028) | sign-off |
+| Mutants caught, all and control | 85% and 70% | 86.7% and passing on four cores (run r030, release run); 83.3% and 80% on every core (run r027) | sign-off |
 
-**Release 1.2 is not signed off.** Run r027, its release run, ended:
-
-```
-SIGNOFF OPEN ospi (not signed off): 27 passed; open: mutants
-SIGNOFF OPEN ospi_eco (not signed off): 28 passed; open: mutants
-SIGNOFF OPEN ospi_900 (not signed off): 27 passed; open: mutants
-```
-
-The grade passed every sign-off check but the mutant score, which stood as
-release 1.1's did then (25 of 30, the same survivors), and every own check on its
-database, including the acknowledgement's whole-link proof at 900 MHz against
-200 MHz and the bench's internal monitors at 1.111 ns. Of the exit criteria, the
-schedule table shows every offset within 20 ps and the hold-buffer share and
-idle ratio are within target; sign-off did not pass. The grade's mutant check
-then passed on four cores (run r028: 26 of 30, mutant 4 set aside by the
-check's rule), as release 1.1's did in run r029, and its pending row was
-removed. What remains for release 1.2 is its sign-off with `--release` on four
-cores, alone on the machine (`make signoff SIGNOFF_GRADE_FLAGS=--release`, or
-`signoff run signoff/ospi_900.toml --release -j 4` after `make grade-gds
-grade-design`), then `make grade-handoff`. The setup margin is thin
-(+8.0 ps, on AHB address inputs into port registers that the tree clocks 30 to
-40 ps early), and so is the command FIFO's write group in the schedule (0.4 ps
-inside its 20 ps).
+**Release 1.2 is signed off** by run r030 (a fresh clone of commit 150303c,
+its sign-off with `--release -j 4`): `SIGNOFF PASS ospi_900: 29 passed`, every
+own check on its database passing, and the hand-off views within 1.89 ps of flat
+timing. Its mutant check caught 26 of 30 (survivors 11, 23, 24 and 27). Its
+release run before that, r027, had ended `SIGNOFF OPEN` on the mutant score with
+every core in use (25 of 30), and its mutant check alone on four cores passed in
+run r028. The setup margin is thin (+8.0 ps, on AHB address inputs into port
+registers that the tree clocks 30 to 40 ps early), and so is the command FIFO's
+write group in the schedule (19.6 ps from its intent, 0.4 ps inside its 20 ps).
 
 ## Targets and results
 
 Figures are from run r029, release 1.1's database, unless marked 1.0 (runs r019,
-r020 and r027 gave the same). Figures marked *estimate* rest on the typical-only views of the memory
+r020, r027 and r030 gave the same). Figures marked *estimate* rest on the typical-only views of the memory
 macros.
 
 | Target (requirements) | Limit | Measured | Source |
@@ -202,7 +189,7 @@ macros.
 | Hit burst, cycles per beat | 1.0 | 1.000 | testbench |
 | Flash cycles per line, continuous burst | 16 | 16.00 | testbench |
 | RTL line and branch coverage | 90% | 99.3% and 98.0% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 86.7% and 80% (1.0: 83.3%, open, and 80%) | sign-off |
+| Mutants caught, all and control | 85% and 70% | 86.7% and 80% (run r030: 90.0%; 1.0: 83.3%, open, and 80%) | sign-off |
 
 The three exit criteria of the requirements stand as follows. Sign-off passes in
 both modes for release 1.1 (run r029, `--release -j 4`); release 1.0 passes every
