@@ -89,7 +89,7 @@ spare-checks: spare-gds eco-rtl
 	$(MAKE) --no-print-directory monitors SIM_RTL_DIR=$(ECO)/rtl SIM_TB_DIR=$(ECO)/tb MONITOR_DESIGN=eco/design.json \
 	  MONITOR_DIR=$(SPARE)/monitors || status=1; \
 	$(MAKE) --no-print-directory idle-ratio POWER=$(SPARE)/power POWER_STAGES=$(SPARE_BUILD) POWER_BENCH=$(ECO)/tb || status=1; \
-	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory spare-check spare-check-fails || status=1; \
 	exit $$status
 
 # the hand-off of release 1.3, with the spare map beside the other views
