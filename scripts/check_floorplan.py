@@ -487,7 +487,14 @@ def check_chains(design, settings, masters, report):
     stages = sum(1 for flop in scan_flops if first_stage(flop))
     report.check(not problems, "scan chains", "; ".join(problems) or
                  f"{count} chains traced, none ends on one of the {stages} first synchronizer stages")
-    missing = scan_flops - chained
+    # spare flops (name prefix spare_) stay on no chain and are counted apart
+    spares = {flop for flop in scan_flops if unescape(flop).startswith("spare_")}
+    spares_chained = spares & chained
+    if spares:
+        report.check(not spares_chained, "spare flops",
+                     f"{len(spares)} spare flops set apart by their prefix, {len(spares_chained)} of them on a chain" +
+                     (f", such as {unescape(sorted(spares_chained)[0])}" if spares_chained else ""))
+    missing = scan_flops - spares - chained
     report.check(not missing, "scan coverage", f"{len(missing)} scan flops on no chain" +
                  (f", such as {unescape(sorted(missing)[0])}" if missing else f", {len(chained)} chained"))
     expected = {clock: chains for clock, (_, chains) in domains.items()}
