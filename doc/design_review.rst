@@ -565,7 +565,9 @@ the spare stage first ran.
      - high
      - The spare check reports the spare registers within the 37.5 um reach of each
        control unit's registers.
-     - make spare-check on release 1.3's database
+     - make spare-check on release 1.3's database (run r031: 11 spare registers
+       within reach of the APB registers, 28 of the flash engine, 46 of the fetch
+       sequencer, 37 of the trackers and 67 of the ports)
    * - S-5
      - A spare flop's clock rule ("the nearest leaf") can put it behind another clock
        gate; the added load moves the leaf's skew and schedule; a short path into D is a
@@ -597,25 +599,28 @@ the spare stage first ran.
      - medium
      - The scan check sets spares apart by their prefix and fails a spare on a chain;
        the sign-off's own handling of tied flops is taken as it reports it.
-     - make spare-checks; release 1.3's sign-off run
+     - run r031: the sign-off passed with no entry for the spares; the floorplan and
+       scan check first failed scan coverage on the 75 spare flops and now sets them
+       apart
    * - S-9
      - One TIELOx1 drives all the group's inputs, and a fix had no constant one.
      - medium
      - A TIEHIx1 joins each group, its output open. The tie's fanout is left to the
        sign-off's electrical check, since a constant net does not switch.
-     - release 1.3's sign-off electrical check
+     - run r031's electrical check passed (it notes that neither Liberty nor the SDC
+       limits fanout)
    * - S-10
      - The reach bounded only the spare register and NAND2, from registers.
      - medium
      - The check reports the reach to every spare kind; the bound stays on the two kinds
        that the job names, from registers.
-     - make spare-check
+     - make spare-check (run r031: 13.9 to 15.6 um for the other kinds)
    * - S-11
      - Counting whole control units twice put groups among data arrays (line buffers,
        slot tags).
      - medium
      - Data arrays inside the control units count once (settings spare_data_arrays).
-     - the spare plan's tile table
+     - the spare plan's tile table (run r031)
    * - S-12
      - "Connect the spare's output to the loads" would hang a many-load signal on an x1
        spare.
@@ -628,7 +633,7 @@ the spare stage first ran.
      - medium
      - The section says that the router reroutes the tie nets and any wire that crossed
        a spare's pins, counted by the frozen check, and that a fix holds every base layer.
-     - release 1.3's frozen check (nets_rerouted)
+     - run r031's frozen check: 202 nets rerouted, no start cell moved
    * - S-14
      - A used spare keeps its prefix and would stay out of the function's counts.
      - medium
@@ -654,4 +659,4 @@ the spare stage first ran.
      - low
      - It is: the spares are in release 1.3's netlist, and its power and IR-drop figures
        include their leakage.
-     - release 1.3's sign-off power and IR checks, make idle-ratio on its database
+     - run r031: spare leakage 0.105 uW at TT and no switching; idle ratio 7.22%

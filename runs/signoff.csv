@@ -56,3 +56,22 @@ ospi_eco,setup_slack_ns,0.104438
 ospi_eco,synth_cells,32671
 ospi_eco,timed_endpoints,29666
 ospi_eco,wire_length_um,362770
+ospi_spare,bench_flash_cycles_per_line,16
+ospi_spare,bench_fullload_flash_cycles_per_line,16
+ospi_spare,bench_fullload_from_ns,12909.7
+ospi_spare,bench_fullload_to_ns,25409.7
+ospi_spare,bench_hit_cycles_per_beat,1
+ospi_spare,bench_hit_latency_cycles,5
+ospi_spare,cell_area_um2,5598.75
+ospi_spare,core_area_um2,33678.5
+ospi_spare,die_area_um2,35315.4
+ospi_spare,excepted_endpoints,3152
+ospi_spare,exceptions,22
+ospi_spare,hold_slack_ns,0.004776
+ospi_spare,max_delays_ns,1.25
+ospi_spare,period_ns,1.25
+ospi_spare,power_mw,59.4357
+ospi_spare,setup_slack_ns,0.104319
+ospi_spare,synth_cells,32671
+ospi_spare,timed_endpoints,29666
+ospi_spare,wire_length_um,363414

@@ -164,6 +164,48 @@ run r028. The setup margin is thin (+8.0 ps, on AHB address inputs into port
 registers that the tree clocks 30 to 40 ps early), and so is the command FIFO's
 write group in the schedule (19.6 ps from its intent, 0.4 ps inside its 20 ps).
 
+## Release 1.3: spare cells
+
+Release 1.3 is release 1.1 with spare cells in its base layers, so that a fix
+after tape-out can be made in metal alone; the chip takes it in place of release
+1.1 once it is released. Its RTL, bench, pins, outline, floorplan, power grid,
+clock tree, scan chains and every placed cell are release 1.1's. The
+specification's section Spare cells gives the groups, their number and places,
+the reach and how a metal fix uses them, and the design review's spare-cell
+section (S-1 to S-18) what a fresh reviewer found in that plan before the first
+run. `scripts/spare_plan.py` writes the plan from release 1.1's routed DEF and
+`flow/spare_settings.tcl`; the spare stage (`flow/spare.tcl`, `make spare-gds`)
+removes the fill under each spare, places the spares without moving any start
+cell, ties them, fills the gaps, routes the tie nets with no repair, and runs
+release 1.1's final and GDS stages. Its configuration `signoff/ospi_spare.toml`
+freezes ports, pins, pin order, outline, placement, clock tree and the
+function's netlist against release 1.1's final DEF, with the spares (`spare_*`)
+excepted.
+
+<img src="runs/r031_spare_map.png" width="480" alt="spare cells of release 1.3 marked on the placement, run r031">
+
+| Figure (run r031) | Release 1.1 | Release 1.3 |
+|---|---|---|
+| Spare cells (75 groups of 15, RVT) | none | 1,125, 115.9 um2, 2.12% of the function's 5,479.7 um2 |
+| Function's cells after synthesis | 32,671 | 32,671 (spares counted apart) |
+| Setup slack, sign-off | +104.4 ps | +104.3 ps |
+| Hold slack, sign-off | +4.8 ps | +4.8 ps |
+| Standard-cell leakage at TT (sign-off power run) | 1.3302 mW | 1.3303 mW (spares 0.1 uW, no switching) |
+| Idle ratio | 7.22% | 7.22% |
+| SLVT share, hold-buffer share (without / with spares) | 4.56%, 2.23% | 4.56%, 2.23% / 4.43%, 2.18% |
+| Nets rerouted (frozen check) | | 202 (goal at most 1,200) |
+| Start cells moved, removed, resized | | 0, 0, 0 |
+| Reach to a spare register / NAND2 | | 14.7 um / 14.3 um (limit 37.5 um) |
+
+Run r031 built release 1.3 in a working copy and ran its sign-off with
+`--record` on four cores: `SIGNOFF PASS ospi_spare: 29 passed` (record not
+applicable, since it wrote the figures). Every own check passed on its database
+once the floorplan and scan check set the spare flops apart (its first run
+failed scan coverage on them), and its hand-off passed with the spare map
+beside the other views. **Release 1.3 is not yet released**: its release run,
+`make signoff` from a fresh clone with `SIGNOFF_SPARE_FLAGS=--release` beside
+the others, then the hand-offs, has not been run.
+
 ## Targets and results
 
 Figures are from run r029, release 1.1's database, unless marked 1.0 (runs r019,
@@ -240,11 +282,18 @@ A release sign-off runs alone on the machine, with no CI or other run beside it.
 a mutant equivalent under a fixed CPU-time limit, so whether the proof of an
 equivalent mutant finishes, and with it the mutant score, depends on the
 machine's load, the sign-off's own parallel runs included, and on the machine
-itself (runs r020, r028 and r029), so `make signoff` gives release 1.1's and
-the grade's sign-off four cores (`SIGNOFF_RELEASE_JOBS`). A release is `make
-signoff SIGNOFF_FLAGS=--record SIGNOFF_ECO_FLAGS=--release
-SIGNOFF_GRADE_FLAGS=--release` from a fresh clone, then `make handoff` and
-`make grade-handoff` (about five and a half hours in all). A release compares its figures with `runs/signoff.csv` and may
+itself (runs r020, r028 and r029), so `make signoff` gives release 1.1's, the
+grade's and release 1.3's sign-off four cores (`SIGNOFF_RELEASE_JOBS`). A
+release is `make signoff SIGNOFF_FLAGS=--record SIGNOFF_ECO_FLAGS=--release
+SIGNOFF_GRADE_FLAGS=--release SIGNOFF_SPARE_FLAGS=--release` from a fresh clone,
+then `make handoff grade-handoff spare-handoff`. Run r030 took 2 h 47 min for
+`make signoff` with three configurations and 8 minutes for two hand-offs;
+release 1.3 adds about 70 minutes to `make signoff` (its build 1 minute, its
+sign-off 57 minutes on four cores and its own checks about 10 in run r031), so
+`make signoff` takes about 3 h 55 min alone on the machine, within the four
+hours that a release session allows, and the three hand-offs about 15 minutes
+more. These are sums of measured parts; the four configurations have not yet
+run as one `make signoff`. A release compares its figures with `runs/signoff.csv` and may
 not write them, so `--record` goes only to a configuration that is not
 released.
 
@@ -252,7 +301,7 @@ released.
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitch, with timing at SS |
 | `make final gds` | clock trees, routing, timing at SS and FF on extracted wires, and the GDS |
-| `make signoff` | the whole sign-off and the project's own checks, for release 1.0's database, release 1.1's ECO on it and the 900 MHz grade (release 1.2) |
+| `make signoff` | the whole sign-off and the project's own checks, for release 1.0's database, release 1.1's ECO on it, the 900 MHz grade (release 1.2) and release 1.1 with spare cells (release 1.3) |
 | `make eco` | release 1.1: the patched RTL, its synthesis, the ECO on release 1.0's routed database, route, final timing and GDS under `build/eco` |
 | `make eco-checks` | the project's own checks on release 1.1's database |
 | `make eco-picture` | the picture of release 1.1's routed database, as the run records keep it |
@@ -260,6 +309,9 @@ released.
 | `make grade-gds` | release 1.2, the 900 MHz grade: synthesis of release 1.1's patched RTL at 1.111 ns and every layout stage to the GDS, under `build/g900` (each stage also as `make grade-STAGE`) |
 | `make grade-checks` | the project's own checks on the grade's database, with its floorplan, outline and pins checked against release 1.1's abstract |
 | `make grade-handoff` | the grade's views, as `make handoff` gives release 1.1's, into `build/handoff-900` |
+| `make spare-gds` | release 1.3: the spare plan from release 1.1's routed DEF, the spare stage, final timing and GDS under `build/spare` |
+| `make spare-checks` | the project's own checks on release 1.3's database, with the spare check (`make spare-check`) and its six spoilt layouts |
+| `make spare-handoff` | release 1.3's views into `build/handoff-1.3`, with the spare map `spare_map.txt` |
 | `make proofs` | the refill-gate equivalence and the Gray steps of every count that crosses a domain |
 | `make monitors` | every bench run with the internal monitors compiled in (one-bit steps of every crossing Gray count, stable holding registers of the configuration crossing) |
 | `make gray-spread` | the arrival spread over the bits of every crossing Gray count into its first synchronizer stage, at SS and FF on the routed database, against the shorter of its two clock periods (`make gray-spread-fails` shows it rejecting spoilt reports; CI runs that) |
@@ -344,5 +396,6 @@ the flat timing.
 - [doc/schedule_900.rst](doc/schedule_900.rst): the clock skew schedule of the 900 MHz grade
 - [doc/power.rst](doc/power.rst): the power report (generated)
 - [doc/power_900.rst](doc/power_900.rst): the 900 MHz grade's power report (generated)
+- [doc/power_1_3.rst](doc/power_1_3.rst): release 1.3's power report, with its spare cells (generated)
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [runs/](runs/): the run table and a record of each deciding run
