@@ -330,7 +330,9 @@ checks, and the Gray-spread check against its spoilt reports (it needs a routed
 database to run on the design). The grade's coverage, mutants, layout, timing, gate-level and power
 checks and its own checks run only in `make signoff`. The grade's part alone
 took 1,046 s on a clean clone of commit f6b7af3, with other work on the machine;
-the whole of CI with it passed in 983 s (16 min 23 s) on commit 31b52ea, and in
+the whole of CI with it passed in 983 s (16 min 23 s) on commit 31b52ea, in
+8 min 39 s on a clean clone of commit da5906b with an empty HOME (with the
+spare-cell cases of the floorplan and scan checks), and in
 13 min 27 s on a clean clone of commit 7c44be1 with an empty HOME ("ci: 14
 passed, 0 failed"). On a clean clone of commit 86828ac with an empty HOME, `.ci/run` passed
 in 16 min 40 s (release 1.0's sign-off checks 618 s, the patched copy's 649 s
