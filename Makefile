@@ -29,9 +29,10 @@ GRADE_STAMP := $(if $(GRADE_PERIOD), period $(GRADE_PERIOD))
 
 FLOW_ENV := FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FUNC_SDC)
 SETUP_SCRIPTS := $(SETTINGS) flow/setup.tcl
-# files that a grade's settings name, such as its pin table
-GRADE_INPUTS :=
-FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(GRADE_INPUTS)
+# release 1.1's pins, which every later layout keeps (scripts/pin_table.py wrote the table
+# from release 1.1's routed database)
+PIN_TABLE := flow/pins_release_1_1.txt
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PIN_TABLE)
 PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 STAGE_SCRIPTS := $(SETTINGS) flow/corners.tcl $(FLOW_HOOKS)
 CTS_SCRIPTS := $(STAGE_SCRIPTS) flow/cts.tcl flow/skew.tcl flow/shift.tcl
@@ -261,37 +262,41 @@ gray-spread-fails:
 signoff-layout: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack,clocks,electrical,placement,routing --out build/signoff-layout
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. A configuration
-# with nothing pending gets --release without --record in its own flags
-# (SIGNOFF_ECO_FLAGS for release 1.1, SIGNOFF_GRADE_FLAGS for the grade,
-# SIGNOFF_SPARE_FLAGS for release 1.3), since a
-# release compares its figures with the record and may not write it. Release 1.1 and
-# the grade (and release 1.3) run their sign-off on SIGNOFF_RELEASE_JOBS cores: the mutant check's proofs
-# of equivalent mutants run under a fixed CPU-time limit, which one of them outran with
-# every core in use and met on four (runs r028 and r029).
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The grade gets
+# --release without --record in its own flags (SIGNOFF_GRADE_FLAGS), since a release
+# compares its figures with the record and may not write it. The grade runs its sign-off
+# on SIGNOFF_RELEASE_JOBS cores: the mutant check's proofs of equivalent mutants run under
+# a fixed CPU-time limit, which one of them outran with every core in use and met on four
+# (runs r028 and r029).
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_SPARE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS ?= $(SIGNOFF_RELEASE_JOBS)
 SIGNOFF_RELEASE_JOBS ?= 4
 
-# Every configuration: the release 1.0 database, the ECO on it (release 1.1), the 900 MHz
-# grade (release 1.2) and release 1.1 with spare cells (release 1.3), each with the
-# project's own checks
-signoff: $(BUILD)/final.gds eco-gds eco-rtl grade-gds grade-design spare-gds
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
+# both grades of the release, each with the project's own checks
+signoff: $(BUILD)/final.gds grade-gds grade-design
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
 	  $(MAKE) --no-print-directory -k skew gating gray-spread check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	  $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_ECO_FLAGS) --out build/signoff-eco || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  $(SIGNOFF) run signoff/$(TOP)_900.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
 	  $(MAKE) --no-print-directory grade-checks || status=1; \
-	  $(SIGNOFF) run signoff/$(TOP)_spare.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_SPARE_FLAGS) --out build/signoff-spare || status=1; \
-	  $(MAKE) --no-print-directory spare-checks || status=1; \
 	  exit $$status
+
+# Releases 1.0 to 1.3 rebuild, sign off and hand off at commit 733b2a9, the last that
+# holds their flows (the ECO, the spare cells and release 1.1's patches on release 1.0's
+# RTL): make old-releases OLD_TARGETS="signoff handoff grade-handoff spare-handoff" checks
+# that commit out beside this one, under build/, and runs make there.
+OLD_COMMIT := 733b2a9
+OLD_TREE := build/releases/$(OLD_COMMIT)
+OLD_TARGETS ?= eco-gds grade-gds spare-gds
+.PHONY: old-releases
+old-releases:
+	@test -d $(OLD_TREE) || git worktree add --detach $(OLD_TREE) $(OLD_COMMIT)
+	@mkdir -p $(OLD_TREE)/build
+	$(MAKE) -C $(OLD_TREE) $(OLD_TARGETS)
 
 # equivalence proofs of mutants that no test can catch, and the one-bit steps of the
 # Gray counts that cross clock domains. Every script runs, even after one has failed.
-# PROOF_RTL names the RTL folder (the ECO passes its patched copy)
+# PROOF_RTL names the RTL folder (the grade passes its copy)
 PROOF_RTL ?= $(CURDIR)/rtl
 PROOF_OUT ?= $(CURDIR)/build/proofs
 # the clock harness of the whole-link proof: the grade passes its own ratio of clocks
@@ -309,17 +314,12 @@ proofs:
 # RUN names its run record
 RUN ?= unrecorded
 .PHONY: power-report
-# (release 1.1: the ECO's checks and sign-off; release 1.0's with POWER_FROM=1.0)
-POWER_FROM ?= 1.1
-POWER_REPORT_INPUTS_1.1 := --power build/eco/power --cells build/eco/checks/cells.txt --signoff build/signoff-eco/report.json
-POWER_REPORT_INPUTS_1.0 := --power build/power --cells build/checks/cells.txt --signoff build/signoff-full/report.json
 # (the 900 MHz grade's with POWER_FROM=900, into its own document)
+POWER_FROM ?= release
+POWER_REPORT_INPUTS_release := --power build/power --cells build/checks/cells.txt --signoff build/signoff-full/report.json
 POWER_REPORT_INPUTS_900 := --power build/g900/power --cells build/g900/checks/cells.txt --signoff build/signoff-900/report.json \
   --title "Warrigal-OSPI power report, 900 MHz grade"
-# (release 1.3's with POWER_FROM=1.3, into its own document)
-POWER_REPORT_INPUTS_1.3 := --power build/spare/power --cells build/spare/checks/cells.txt --signoff build/signoff-spare/report.json \
-  --title "Warrigal-OSPI power report, release 1.3 (spare cells)"
-POWER_REPORT_OUT = $(if $(filter 900,$(POWER_FROM)),doc/power_900.rst,$(if $(filter 1.3,$(POWER_FROM)),doc/power_1_3.rst,doc/power.rst))
+POWER_REPORT_OUT = $(if $(filter 900,$(POWER_FROM)),doc/power_900.rst,doc/power.rst)
 power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_REPORT_INPUTS_$(POWER_FROM)) --run $(RUN) \
 	  --commit $$(git rev-parse --short HEAD) --out $(POWER_REPORT_OUT)
@@ -375,21 +375,18 @@ define ci_step
 endef
 
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-# the patched copy of release 1.1: its design and bench
-CI_ECO_CHECKS := lock,design,bench
-# The patched copy's checks run beside the rest, so that CI keeps near its 20 minutes;
-# the cores are shared between the two sign-off runs.
+# The grade's checks run beside the rest, so that CI keeps near its 20 minutes; the cores
+# are shared between the two sign-off runs.
 CI_SIGNOFF_JOBS ?= 10
-CI_ECO_JOBS ?= 5
 # the 900 MHz grade: its design and bench, then its flow through global placement with
 # the early sign-off
 CI_GRADE_CHECKS := lock,design,bench
 CI_GRADE_JOBS ?= 4
 
-.PHONY: ci ci-main ci-eco ci-grade
+.PHONY: ci ci-main ci-grade
 ci:
-	@$(MAKE) --no-print-directory -j3 ci-main ci-eco ci-grade
-	@echo "ci: 14 passed, 0 failed"
+	@$(MAKE) --no-print-directory -j2 ci-main ci-grade
+	@echo "ci: 13 passed, 0 failed"
 
 ci-main:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
@@ -412,18 +409,12 @@ ci-grade:
 	  && $(MAKE) --no-print-directory grade-ci-flow && $(MAKE) --no-print-directory grade-signoff-early; } \
 	  > build/ci-grade.log 2>&1 || { cat build/ci-grade.log; false; },grade)
 
-# its log is printed whole when it fails, and stays in build/ci-eco.log
-ci-eco:
-	$(call ci_step,{ $(MAKE) --no-print-directory eco-rtl && $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(CI_ECO_JOBS) --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco; } > build/ci-eco.log 2>&1 || { cat build/ci-eco.log; false; },eco)
-
 clean:
 	rm -rf $(BUILD)
 
 # hand-off views of the routed block
 include flow/handoff.mk
-include flow/eco.mk
 include flow/grade.mk
-include flow/spare.mk
 
 # the project's other checks
 -include tools/checks.mk

@@ -72,6 +72,7 @@
       "tb/ospi_tb_pkg.sv",
       "tb/ospi_tb_ahb_master.sv",
       "tb/ospi_tb_apb_master.sv",
+      "tb/ospi_tb_cs_high.sv",
       "tb/ospi_tb_flash.sv",
       "tb/ospi_tb_gray.sv",
       "tb/ospi_tb.sv"
@@ -88,9 +89,9 @@
       "+test=flash_reset,link_cancel",
       "+test=apb_reset,checks",
       "+test=invalidate,walk_end",
-      "+test=cancel",
+      "+test=cancel,epoch_steps",
       "+test=contention",
-      "+test=config",
+      "+test=config,cs_high",
       "+test=errors",
       "+test=fullload"
     ]

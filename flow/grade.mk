@@ -1,6 +1,5 @@
-# The 900 MHz speed grade (release 1.2): release 1.1's patched RTL implemented again
-# for a core_clk period of 1,111 ps, in release 1.1's outline and pins, in a folder of
-# its own, so that releases 1.0 and 1.1 rebuild unchanged beside it.
+# The 900 MHz speed grade: the release's RTL implemented again for a core_clk period of
+# 1,111 ps, in the release's outline and pins, in a folder of its own.
 GRADE := build/g900
 GRADE_BUILD := $(GRADE)/flow
 GRADE_CORE_PERIOD := 1111
@@ -8,51 +7,41 @@ GRADE_CORE_PERIOD_NS := 1.111
 GRADE_FILE := flow/grade_900.tcl
 GRADE_SCHEDULE := doc/schedule_900.rst
 GRADE_DESIGN := $(GRADE)/design.json
-# release 1.1's abstract, against which the grade's pins and outline are checked
+# the release's abstract, against which the grade's pins and outline are checked
 RELEASE_LEF := build/handoff/$(TOP).lef
 GRADE_RTL_SOURCES = $(GRADE)/rtl/ospi_pkg.sv $(filter-out $(GRADE)/rtl/ospi_pkg.sv,$(sort $(wildcard $(GRADE)/rtl/*.sv)))
-# release 1.1's pins, which the grade keeps; make pin-table writes the table again from
-# release 1.1's routed database
-GRADE_PIN_TABLE := flow/pins_release_1_1.txt
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_SOURCES="$(GRADE_RTL_SOURCES)" \
-  GRADE_PERIOD=$(GRADE_CORE_PERIOD) GRADE_SETTINGS=$(GRADE_FILE) SCHEDULE_DOC=$(GRADE_SCHEDULE) \
-  GRADE_INPUTS=$(GRADE_PIN_TABLE)
-
-.PHONY: pin-table
-pin-table: eco-gds
-	$(PYTHON) scripts/pin_table.py $(ECO_BUILD)/final.def --release 1.1 --out $(GRADE_PIN_TABLE)
+  GRADE_PERIOD=$(GRADE_CORE_PERIOD) GRADE_SETTINGS=$(GRADE_FILE) SCHEDULE_DOC=$(GRADE_SCHEDULE)
 
 GRADE_STAGES := synth floorplan place cts groute route final gds picture skew gating gray-spread
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-rtl grade-design grade-checks grade-ci-flow \
   grade-signoff-early grade-handoff
 
-# release 1.1's patched RTL and bench, copies of the grade's own, so that the grade's runs
-# and the ECO's share no file
+# copies of the release's RTL and bench, the grade's own, so that a change to either
+# during a grade's run cannot mix two versions
 $(GRADE)/rtl.sha256: FORCE
-	$(call stamp,$@,$(RTL_SOURCES) eco/rtl.patch,)
+	$(call stamp,$@,$(RTL_SOURCES),)
 
 $(GRADE)/rtl/ospi.sv: $(GRADE)/rtl.sha256
 	@rm -rf $(GRADE)/rtl && mkdir -p $(GRADE) && cp -r rtl $(GRADE)/rtl
-	cd $(GRADE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
 
 $(GRADE)/tb.sha256: FORCE
-	$(call stamp,$@,$(wildcard tb/*.sv) eco/tb.patch,)
+	$(call stamp,$@,$(wildcard tb/*.sv),)
 
 $(GRADE)/tb/ospi_tb.sv: $(GRADE)/tb.sha256
 	@rm -rf $(GRADE)/tb && mkdir -p $(GRADE) && cp -r tb $(GRADE)/tb
-	cd $(GRADE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
 
 grade-rtl: $(GRADE)/rtl/ospi.sv $(GRADE)/tb/ospi_tb.sv
 
-# release 1.1's design description with the grade's copies and core_clk at the grade's
+# the release's design description with the grade's copies and core_clk at the grade's
 # period, so that the sign-off's bench runs at 1.111 ns
-$(GRADE_DESIGN): eco/design.json flow/grade.mk
+$(GRADE_DESIGN): design.json flow/grade.mk
 	@mkdir -p $(@D)
-	$(PYTHON) -c "import json; design = json.load(open('eco/design.json')); \
+	$(PYTHON) -c "import json; design = json.load(open('design.json')); \
 	  clocks = [clock for clock in design['clocks'] if clock['port'] == 'core_clk']; \
-	  assert len(clocks) == 1, 'no core_clk in eco/design.json'; \
+	  assert len(clocks) == 1, 'no core_clk in design.json'; \
 	  clocks[0].update(period_ns=$(GRADE_CORE_PERIOD_NS), target_ns=$(GRADE_CORE_PERIOD_NS)); \
-	  moved = lambda files: [name.replace('$(ECO)/', '$(GRADE)/', 1) for name in files]; \
+	  moved = lambda files: ['$(GRADE)/' + name for name in files]; \
 	  design['files'] = moved(design['files']); design['bench']['files'] = moved(design['bench']['files']); \
 	  json.dump(design, open('$@', 'w'), indent=2)"
 
@@ -71,12 +60,12 @@ grade-signoff-early: grade-design
 	$(SIGNOFF) run signoff/$(TOP)_900.toml --early $(GRADE_BUILD)/placed.def
 
 # every own check on the grade's database: schedule, gating, floorplan and scan against
-# release 1.1's abstract, four-state run, cell shares, scan shift, the proofs, the bench's
+# the release's abstract, four-state run, cell shares, scan shift, the proofs, the bench's
 # internal monitors and the idle ratio at the grade's period
-grade-checks: grade-design grade-gds eco-gds
+grade-checks: grade-design grade-gds $(BUILD)/final.gds
 	@status=0; \
 	$(GRADE_MAKE) -k skew gating gray-spread || status=1; \
-	$(ECO_MAKE) $(RELEASE_LEF) || status=1; \
+	$(MAKE) --no-print-directory $(RELEASE_LEF) || status=1; \
 	FLOW_GRADE_SETTINGS=$(GRADE_FILE) $(PYTHON) scripts/check_floorplan.py $(GRADE_BUILD)/final.def \
 	  --start $(GRADE_BUILD)/floorplan.def --limits signoff/$(TOP)_900.limits.toml \
 	  --reference $(RELEASE_LEF) > $(GRADE_BUILD)/check_floorplan.txt || status=1; \
@@ -91,7 +80,7 @@ grade-checks: grade-design grade-gds eco-gds
 	$(GRADE_MAKE) idle-ratio POWER=$(GRADE)/power POWER_BENCH=$(GRADE)/tb POWER_CORE_PERIOD=$(GRADE_CORE_PERIOD_NS) || status=1; \
 	exit $$status
 
-# The check against release 1.1's abstract must reject a copy in which two pins trade
+# The check against the release's abstract must reject a copy in which two pins trade
 # places.
 .PHONY: grade-reference-fails
 grade-reference-fails:
@@ -105,6 +94,6 @@ grade-reference-fails:
 	fi
 	@name=reference_swap; grep '^FAIL reference' $(GRADE)/cases/reference_swap.txt | $(EXPECTED_REJECTION)
 
-# the grade's hand-off views, as release 1.1's
+# the grade's hand-off views, as the release's
 grade-handoff: grade-gds
 	$(GRADE_MAKE) handoff-views HANDOFF=build/handoff-900 HANDOFF_POWER=doc/power_900.rst

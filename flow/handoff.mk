@@ -1,4 +1,4 @@
-# hand-off views of the routed block in $(BUILD); make handoff (in flow/eco.mk) runs them on the release's database
+# hand-off views of the routed block in $(BUILD)
 HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_FUNC_CORNERS := SS TT FF
@@ -18,7 +18,10 @@ HANDOFF_TOLERANCE := 3 10
 # the cell derates of the constraints, which the top applies to the models' delay arcs
 HANDOFF_DELAY_DERATE := 0.95 1.05
 
-.PHONY: handoff-views handoff-fails
+.PHONY: handoff handoff-views handoff-fails
+
+handoff: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff-views
 
 # one session for each view and corner, logged in the work folder
 define run_handoff

@@ -64,8 +64,10 @@ set prefetch_edge_gap 4.0
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner 4.0
-# a table of pins to place exactly, for a grade that keeps another release's pins
-set pin_table ""
+# Every pin goes where release 1.1 has it, so that the block replaces release 1.1 in the
+# chip unchanged. The pin placer alone moved 342 of the 618 signal pins for another
+# netlist (run r024).
+set pin_table flow/pins_release_1_1.txt
 # core_clk stands in the middle of the north edge, over the lookup pipeline, so that the
 # ungated branch of its tree stays short
 set pin_sides {

@@ -209,6 +209,7 @@ module ospi #(
   logic              flash_addr4;
   logic              flash_mode_en;
   logic [7:0]        flash_mode_byte;
+  logic [3:0]        flash_cs_high;
   logic              flash_cfg_ready;
   logic              flash_load_ok;
   logic              flash_ready;
@@ -309,6 +310,7 @@ module ospi #(
     .flash_addr4       (flash_addr4),
     .flash_mode_en     (flash_mode_en),
     .flash_mode_byte   (flash_mode_byte),
+    .flash_cs_high     (flash_cs_high),
     .flash_cfg_ready   (flash_cfg_ready),
     .flash_load_ok     (flash_load_ok),
     .flash_ready       (flash_ready)
@@ -361,6 +363,7 @@ module ospi #(
     .flash_addr4     (flash_addr4),
     .flash_mode_en   (flash_mode_en),
     .flash_mode_byte (flash_mode_byte),
+    .flash_cs_high   (flash_cs_high),
     .flash_cfg_ready (flash_cfg_ready),
     .flash_ready     (flash_ready)
   );

@@ -20,6 +20,7 @@ module ospi_apb_regs (
   output logic        addr4,
   output logic        mode_en,
   output logic [7:0]  mode_byte,
+  output logic [3:0]  cs_high,
   output logic [3:0]  prefetch,
   output logic [1:0]  err_inject,
   // strobes at the write edge
@@ -76,7 +77,7 @@ module ospi_apb_regs (
   assign setup = psel & ~penable;
 
   assign status_value = {28'd0, flash_ready, core_ready, invalidate_busy, apply_busy};
-  assign timing_value = {8'd0, mode_byte, 3'd0, mode_en, 3'd0, addr4, 3'd0, dummy};
+  assign timing_value = {4'd0, cs_high, mode_byte, 3'd0, mode_en, 3'd0, addr4, 3'd0, dummy};
 
   always_comb begin
     case (index)
@@ -161,6 +162,7 @@ module ospi_apb_regs (
       addr4 <= 1'b1;
       mode_en <= 1'b0;
       mode_byte <= 8'd0;
+      cs_high <= 4'd4;
       prefetch <= 4'hF;
       int_enable <= 2'd0;
     end else begin
@@ -178,6 +180,9 @@ module ospi_apb_regs (
       end
       if (select_timing && byte_write[2]) begin
         mode_byte <= pwdata[23:16];
+      end
+      if (select_timing && byte_write[3]) begin
+        cs_high <= pwdata[27:24];
       end
       if (select_prefetch && byte_write[0]) begin
         prefetch <= pwdata[3:0];

@@ -35,6 +35,7 @@ module ospi_config (
   output logic        flash_addr4,
   output logic        flash_mode_en,
   output logic [7:0]  flash_mode_byte,
+  output logic [3:0]  flash_cs_high,
   output logic        flash_cfg_ready,
   input  logic        flash_ready
 );
@@ -82,6 +83,7 @@ module ospi_config (
   logic        reg_addr4;
   logic        reg_mode_en;
   logic [7:0]  reg_mode_byte;
+  logic [3:0]  reg_cs_high;
   logic [3:0]  reg_prefetch;
   logic [1:0]  reg_err_inject;
   logic        apply_write;
@@ -119,6 +121,7 @@ module ospi_config (
     .addr4           (reg_addr4),
     .mode_en         (reg_mode_en),
     .mode_byte       (reg_mode_byte),
+    .cs_high         (reg_cs_high),
     .prefetch        (reg_prefetch),
     .err_inject      (reg_err_inject),
     .apply_write     (apply_write),
@@ -148,6 +151,7 @@ module ospi_config (
     .reg_addr4        (reg_addr4),
     .reg_mode_en      (reg_mode_en),
     .reg_mode_byte    (reg_mode_byte),
+    .reg_cs_high      (reg_cs_high),
     .reg_prefetch     (reg_prefetch),
     .reg_err_inject   (reg_err_inject),
     .err_inject_done  (err_inject_done),
@@ -177,6 +181,7 @@ module ospi_config (
     .flash_addr4      (flash_addr4),
     .flash_mode_en    (flash_mode_en),
     .flash_mode_byte  (flash_mode_byte),
+    .flash_cs_high    (flash_cs_high),
     .flash_cfg_ready  (flash_cfg_ready),
     .flash_ready      (flash_ready)
   );

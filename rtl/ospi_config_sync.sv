@@ -10,6 +10,7 @@ module ospi_config_sync (
   input  logic        reg_addr4,
   input  logic        reg_mode_en,
   input  logic [7:0]  reg_mode_byte,
+  input  logic [3:0]  reg_cs_high,
   input  logic [3:0]  reg_prefetch,
   input  logic [1:0]  reg_err_inject,
   output logic [1:0]  err_inject_done,
@@ -41,6 +42,7 @@ module ospi_config_sync (
   output logic        flash_addr4,
   output logic        flash_mode_en,
   output logic [7:0]  flash_mode_byte,
+  output logic [3:0]  flash_cs_high,
   output logic        flash_cfg_ready,
   input  logic        flash_ready
 );
@@ -117,6 +119,7 @@ module ospi_config_sync (
   logic        flash_hold_addr4;
   logic        flash_hold_mode_en;
   logic [7:0]  flash_hold_mode_byte;
+  logic [3:0]  flash_hold_cs_high;
 
   always_ff @(posedge apb_gclk) begin
     if (core_start) begin
@@ -128,6 +131,7 @@ module ospi_config_sync (
       flash_hold_addr4 <= reg_addr4;
       flash_hold_mode_en <= reg_mode_en;
       flash_hold_mode_byte <= reg_mode_byte;
+      flash_hold_cs_high <= reg_cs_high;
     end
   end
 
@@ -293,6 +297,7 @@ module ospi_config_sync (
       flash_addr4 <= 1'b1;
       flash_mode_en <= 1'b0;
       flash_mode_byte <= 8'd0;
+      flash_cs_high <= 4'd4;
       flash_cfg_ready <= 1'b0;
       flash_reload <= 1'b1;
     end else if (flash_load) begin
@@ -301,6 +306,7 @@ module ospi_config_sync (
       flash_addr4 <= flash_hold_addr4;
       flash_mode_en <= flash_hold_mode_en;
       flash_mode_byte <= flash_hold_mode_byte;
+      flash_cs_high <= flash_hold_cs_high;
       flash_cfg_ready <= 1'b1;
       flash_reload <= 1'b0;
     end

@@ -20,6 +20,7 @@ module ospi_flash_engine (
   input  logic               addr4,
   input  logic               mode_en,
   input  logic [7:0]         mode_byte,
+  input  logic [3:0]         cs_high,
   output logic               load_ok,
   // PHY
   output logic               phy_cs_n,
@@ -63,6 +64,10 @@ module ospi_flash_engine (
   logic        address4;
   logic        mode_enable;
   logic [7:0]  mode_value;
+
+  // flash cycles with chip select high that have ended since it last rose
+  logic [3:0]  high;
+  logic        gap_done;
 
   // ring pointers
   logic [4:0]  reserve;
@@ -120,6 +125,9 @@ module ospi_flash_engine (
                         & (epoch == command_epoch) & (head_line == line + 23'd1) & (line != '1);
   assign address = {4'd0, line, word, 3'd0};
 
+  // the decision cycle is the last of the gap, and 0 acts as 1
+  assign gap_done = ({1'b0, high} + 5'd1 >= {1'b0, cs_high});
+
   // phases, each branch setting up the registered PHY outputs of the next cycle
   always_comb begin
     state_next = state;
@@ -142,7 +150,7 @@ module ospi_flash_engine (
         if (cfg_ready & ~cmd_empty) begin
           if (head_stale) begin
             pop = 1'b1;
-          end else if (can_reserve) begin
+          end else if (can_reserve & gap_done) begin
             pop = 1'b1;
             start = 1'b1;
             reserve_now = 1'b1;
@@ -267,6 +275,14 @@ module ospi_flash_engine (
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (control_rst | ~phy_cs_n) begin
+      high <= 4'd0;
+    end else if (high != 4'd15) begin
+      high <= high + 4'd1;
+    end
+  end
+
   // The shadow may load in the same edge as a start, so the command keeps its own copy.
   always_ff @(posedge gclk) begin
     if (start | follow) begin
@@ -340,12 +356,15 @@ module ospi_flash_engine (
   end
 
   // Completion follows the last word's macro write by one edge. The epoch acknowledge
-  // waits for a quiet edge so that it never overtakes a completion.
+  // waits for a quiet edge so that it never overtakes a completion. It steps one count
+  // an edge towards the synchronized epoch, so that its Gray copy changes in one bit
+  // even where the epoch has moved by two or more, and it holds while the link is down,
+  // so that it stays at the cleared value until the core's cleared epoch has arrived.
   always_comb begin
     ack_next = ack;
-    if ((epoch != ack) & ~(running & ~demand) & (state != DRAIN) & ~abort
+    if (link_up & (epoch != ack) & ~(running & ~demand) & (state != DRAIN) & ~abort
         & (complete == receive) & ~line_done) begin
-      ack_next = epoch;
+      ack_next = ack + 4'd1;
     end
   end
 
@@ -384,6 +403,7 @@ module ospi_flash_engine (
               | (complete != receive)
               | line_done
               | (epoch != ack)
-              | ~phy_cs_n;
+              | ~phy_cs_n
+              | (high != 4'd15);
 
 endmodule

@@ -48,6 +48,7 @@ module ospi_link #(
   input  logic               flash_addr4,
   input  logic               flash_mode_en,
   input  logic [7:0]         flash_mode_byte,
+  input  logic [3:0]         flash_cs_high,
   input  logic               flash_cfg_ready,
   output logic               flash_load_ok,
   output logic               flash_ready
@@ -294,6 +295,7 @@ module ospi_link #(
     .addr4          (flash_addr4),
     .mode_en        (flash_mode_en),
     .mode_byte      (flash_mode_byte),
+    .cs_high        (flash_cs_high),
     .load_ok        (flash_load_ok),
     .phy_cs_n       (phy_cs_n),
     .phy_sck_en     (phy_sck_en),

@@ -105,7 +105,7 @@ reason = "status levels that the APB side only reads in STATUS"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.u_sync.core_hold", "u_config.u_sync.flash_hold_opcode", "u_config.u_sync.flash_hold_mode_en", "u_config.u_sync.flash_hold_mode_byte", "u_config.u_sync.flash_hold_dummy", "u_config.u_sync.flash_hold_addr4"]
+from = ["u_config.u_sync.core_hold", "u_config.u_sync.flash_hold_opcode", "u_config.u_sync.flash_hold_mode_en", "u_config.u_sync.flash_hold_mode_byte", "u_config.u_sync.flash_hold_dummy", "u_config.u_sync.flash_hold_addr4", "u_config.u_sync.flash_hold_cs_high"]
 reason = "holding registers that stay still while the request crosses; the shadows load only on the synchronized request"
 
 [[crossing]]

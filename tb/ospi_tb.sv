@@ -113,6 +113,13 @@ module ospi_tb;
     .dq_oe(phy_dq_oe), .dq_out(phy_dq_out), .dq_in(phy_dq_in), .dq_in_valid(phy_dq_in_valid)
   );
 
+  ospi_tb_cs_high u_cs_high (
+    .flash_clk(flash_clk), .flash_rst_n(flash_rst_n), .test_mode(test_mode), .cs_n(phy_cs_n),
+    .dq_in_valid(phy_dq_in_valid), .apb_clk(apb_clk), .apb_rst_n(apb_rst_n), .psel(apb_psel),
+    .penable(apb_penable), .pwrite(apb_pwrite), .paddr(apb_paddr), .pwdata(apb_pwdata),
+    .pstrb(apb_pstrb), .prdata(apb_prdata)
+  );
+
   // port access by index
 
   task automatic port_do(int p, port_cmd_t c);
@@ -1844,7 +1851,8 @@ module ospi_tb;
     u_apb.check(12'h001, ID_VALUE);
     u_apb.check(12'h00F, OPCODE_RESET);
     u_apb.write(REG_TIMING, 32'hFFFF_FFFF);
-    u_apb.check(REG_TIMING, 32'h00FF_111F);
+    // CS_HIGH now holds bits 27:24, and bits 31:28 still read 0
+    u_apb.check(REG_TIMING, 32'h0FFF_111F);
     u_apb.write(REG_PREFETCH, 32'hFFFF_FFFF);
     u_apb.check(REG_PREFETCH, 32'h0000_000F);
     u_apb.write(REG_INT_ENABLE, 32'hFFFF_FFFF);
@@ -1857,7 +1865,8 @@ module ospi_tb;
     u_apb.check(REG_OPCODE, 32'hF322_1144);
     u_apb.write(REG_OPCODE, OPCODE_RESET);
     u_apb.write(REG_TIMING, 32'h00AB_1010, 4'b0100);
-    u_apb.check(REG_TIMING, 32'h00AB_0108);
+    // CS_HIGH keeps its reset value 4 through a byte 2 write
+    u_apb.check(REG_TIMING, 32'h04AB_0108);
     u_apb.write(REG_TIMING, TIMING_RESET);
     u_apb.write(REG_INT_ENABLE, 32'h3, 4'b1110);
     u_apb.check(REG_INT_ENABLE, 32'h0);
@@ -2249,6 +2258,103 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
+  // The synchronized epoch and the acknowledgement, counted for epoch_steps. They are
+  // signals inside the design, so the counts are compiled only with OSPI_INTERNAL_CHECKS.
+`ifdef OSPI_INTERNAL_CHECKS
+  bit          epoch_watched = 1'b0;
+  logic [3:0]  epoch_last;
+  int unsigned epoch_edges = 0;
+  int unsigned epoch_double_steps = 0;
+  int unsigned ack_two_behind = 0;
+
+  always @(posedge flash_clk) begin
+    logic [3:0] ack;
+    logic [3:0] epoch;
+    ack = dut.u_link.u_engine.ack;
+    epoch = dut.u_link.u_engine.epoch;
+    if (epoch_watched) begin
+      epoch_edges++;
+      if (4'(epoch - epoch_last) >= 4'd2 && ack != epoch) epoch_double_steps++;
+      if (4'(epoch - ack) >= 4'd2) ack_two_behind++;
+    end
+    epoch_last = epoch;
+    epoch_watched = test_mode === 1'b0 && dut.u_link.u_engine.rst === 1'b0
+                  && dut.u_link.u_engine.link_up === 1'b1 && dut.u_link.u_engine.link_clear === 1'b0;
+  end
+`endif
+
+  // A continuous read runs while a demand miss and an INVALIDATE cancel it a few core
+  // cycles apart. The miss starts 24 to 39 core cycles after the APB edge before the
+  // write, which puts its cancel from about eight cycles before the invalidate's to eight
+  // after, so that at some offsets both reach the flash side between two of its edges.
+  task automatic test_epoch_steps();
+    int unsigned reached;
+    int unsigned behind;
+    reached = 0;
+    behind = 0;
+    for (int n = 24; n < 40; n++) begin
+      logic [31:0] stream;
+      logic [31:0] far;
+      int unsigned steps;
+      int unsigned lags;
+      stream = 32'h0e80_0000 + 32'(n * 32'h1000);
+      far = 32'h0ec0_0000 + 32'(n * 32'h1000 + 8 * (n % 4));
+      line_read(0, stream);
+      line_read(0, stream + 32);
+      port_read(0, stream + 64);
+      for (int k = 0; !(phy_cs_n === 1'b0 && !u_flash.wrap && u_flash.state != u_flash.S_IDLE); k++) begin
+        @(posedge flash_clk);
+        if (k > 200) begin
+          fail("epoch_steps: no continuous read followed the third read of a stream");
+          break;
+        end
+      end
+
+      // the flash is reprogrammed, then the cache invalidated
+      gen_old = gen_new;
+      old_ok = 1'b1;
+      gen_new = gen_new + 1;
+      flash_gen = gen_new;
+`ifdef OSPI_INTERNAL_CHECKS
+      steps = epoch_double_steps;
+      lags = ack_two_behind;
+`endif
+      @(posedge apb_clk);
+      fork
+        u_apb.write(REG_CTRL, 32'h2);
+        begin
+          core_cycles(n);
+          port_read(2, far);
+        end
+      join
+      wait_status(32'h2, 32'h0);
+      old_ok = 1'b0;
+      u_apb.write(REG_INT_STATUS, 32'h2);
+`ifdef OSPI_INTERNAL_CHECKS
+      steps = epoch_double_steps - steps;
+      lags = ack_two_behind - lags;
+      if (steps != 0) reached++;
+      if (lags != 0) behind++;
+      $display("epoch_steps: miss %0d core cycles after the APB edge, %0d double steps of the synchronized epoch, %0d flash edges with the acknowledgement two behind",
+               n, steps, lags);
+`endif
+
+      // the prefetched line and the missed line now read the new contents
+      port_read(1, stream + 32'(3 * 32 + 8));
+      port_read(3, far);
+    end
+`ifdef OSPI_INTERNAL_CHECKS
+    $display("epoch_steps: %0d of 16 iterations moved the synchronized epoch by two at one flash edge, %0d left the acknowledgement two behind, %0d flash edges watched",
+             reached, behind, epoch_edges);
+    if (epoch_edges == 0) fail("epoch_steps: the epoch was never watched with the link up");
+    if (reached == 0) fail("epoch_steps: no iteration moved the synchronized epoch by two at one flash edge");
+    else pass_check();
+`else
+    $display("epoch_steps: double steps not counted, the bench was built without OSPI_INTERNAL_CHECKS");
+`endif
+    check_counters(0, 0);
+  endtask
+
   // +test takes one name or several joined by commas, run in turn after one power-up
   bit    start_test = 1'b0;
   bit    test_done = 1'b0;
@@ -2295,10 +2401,12 @@ module ospi_tb;
       "cancel": test_cancel();
       "contention": test_contention();
       "config": test_config();
+      "cs_high": u_cs_high.test_cs_high();
       "errors": test_errors();
       "fullload": test_fullload();
       "walk_end": test_walk_end();
       "link_cancel": test_link_cancel();
+      "epoch_steps": test_epoch_steps();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

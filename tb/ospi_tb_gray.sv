@@ -63,10 +63,9 @@ module ospi_tb_gray;
   wire flash_clear = ospi_tb.dut.u_link.u_reset.flash_clear;
   wire event_clear = ospi_tb.dut.core_rst;
 
-  // While the link is down the acknowledgement may follow the synchronized epoch, the
-  // core's stale one and then its cleared one. The core ignores it until the link is
-  // up, so those jumps count as part of the clear.
-  wire ack_clear = flash_clear | ~ospi_tb.dut.u_link.flash_up;
+  // The acknowledgement holds while the link is down and steps one count an edge
+  // once it is up, so only the flash side's clear may change it in more than one bit.
+  wire ack_clear = flash_clear;
 
   // core to flash
   ospi_tb_gray_count #(.WIDTH(3), .NAME("u_link.u_cmd_fifo.write_gray")) u_write (

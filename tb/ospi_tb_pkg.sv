@@ -15,7 +15,8 @@ package ospi_tb_pkg;
                           REG_ERR_INJECT = 12'h028;
   localparam logic [31:0] ID_VALUE = 32'h4F53_5049;
   localparam logic [31:0] OPCODE_RESET = 32'hF30C_11EE;
-  localparam logic [31:0] TIMING_RESET = 32'h0000_0108;
+  // CS_HIGH in bits 27:24 resets to 4
+  localparam logic [31:0] TIMING_RESET = 32'h0400_0108;
 
   // what the data phase of an address phase must end with
   // EXP_RAW keeps the data for the test to judge
@@ -59,8 +60,11 @@ package ospi_tb_pkg;
   localparam flash_cfg_t CFG_RESET = '{opcode: OPCODE_RESET, dummy: 5'd8, addr4: 1'b1,
                                        mode_en: 1'b0, mode_byte: 8'h00};
 
+  // CS_HIGH written with every configuration, so an APPLY keeps the chip-select high time
+  logic [3:0] timing_cs_high = 4'd4;
+
   function automatic logic [31:0] timing_word(flash_cfg_t cfg);
-    return {8'h00, cfg.mode_byte, 3'b000, cfg.mode_en, 3'b000, cfg.addr4, 3'b000, cfg.dummy};
+    return {4'h0, timing_cs_high, cfg.mode_byte, 3'b000, cfg.mode_en, 3'b000, cfg.addr4, 3'b000, cfg.dummy};
   endfunction
 
   // shared bench state
