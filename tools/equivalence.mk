@@ -6,7 +6,7 @@ EQCHECK_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_CLOCKS := core_clk flash_clk apb_clk scan_clk
 EQCHECK_SCAN_OUTPUTS := scan_out
 EQCHECK_WALL_S := 600
-# the RTL of the reference; the ECO passes its patched copy
+# the RTL of the reference; the grade passes its copy
 EQCHECK_RTL ?= $(RTL_SOURCES)
 EQCHECK_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 
@@ -97,13 +97,6 @@ equivalence-fails: equivalence-inputs
 	$(call eqcheck_run,bad)
 	@test "$$(cat $(EQCHECK_DIR)/bad.status)" = 1 \
 	  || { echo "eqcheck-fails: exit $$(cat $(EQCHECK_DIR)/bad.status), but it must be 1 (not equivalent)"; exit 1; }
-
-# the ECO's netlist (release 1.1) against the patched RTL, with the patched synthesis's
-# stages as hints; see README.rst for its result
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_BUILD)/grouted.def
-	$(MAKE) --no-print-directory equivalence EQCHECK_DIR=$(ECO)/eqcheck EQCHECK_NETLIST=$(ECO_BUILD)/grouted.v \
-	  EQCHECK_STAGES=$(ECO)/synth/stages EQCHECK_RTL="$(ECO_RTL_SOURCES)"
 
 # the 900 MHz grade's netlist at placement against its own RTL copy, in the grade's folder
 .PHONY: grade-equivalence

@@ -3,7 +3,7 @@ POWER ?= build/power
 POWER_STAGES ?= $(BUILD)
 POWER_SIM := poppy sim --threads 2 -nospecify --two-state=random:1 --two-state-module ospi
 POWER_ANALYZER := laypnr -threads 2 -no_splash -exit
-# the bench folder: the ECO passes its patched copy
+# the bench folder: the grade passes its copy
 POWER_BENCH ?= tb
 # a speed grade's core_clk period in ns; empty for the releases
 POWER_CORE_PERIOD ?=
