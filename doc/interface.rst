@@ -218,8 +218,9 @@ also delays port lookups. The latency bound applies only without contention.
 
 Lines held in completed prefetch slots are installed in the cache one at a time. When
 ports read two such lines within two cycles of each other in an otherwise quiet system,
-the beat of the line installed second comes at most 9 core cycles after the last beat
-returned from the other line, however many ports read that line.
+the first beat of the line installed second comes at most 10 core cycles after the last
+beat returned from the other line, however many ports read that line. Each further port
+that reads the line installed second gets its beat one cycle after the port before it.
 
 Misses
 ~~~~~~
@@ -304,9 +305,9 @@ sent with ``phy_cs_n`` 0 and ``phy_sck_en`` 1 in every cycle, in these phases.
      - 0
 
 A is the byte address of the first byte read, taken from ``haddr[27:0]`` of the line. With
-ADDR4 0 the flash sees only A[23:0], so the 16 MB window repeats across the 256 MB
-address space. ``phy_dq_out`` is 0 in every cycle in which ``phy_dq_oe`` is 0. After the
-last data cycle ``phy_cs_n`` is 1 for at least max(CS_HIGH, 1) cycles, unless chip select
+ADDR4 0 the flash sees only A[23:0] and the 16 MB window repeats across the 256 MB
+address space, so ADDR4 0 needs a device of at most 16 MB. ``phy_dq_out`` is 0 in every
+cycle in which ``phy_dq_oe`` is 0. After the last data cycle ``phy_cs_n`` is 1 for at least max(CS_HIGH, 1) cycles, unless chip select
 is held (see `Chip-select high time`_). While ``phy_cs_n`` is 1, ``phy_sck_en`` and ``phy_dq_oe``
 are 0.
 
@@ -428,7 +429,8 @@ after a cancel is at least 15 cycles (75 ns), where release 1.0 needed only the 
 command is never ended early by a cancel. A reset ends the running command of either
 kind. ``phy_cs_n`` is 1 from the first rising edge of ``flash_clk`` after ``flash_rst_n``
 falls, and at most five flash cycles after ``core_rst_n`` falls. It stays 1 until both
-domains are out of reset and the flash configuration has been reloaded.
+domains are out of reset and, after a flash reset, the flash configuration has been
+reloaded.
 
 Chip-select high time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +448,7 @@ continuous or a demand (WRAP) command, and after a speculative command ended ear
 cancel, where the gap also lasts until every beat has returned. A held continuous read
 has no deselect and is unchanged, so a held line still arrives every 16 flash cycles. A
 gap may be longer than CS_HIGH when no command is waiting, no prefetch slot is free or
-the flash side is not ready. After a flash or core reset the count starts again once
+FLASH_READY is 0. After a flash or core reset the count starts again once
 the link is up, so the first command after a reset also follows at least CS_HIGH cycles
 with ``phy_cs_n`` 1.
 
@@ -513,7 +515,7 @@ read 0 and ignore writes.
      - bit 0 APPLY_BUSY (also 1 while a shadow reloads after a reset), bit 1
        INVALIDATE_BUSY, bit 2 CORE_READY (core domain out of reset, reset walk finished,
        core shadow loaded), bit 3 FLASH_READY (flash domain out of reset, link up, flash
-       shadow loaded)
+       shadow loaded). The reset walk does not set INVALIDATE_BUSY.
    * - 0x00C
      - OPCODE
      - RW
@@ -565,8 +567,9 @@ read 0 and ignore writes.
        injection`_).
 
 STATUS reads 0x0000000C once the core and flash domains are out of reset, the reset walk
-has finished and no apply or invalidate is pending. Each of its bits is synchronized into
-the APB domain and follows its source two to three APB cycles later.
+has finished and no apply or invalidate is pending. APPLY_BUSY and INVALIDATE_BUSY read 1
+from the first access after their write. Every other change of a STATUS bit is
+synchronized into the APB domain and follows its source two to three APB cycles later.
 
 The reset value of OPCODE selects the CONT opcode 0xEE with extension 0x11 and the WRAP
 opcode 0x0C with extension 0xF3. The reset value of TIMING selects 8 dummy cycles, a
@@ -623,9 +626,10 @@ SEC-DED bits are computed, so the next lookup of that set fails the tag check. B
 bit 0 of the line written by the next install, after its parity is computed, so the next
 read of that line fails the parity check. Only an install that writes a line takes a bit.
 Each bit applies to one install and reads 1 until an install takes it, and a write in the
-same cycle as the take wins. Writing 0 before the take cancels the injection. A bit still
-pending at a core reset is delivered after the reset, and one already taken is not
-repeated. APPLY is not needed for injection.
+same cycle as the take wins. An install less than two APB cycles after the write may miss
+it, and the bit reads 0 at most five APB cycles after the take. Writing 0 before the take
+cancels the injection. A bit still pending at a core reset is delivered after the reset,
+and one already taken is not repeated. APPLY is not needed for injection.
 
 Interrupt
 ~~~~~~~~~

@@ -502,7 +502,7 @@ only between commands.
 Invalidate
 ~~~~~~~~~~
 
-INVALIDATE_BUSY rises in the cycle after the request reaches the core, and the sequencer
+``invalidate_busy`` rises in the cycle after the request reaches the core, and the sequencer
 then works through these steps:
 
 #. It cancels speculative work with an unconditional epoch increment and stops recording
