@@ -32,7 +32,7 @@ module ospi_link_reset (
   core_state_t core_state_next;
   flash_state_t flash_state;
   flash_state_t flash_state_next;
-  logic [2:0] clear_count;
+  logic [3:0] clear_count;
   logic request;
   logic acknowledge;
   logic fault;
@@ -63,7 +63,7 @@ module ospi_link_reset (
         end
       end
       CORE_CLEAR: begin
-        if (clear_count == 3'd7) begin
+        if ((clear_count == 4'd15) & ~acknowledge_sync & ~fault_sync) begin
           core_state_next = CORE_REQUEST;
         end
       end
@@ -82,8 +82,12 @@ module ospi_link_reset (
     endcase
   end
 
-  // The clear lasts eight core cycles, longer than one flash cycle, so the flash side
-  // samples the cleared pointers at least one edge before it can see the request.
+  // The request stays low for at least seventeen cycles, the clear and the cycle before
+  // it, longer than the flash side's synchronizer and the way back. The flash side can
+  // still acknowledge a request that a short core reset has withdrawn until the fall
+  // reaches it, so that acknowledgement is seen before the clear ends, and the clear
+  // runs again until acknowledge and fault both read 0. The flash side also samples the
+  // cleared pointers before it can see the new request.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       core_state <= CORE_DOWN;
@@ -99,12 +103,12 @@ module ospi_link_reset (
   end
 
   // The counter sits behind the sequencer gate, which core_clear holds open for the
-  // whole clear. It leaves CORE_CLEAR only by wrapping from 7, so it is 0 elsewhere.
+  // whole clear. It leaves CORE_CLEAR only by wrapping from 15, so it is 0 elsewhere.
   always_ff @(posedge core_gclk) begin
     if (core_rst) begin
-      clear_count <= 3'd0;
+      clear_count <= 4'd0;
     end else begin
-      clear_count <= (core_state == CORE_CLEAR) ? clear_count + 3'd1 : 3'd0;
+      clear_count <= (core_state == CORE_CLEAR) ? clear_count + 4'd1 : 4'd0;
     end
   end
 
