@@ -95,8 +95,10 @@ module ospi_apb_regs (
     endcase
   end
 
-  // the response is registered in the setup cycle, so no input pin reaches an
-  // output pin within the same cycle.
+  // The response is registered in the setup cycle, so no input pin reaches an
+  // output pin within the same cycle. A transfer with the domain's reset at 1 in
+  // its setup or its access cycle is refused with PSLVERR, reads 0 and writes
+  // nothing.
   logic [31:0] prdata_q;
   logic        pslverr_q;
   logic        access_write;
@@ -105,7 +107,7 @@ module ospi_apb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       prdata_q <= '0;
-      pslverr_q <= 1'b0;
+      pslverr_q <= setup;
       access_pending <= 1'b0;
       access_write <= 1'b0;
     end else begin
@@ -123,14 +125,14 @@ module ospi_apb_regs (
   end
 
   assign prdata = rst ? 32'd0 : prdata_q;
-  assign pslverr = pslverr_q & ~rst;
+  assign pslverr = pslverr_q | (rst & access_pending);
   assign pready = 1'b1;
 
   // access phase write strobes
   logic       write;
   logic [3:0] byte_write;
 
-  assign write = access_pending & access_write & ~pslverr_q;
+  assign write = access_pending & access_write & ~pslverr_q & ~rst;
   assign byte_write = write ? pstrb : 4'd0;
 
   logic select_ctrl;
