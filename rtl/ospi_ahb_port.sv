@@ -56,6 +56,8 @@ module ospi_ahb_port
   logic [22:0] addr_line;
   logic [1:0]  addr_beat;
   logic [2:0]  burst_type;
+  logic [1:0]  burst_size;
+  logic        burst_leaves;
   logic [3:0]  remaining;
   logic [1:0]  match;
   logic        recent;
@@ -78,7 +80,7 @@ module ospi_ahb_port
   assign accept_start = accept & ~htrans[0];
   assign accept_nonseq = accept_read & ~htrans[0];
   assign accept_seq = accept_read & htrans[0];
-  assign line_cross = accept_seq & (haddr[4:3] == 2'b00);
+  assign line_cross = accept_seq & (haddr[4:0] == 5'd0);
 
   // The enable takes the address phase straight from the pins, so this gate sits
   // at the leaf rather than near the root, where its enable would have too little time.
@@ -111,41 +113,75 @@ module ospi_ahb_port
 
   // burst position
   logic [22:0] next_line;
-  logic [3:0]  beats_left_in_line;
   logic        start_more;
   logic        more_after_next;
+  logic        leaves_now;
 
-  assign beats_left_in_line = {2'b00, ~addr_beat};
+  // A wrapping burst of 64 bytes alternates between the two lines of its pair,
+  // one of 128 bytes steps round the four lines of its block, and any shorter
+  // wrap stays within its line.
+  logic        wrap_pair;
+  logic        wrap_quad;
+  logic        wrap_pair_now;
+  logic        wrap_quad_now;
+
+  assign wrap_pair = ((burst_type == HBURST_WRAP8) & (burst_size == 2'd3))
+                   | ((burst_type == HBURST_WRAP16) & (burst_size == 2'd2));
+  assign wrap_quad = (burst_type == HBURST_WRAP16) & (burst_size == 2'd3);
+  assign wrap_pair_now = ((hburst == HBURST_WRAP8) & (hsize[1:0] == 2'd3))
+                       | ((hburst == HBURST_WRAP16) & (hsize[1:0] == 2'd2));
+  assign wrap_quad_now = (hburst == HBURST_WRAP16) & (hsize[1:0] == 2'd3);
 
   always_comb begin
-    case (burst_type)
-      HBURST_WRAP8: next_line = {addr_line[22:1], ~addr_line[0]};
-      HBURST_WRAP16: next_line = {addr_line[22:2], addr_line[1:0] + 2'd1};
-      default: next_line = addr_line + 23'd1;
+    if (wrap_pair) begin
+      next_line = {addr_line[22:1], ~addr_line[0]};
+    end else if (wrap_quad) begin
+      next_line = {addr_line[22:2], addr_line[1:0] + 2'd1};
+    end else begin
+      next_line = addr_line + 23'd1;
+    end
+  end
+
+  // bytes of a fixed-length burst
+  logic [7:0] burst_bytes;
+  logic [7:0] start_end;
+
+  always_comb begin
+    case (hburst)
+      HBURST_WRAP4, HBURST_INCR4: burst_bytes = 8'd4 << hsize[1:0];
+      HBURST_WRAP8, HBURST_INCR8: burst_bytes = 8'd8 << hsize[1:0];
+      HBURST_WRAP16, HBURST_INCR16: burst_bytes = 8'd16 << hsize[1:0];
+      default: burst_bytes = 8'd1 << hsize[1:0];
     endcase
   end
+
+  assign start_end = {3'd0, haddr[4:0]} + burst_bytes;
 
   // whether the burst leaves the line of its NONSEQ beat
   always_comb begin
     case (hburst)
       HBURST_SINGLE: start_more = 1'b0;
-      HBURST_WRAP4: start_more = 1'b0;
-      HBURST_INCR4: start_more = haddr[4:3] != 2'b00;
-      default: start_more = 1'b1;
+      HBURST_INCR: start_more = 1'b1;
+      HBURST_WRAP4, HBURST_WRAP8, HBURST_WRAP16: start_more = wrap_pair_now | wrap_quad_now;
+      default: start_more = start_end > 8'd32;
     endcase
   end
 
-  // whether the burst also leaves the line it crosses into
+  // Whether the burst also leaves the line it enters, from the beats left
+  // with this one. Only words and doublewords can still cover more than a line.
   always_comb begin
-    case (burst_type)
-      HBURST_INCR: more_after_next = 1'b1;
-      HBURST_INCR4: more_after_next = remaining > (beats_left_in_line + 4'd4);
-      HBURST_INCR8: more_after_next = remaining > (beats_left_in_line + 4'd4);
-      HBURST_WRAP16: more_after_next = remaining > (beats_left_in_line + 4'd4);
-      HBURST_INCR16: more_after_next = remaining > (beats_left_in_line + 4'd4);
-      default: more_after_next = 1'b0;
-    endcase
+    if (burst_type == HBURST_INCR) begin
+      more_after_next = 1'b1;
+    end else begin
+      case (burst_size)
+        2'd3: more_after_next = remaining > 4'd4;
+        2'd2: more_after_next = remaining > 4'd8;
+        default: more_after_next = 1'b0;
+      endcase
+    end
   end
+
+  assign leaves_now = accept_nonseq ? start_more : (line_cross ? more_after_next : burst_leaves);
 
   // buffer choice
   logic [1:0] buf_free;
@@ -317,11 +353,13 @@ module ospi_ahb_port
     for (int b = 0; b < 2; b++) begin
       line_equal[b] = haddr[27:5] == buf_line[b];
       tagged_kept[b] = ~buf_state[b][S_EMPTY] & ~(flush & buf_state[b][S_VALID]);
-      case (hburst)
-        HBURST_WRAP8: prev_equal[b] = haddr[27:5] == {buf_line[b][22:1], ~buf_line[b][0]};
-        HBURST_WRAP16: prev_equal[b] = haddr[27:5] == {buf_line[b][22:2], buf_line[b][1:0] - 2'd1};
-        default: prev_equal[b] = haddr[27:5] == buf_line[b] - 23'd1;
-      endcase
+      if (wrap_pair_now) begin
+        prev_equal[b] = haddr[27:5] == {buf_line[b][22:1], ~buf_line[b][0]};
+      end else if (wrap_quad_now) begin
+        prev_equal[b] = haddr[27:5] == {buf_line[b][22:2], buf_line[b][1:0] - 2'd1};
+      end else begin
+        prev_equal[b] = haddr[27:5] == buf_line[b] - 23'd1;
+      end
     end
   end
 
@@ -357,15 +395,27 @@ module ospi_ahb_port
   assign lead_hit = |(line_equal & held_valid);
 
   // A burst that starts mid-line on a VALID buffer would reach its next line
-  // before that line can land, so its first beat is held for as many cycles as
-  // the start beat index. Without contention the next line, asked for in the
-  // first data phase cycle, then arrives exactly when the burst reaches it.
+  // before that line can land, so its first beat is held until fewer than four
+  // beats of its line remain after the hold. Without contention the next line,
+  // asked for in the first data phase cycle, then arrives exactly when the burst
+  // reaches it.
+  logic [1:0] start_hold;
+
+  always_comb begin
+    case (hsize[1:0])
+      2'd3: start_hold = haddr[4:3];
+      2'd2: start_hold = haddr[4] ? haddr[3:2] : 2'd0;
+      2'd1: start_hold = (haddr[4:3] == 2'b11) ? haddr[2:1] : 2'd0;
+      default: start_hold = (haddr[4:2] == 3'b111) ? haddr[1:0] : 2'd0;
+    endcase
+  end
+
   always_ff @(posedge control_clk) begin
     if (rst) begin
       lead_hold <= 2'd0;
     end else if (hready) begin
       if (accept_nonseq & start_more & lead_hit & ~next_there_valid) begin
-        lead_hold <= haddr[4:3];
+        lead_hold <= start_hold;
       end else begin
         lead_hold <= 2'd0;
       end
@@ -414,8 +464,12 @@ module ospi_ahb_port
       addr_line <= haddr[27:5];
       addr_beat <= haddr[4:3];
     end
+    if (accept_read) begin
+      burst_leaves <= leaves_now;
+    end
     if (accept_nonseq) begin
       burst_type <= hburst;
+      burst_size <= hsize[1:0];
       case (hburst)
         HBURST_WRAP4: remaining <= 4'd3;
         HBURST_INCR4: remaining <= 4'd3;
@@ -448,12 +502,13 @@ module ospi_ahb_port
     end
   end
 
-  // the buffer found holding the next line at the address phase
+  // the buffer found holding the next line at the address phase, kept only
+  // while the burst still has to reach that line
   always_ff @(posedge control_clk) begin
     if (rst) begin
       next_keep <= 2'b00;
     end else if (accept_read) begin
-      next_keep <= prev_equal & tagged_kept & ~retag;
+      next_keep <= prev_equal & tagged_kept & ~retag & {2{leaves_now}};
     end else if (hready) begin
       next_keep <= 2'b00;
     end
