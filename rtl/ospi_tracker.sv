@@ -27,6 +27,8 @@ module ospi_tracker #(
   logic        near_up;
   logic        near_down;
   logic        same_stride;
+  logic        replay;
+  logic        advance;
   logic        retrain;
   logic [1:0]  ahead_next;
   logic [5:0]  step;
@@ -37,21 +39,30 @@ module ospi_tracker #(
   assign near_down = (distance[22:4] == '1) & distance[3];
   assign near = valid & obs_valid & (obs_port == 2'(PORT)) & (near_up | near_down);
   assign same_stride = (confidence != 2'd0) & (distance[4:0] == stride);
-  assign retrain = claim & (distance != '0) & ~same_stride;
 
+  // A waking port looks up both of its line buffers again, so the last line and the line
+  // one stride before it are repeats and train nothing.
+  assign replay = (confidence != 2'd0) & (distance[4:0] + stride == 5'd0);
+  assign advance = claim & (distance != '0) & ~replay;
+  assign retrain = advance & ~same_stride;
+
+  // look-ahead, 3 while held after a cancel
+  // A tracker with probes out when a cancel removes them probes again only after its
+  // port looks up the stream, because refetching them unasked lets every later demand
+  // miss cut them once more.
   always_comb begin
     ahead_next = ahead;
-    if (claim & same_stride & (ahead != 2'd0)) begin
+    if (advance & same_stride & (ahead != 2'd0)) begin
       ahead_next = ahead - 2'd1;
     end
-    if (retrain) begin
+    if (retrain | (claim & (ahead == 2'd3))) begin
       ahead_next = 2'd0;
     end
-    if (take & ~retrain & (ahead_next != 2'd2)) begin
+    if (take & ~retrain & ~ahead_next[1]) begin
       ahead_next = ahead_next + 2'd1;
     end
-    if (restart) begin
-      ahead_next = 2'd0;
+    if (restart & (ahead_next != 2'd0)) begin
+      ahead_next = 2'd3;
     end
   end
 
@@ -68,14 +79,14 @@ module ospi_tracker #(
       ahead <= ahead_next;
       if (retrain) begin
         confidence <= 2'd1;
-      end else if (claim & same_stride & (confidence != 2'd3)) begin
+      end else if (advance & same_stride & (confidence != 2'd3)) begin
         confidence <= confidence + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (allocate | (claim & (distance != '0))) begin
+    if (allocate | advance) begin
       last_line <= obs_line;
     end
     if (retrain) begin
@@ -85,7 +96,7 @@ module ospi_tracker #(
 
   // next probe: one or two strides past the last demand line
   assign step = ahead[0] ? {stride, 1'b0} : {stride[4], stride};
-  assign request = enable & valid & confidence[1] & (ahead != 2'd2);
+  assign request = enable & valid & confidence[1] & ~ahead[1];
   assign request_line = last_line + {{17{step[5]}}, step};
 
 endmodule
