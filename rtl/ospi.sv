@@ -113,7 +113,8 @@ module ospi #(
     .rst      (core_rst)
   );
 
-  ospi_reset_sync u_flash_reset_sync (
+  // the flash side's pins are flops with a synchronous reset, so its reset may act at once
+  ospi_reset_sync #(.EDGE_ASSERT(1'b0)) u_flash_reset_sync (
     .clk      (flash_clk_root),
     .rst_n    (flash_rst_n),
     .test_mode(test_mode),
@@ -212,6 +213,7 @@ module ospi #(
   logic [3:0]        flash_cs_high;
   logic              flash_cfg_ready;
   logic              flash_load_ok;
+  logic              flash_load_wait;
   logic              flash_ready;
 
   ospi_cache u_cache (
@@ -313,6 +315,7 @@ module ospi #(
     .flash_cs_high     (flash_cs_high),
     .flash_cfg_ready   (flash_cfg_ready),
     .flash_load_ok     (flash_load_ok),
+    .flash_load_wait   (flash_load_wait),
     .flash_ready       (flash_ready)
   );
 
@@ -358,6 +361,7 @@ module ospi #(
     .flash_clk       (flash_clk_root),
     .flash_rst       (flash_rst),
     .flash_load_ok   (flash_load_ok),
+    .flash_load_wait (flash_load_wait),
     .flash_opcode    (flash_opcode),
     .flash_dummy     (flash_dummy),
     .flash_addr4     (flash_addr4),

@@ -37,6 +37,7 @@ module ospi_config_sync (
   input  logic        flash_rst,
   input  logic        scan_en,
   input  logic        flash_load_ok,
+  output logic        flash_load_wait,
   output logic [31:0] flash_opcode,
   output logic [4:0]  flash_dummy,
   output logic        flash_addr4,
@@ -47,9 +48,10 @@ module ospi_config_sync (
   input  logic        flash_ready
 );
 
-  // the acknowledge flops of the core and flash sides have no reset and follow the
-  // synchronized request. A reset of that domain during a transfer then neither
-  // strands the APB side nor lets a stale request sample a changing holding register.
+  // The acknowledge flops of the core and flash sides have no reset and follow the
+  // synchronized request, so a domain in reset acknowledges a transfer at once and
+  // loads nothing. A reset during a transfer then neither strands the APB side nor lets
+  // a stale request sample a changing holding register.
 
   // acknowledges and reload requests
   logic core_ack_sync;
@@ -112,6 +114,36 @@ module ospi_config_sync (
     end
   end
 
+  // Every transfer, APPLY or reload, carries this copy of the last APPLY. A reload
+  // must not take the registers, which may hold writes that no APPLY has taken.
+  logic [31:0] applied_opcode;
+  logic [4:0]  applied_dummy;
+  logic        applied_addr4;
+  logic        applied_mode_en;
+  logic [7:0]  applied_mode_byte;
+  logic [3:0]  applied_cs_high;
+  logic [3:0]  applied_prefetch;
+
+  always_ff @(posedge apb_gclk) begin
+    if (apb_rst) begin
+      applied_opcode <= 32'hF30C11EE;
+      applied_dummy <= 5'd8;
+      applied_addr4 <= 1'b1;
+      applied_mode_en <= 1'b0;
+      applied_mode_byte <= 8'd0;
+      applied_cs_high <= 4'd4;
+      applied_prefetch <= 4'hF;
+    end else if (apply_write) begin
+      applied_opcode <= reg_opcode;
+      applied_dummy <= reg_dummy;
+      applied_addr4 <= reg_addr4;
+      applied_mode_en <= reg_mode_en;
+      applied_mode_byte <= reg_mode_byte;
+      applied_cs_high <= reg_cs_high;
+      applied_prefetch <= reg_prefetch;
+    end
+  end
+
   // holding registers, loaded one cycle before the request rises
   logic [3:0]  core_hold;
   logic [31:0] flash_hold_opcode;
@@ -123,15 +155,15 @@ module ospi_config_sync (
 
   always_ff @(posedge apb_gclk) begin
     if (core_start) begin
-      core_hold <= reg_prefetch;
+      core_hold <= applied_prefetch;
     end
     if (flash_start) begin
-      flash_hold_opcode <= reg_opcode;
-      flash_hold_dummy <= reg_dummy;
-      flash_hold_addr4 <= reg_addr4;
-      flash_hold_mode_en <= reg_mode_en;
-      flash_hold_mode_byte <= reg_mode_byte;
-      flash_hold_cs_high <= reg_cs_high;
+      flash_hold_opcode <= applied_opcode;
+      flash_hold_dummy <= applied_dummy;
+      flash_hold_addr4 <= applied_addr4;
+      flash_hold_mode_en <= applied_mode_en;
+      flash_hold_mode_byte <= applied_mode_byte;
+      flash_hold_cs_high <= applied_cs_high;
     end
   end
 
@@ -213,11 +245,18 @@ module ospi_config_sync (
     if (core_rst) begin
       pf_enable <= 4'hF;
       core_cfg_ready <= 1'b0;
-      core_reload <= 1'b1;
     end else if (core_load) begin
       pf_enable <= core_hold;
       core_cfg_ready <= 1'b1;
+    end
+  end
+
+  // reload request, from the release until the shadow has loaded
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       core_reload <= 1'b0;
+    end else begin
+      core_reload <= ~core_cfg_ready & ~core_load;
     end
   end
 
@@ -273,8 +312,11 @@ module ospi_config_sync (
 
   assign flash_load = flash_req_sync & ~flash_ack & flash_load_ok;
 
+  // a held read ends at its next line boundary while a load waits
+  assign flash_load_wait = flash_req_sync & ~flash_ack;
+
   always_ff @(posedge flash_clk) begin
-    flash_ack <= flash_req_sync & (flash_ack | flash_load_ok);
+    flash_ack <= flash_req_sync & (flash_ack | flash_load_ok | flash_rst);
   end
 
   // shadow gate, open from the synchronized request until the acknowledge
@@ -299,7 +341,6 @@ module ospi_config_sync (
       flash_mode_byte <= 8'd0;
       flash_cs_high <= 4'd4;
       flash_cfg_ready <= 1'b0;
-      flash_reload <= 1'b1;
     end else if (flash_load) begin
       flash_opcode <= flash_hold_opcode;
       flash_dummy <= flash_hold_dummy;
@@ -308,7 +349,15 @@ module ospi_config_sync (
       flash_mode_byte <= flash_hold_mode_byte;
       flash_cs_high <= flash_hold_cs_high;
       flash_cfg_ready <= 1'b1;
+    end
+  end
+
+  // reload request, from the release until the shadow has loaded
+  always_ff @(posedge flash_clk) begin
+    if (flash_rst) begin
       flash_reload <= 1'b0;
+    end else begin
+      flash_reload <= ~flash_cfg_ready & ~flash_load;
     end
   end
 

@@ -46,6 +46,7 @@ module ospi_fetch (
   input  logic [4:0]         complete_bin,
   input  logic [15:0][32:0]  slot_tag,
   output logic [4:0]         free_gray,
+  output logic [15:0][3:0]   free_list,
   output logic [3:0]         epoch_gray,
   input  logic [3:0]         ack_epoch,
   // link handshake and clock gate
@@ -130,7 +131,6 @@ module ospi_fetch (
   logic [15:0]       slot_install;
   logic [15:0]       slot_install_old;
   logic [15:0]       slot_recent;
-  logic [7:0]        entry_waited;
   logic [2:0]        drop_guard;
   logic [4:0]        install_age;
   logic [15:0]       slot_demand;
@@ -142,6 +142,7 @@ module ospi_fetch (
   logic [1:0]        walk_count;
   logic              was_up;
   logic [2:0]        probe_hold;
+  logic [119:0]      slot_order;
 
   // next state
   logic [7:0]  entry_valid_next;
@@ -156,7 +157,7 @@ module ospi_fetch (
   logic [15:0] slot_done_next;
   logic [15:0] slot_install_next;
   logic [15:0] slot_install_old_next;
-  logic [7:0]  entry_waited_next;
+  logic [119:0] slot_order_next;
   logic        dropping;
   logic        tag_valid_next;
   inv_state_t  inv_state_next;
@@ -169,6 +170,7 @@ module ospi_fetch (
   // decode
   logic        invalidating;
   logic [3:0]  free_count;
+  logic [3:0]  entry_count;
   logic        spec_exists;
   logic        demand_waiting;
   logic        ack_current;
@@ -189,11 +191,12 @@ module ospi_fetch (
   logic        ring_drop;
   logic [15:0] spec_slots;
   logic        free_advance;
+  logic [15:0] freeable;
+  logic [3:0]  free_slot;
+  logic [15:0] drop_oldest;
   logic [15:0] slot_touched;
-  logic [7:0]  entry_touched;
   logic [3:0]  ring_drop_slot;
   logic        install_any;
-  logic        waiting;
   logic        probe_room;
   logic        probe_ok;
   logic [2:0]  pending;
@@ -210,6 +213,8 @@ module ospi_fetch (
       free_count = free_count + {3'd0, ~entry_valid[i]};
     end
   end
+
+  assign entry_count = 4'd8 - free_count;
 
   always_comb begin
     allocate_index = 3'd0;
@@ -253,49 +258,72 @@ module ospi_fetch (
   assign tag_entry = tag[7:5];
   assign tag_entry_match = entry_valid[tag_entry] & (entry_line[tag_entry] == tag[30:8]);
 
-  // A port lookup that passed L3 on a ring line has started an install of that slot,
-  // and one on an in-flight line has a port waiting for it.
+  // a port lookup that passed L3 on a ring line has started an install of that slot
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       slot_touched[s] = obs_taken & (slot_valid[s] | slot_recent[s]) & (slot_line[s] == obs_taken_line);
     end
-    for (int e = 0; e < 8; e++) begin
-      entry_touched[e] = obs_taken & entry_valid[e] & (entry_line[e] == obs_taken_line);
-    end
   end
 
   assign install_any = (slot_install != '0) | (slot_touched != '0);
-  assign waiting = (entry_valid & (entry_demand | entry_waited)) != '0;
 
-  // ring drop while the ring is full and a demand or waited line is outstanding, never
-  // of a slot being installed
+  // Slots are freed in any order through the free list. Every in-flight entry will need a
+  // slot, so once the lines held in the ring and the entries together pass 16, the oldest
+  // unread speculative line gives up its slot, whether or not a port waits. Doing it when
+  // the entry is recorded, not when the flash side runs out, keeps a held read clocked.
   assign ring_used = seen - free;
   assign spec_slots = slot_valid & ~slot_demand & ~slot_install & ~slot_touched;
 
+  // landing order, one bit for each pair of slots i < j, set when slot i landed first
+  logic [15:0][15:0] landed_before;
+
   always_comb begin
-    logic [31:0] rotated;
-    logic found;
-    rotated = {spec_slots, spec_slots} >> free[3:0];
-    ring_drop_slot = free[3:0];
-    found = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      if (rotated[i] & ~found) begin
-        ring_drop_slot = free[3:0] + 4'(i);
-        found = 1'b1;
+    int k;
+    k = 0;
+    landed_before = '0;
+    for (int i = 0; i < 15; i++) begin
+      for (int j = i + 1; j < 16; j++) begin
+        landed_before[i][j] = slot_order[k];
+        landed_before[j][i] = ~slot_order[k];
+        k++;
       end
     end
   end
 
-  assign ring_drop = link_up & (ring_used == 5'd16) & waiting & (spec_slots != '0) & (drop_guard == 3'd0);
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      drop_oldest[i] = spec_slots[i] & ((spec_slots & ~landed_before[i] & ~(16'd1 << i)) == '0);
+    end
+    ring_drop_slot = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      ring_drop_slot = ring_drop_slot | ({4{drop_oldest[i]}} & 4'(i));
+    end
+  end
+
+  assign ring_drop = link_up & ({1'b0, ring_used} + {2'd0, entry_count} > 6'd16) & (spec_slots != '0)
+                   & (freeable == '0) & ~tag_valid & (drop_guard == 3'd0);
 
   // A dropped slot stays in place for a few cycles, so that a lookup which saw it valid
   // just before the drop is caught as an install before the flash side may reuse it.
-  assign free_advance = link_up & (free != seen) & slot_done[free[3:0]] & ~slot_install[free[3:0]] & (drop_guard == 3'd0);
+  assign freeable = slot_done & ~slot_install & ~slot_touched;
+
+  always_comb begin
+    free_slot = 4'd0;
+    for (int s = 15; s >= 0; s--) begin
+      if (freeable[s]) begin
+        free_slot = 4'(s);
+      end
+    end
+  end
+
+  assign free_advance = link_up & (freeable != '0) & (drop_guard == 3'd0) & (inv_state != INV_DROP);
 
   // probes
   assign probe_ok = link_up & core_cfg_ready & ~invalidating & ~invalidate_taken & ack_current & probe_room & (probe_hold == 3'd0);
 
   always_comb begin
+    int pair;
+    pair = 0;
     entry_valid_next = entry_valid;
     demand_head_next = demand_head;
     demand_tail_next = demand_tail;
@@ -308,7 +336,7 @@ module ospi_fetch (
     slot_done_next = slot_done;
     slot_install_next = slot_install | slot_touched;
     slot_install_old_next = slot_install_old;
-    entry_waited_next = entry_waited | entry_touched;
+    slot_order_next = slot_order;
     dropping = 1'b0;
     tag_valid_next = tag_fetch;
     inv_state_next = inv_state;
@@ -321,7 +349,6 @@ module ospi_fetch (
     // record
     if (miss_accept) begin
       entry_valid_next[allocate_index] = 1'b1;
-      entry_waited_next[allocate_index] = 1'b0;
       if (miss_taken_demand) begin
         demand_tail_next = demand_tail + 4'd1;
       end else begin
@@ -359,6 +386,16 @@ module ospi_fetch (
         slot_done_next[tag_slot] = 1'b1;
       end else begin
         slot_valid_next[tag_slot] = 1'b1;
+        for (int i = 0; i < 15; i++) begin
+          for (int j = i + 1; j < 16; j++) begin
+            if (tag_slot == 4'(j)) begin
+              slot_order_next[pair] = 1'b1;
+            end else if (tag_slot == 4'(i)) begin
+              slot_order_next[pair] = 1'b0;
+            end
+            pair++;
+          end
+        end
         if (tag_entry_match) begin
           entry_valid_next[tag_entry] = 1'b0;
         end
@@ -393,7 +430,7 @@ module ospi_fetch (
       slot_install_old_next = slot_install_next;
     end
     if (free_advance) begin
-      slot_done_next[free[3:0]] = 1'b0;
+      slot_done_next[free_slot] = 1'b0;
       free_next = free + 5'd1;
     end
 
@@ -450,7 +487,6 @@ module ospi_fetch (
       spec_tail_next = '0;
       slot_valid_next = '0;
       slot_done_next = '0;
-      entry_waited_next = '0;
       tag_valid_next = 1'b0;
       probe_valid_next = 1'b0;
       take_set = 1'b0;
@@ -472,8 +508,8 @@ module ospi_fetch (
       slot_done <= '0;
       slot_install <= '0;
       slot_install_old <= '0;
+      slot_order <= '0;
       slot_recent <= '0;
-      entry_waited <= '0;
       drop_guard <= 3'd0;
       install_age <= 5'd0;
       tag_valid <= 1'b0;
@@ -496,7 +532,7 @@ module ospi_fetch (
       slot_done <= slot_done_next;
       slot_install <= slot_install_next;
       slot_install_old <= slot_install_old_next;
-      entry_waited <= entry_waited_next;
+      slot_order <= slot_order_next;
       install_age <= install_age + 5'd1;
       if (dropping) begin
         drop_guard <= 3'd4;
@@ -519,7 +555,11 @@ module ospi_fetch (
     end
   end
 
-  // crossing halves, cleared only through the link handshake
+  // crossing halves, cleared only through the link handshake. Entry k of the free list
+  // names the slot of the flash side's k-th line, counted modulo 16. It is written at the
+  // edge that moves the free count past it, so it is stable before the flash side can
+  // see that count. It is next rewritten only after that line has completed and the core
+  // has read its entry.
   always_ff @(posedge gclk) begin
     if (link_clear) begin
       epoch <= 4'd0;
@@ -527,12 +567,18 @@ module ospi_fetch (
       seen <= 5'd0;
       free <= 5'd0;
       free_gray <= 5'd0;
+      for (int s = 0; s < 16; s++) begin
+        free_list[s] <= 4'(s);
+      end
     end else begin
       epoch <= epoch_next;
       epoch_gray <= epoch_next ^ (epoch_next >> 1);
       seen <= seen_next;
       free <= free_next;
       free_gray <= free_next ^ (free_next >> 1);
+      if (free_advance) begin
+        free_list[free[3:0]] <= free_slot;
+      end
     end
   end
 
@@ -550,7 +596,7 @@ module ospi_fetch (
     end
     if (tag_fetch) begin
       tag <= slot_tag[seen[3:0]][30:0];
-      tag_slot <= seen[3:0];
+      tag_slot <= free_list[seen[3:0]];
     end
     if (tag_valid & ~tag_stale) begin
       slot_line[tag_slot] <= tag[30:8];

@@ -4,6 +4,7 @@ module ospi_flash_engine (
   input  logic               link_up,
   input  logic               link_clear,
   input  logic               cfg_ready,
+  input  logic               load_wait,
   // command queue
   input  logic               cmd_empty,
   input  logic [32:0]        cmd_data,
@@ -12,6 +13,7 @@ module ospi_flash_engine (
   input  logic [3:0]         epoch,
   output logic [3:0]         ack_gray,
   input  logic [4:0]         free_bin,
+  input  logic [15:0][3:0]   free_list,
   output logic [4:0]         complete_gray,
   output logic [15:0][32:0]  slot_tag,
   // flash shadow
@@ -121,7 +123,7 @@ module ospi_flash_engine (
   assign ring_used = reserve - free_bin;
   assign can_reserve = ring_used < 5'd16;
   assign head_stale = ~head_demand & (head_epoch != epoch);
-  assign head_continues = ~demand & ~cmd_empty & ~head_demand & (head_epoch == command_epoch)
+  assign head_continues = ~demand & ~cmd_empty & ~head_demand & ~load_wait & (head_epoch == command_epoch)
                         & (epoch == command_epoch) & (head_line == line + 23'd1) & (line != '1);
   assign address = {4'd0, line, word, 3'd0};
 
@@ -300,7 +302,8 @@ module ospi_flash_engine (
     end
   end
 
-  // slot tag, written when the slot is reserved and read by the core after completion
+  // Line k takes the slot named by entry k of the free list and its tag is kept at k, both
+  // modulo 16. The core reads the tag after completion.
   logic [32:0] tag_next;
 
   assign tag_next = (start | follow) ? {head_demand ? head_word : 2'd0, head_line, head_tag, head_epoch, head_demand}
@@ -318,11 +321,13 @@ module ospi_flash_engine (
   logic [15:0] chunk;
   logic [1:0]  word_index;
   logic [1:0]  receive_word;
+  logic [3:0]  receive_slot;
 
   assign beat_valid = phy_dq_in_valid & (outstanding != 3'd0);
   assign line_done = beat_valid & (beat == 4'd15);
   assign chunk = {phy_dq_in[7:0], phy_dq_in[15:8]};
   assign receive_word = slot_tag[receive[3:0]][32:31];
+  assign receive_slot = free_list[receive[3:0]];
   assign word_index = receive_word + beat[3:2];
 
   always_ff @(posedge gclk) begin
@@ -348,7 +353,7 @@ module ospi_flash_engine (
         2'd1: assembly[31:16] <= chunk;
         2'd2: assembly[47:32] <= chunk;
         default: begin
-          pf_waddr <= {receive[3:0], word_index};
+          pf_waddr <= {receive_slot, word_index};
           pf_wdata <= {chunk, assembly};
         end
       endcase

@@ -51,6 +51,7 @@ module ospi_link #(
   input  logic [3:0]         flash_cs_high,
   input  logic               flash_cfg_ready,
   output logic               flash_load_ok,
+  input  logic               flash_load_wait,
   output logic               flash_ready
 );
 
@@ -174,6 +175,7 @@ module ospi_link #(
   logic [15:0][32:0]  slot_tag;
   logic [4:0]         free_gray;
   logic [4:0]         free_bin;
+  logic [15:0][3:0]   free_list;
   logic [3:0]         epoch_gray;
   logic [3:0]         epoch_bin;
   logic [3:0]         ack_gray;
@@ -223,6 +225,7 @@ module ospi_link #(
     .complete_bin      (complete_bin),
     .slot_tag          (slot_tag),
     .free_gray         (free_gray),
+    .free_list         (free_list),
     .epoch_gray        (epoch_gray),
     .ack_epoch         (ack_bin),
     .hold_link         (hold_link),
@@ -288,6 +291,7 @@ module ospi_link #(
     .epoch          (epoch_bin),
     .ack_gray       (ack_gray),
     .free_bin       (free_bin),
+    .free_list      (free_list),
     .complete_gray  (complete_gray),
     .slot_tag       (slot_tag),
     .opcode         (flash_opcode),
@@ -297,6 +301,7 @@ module ospi_link #(
     .mode_byte      (flash_mode_byte),
     .cs_high        (flash_cs_high),
     .load_ok        (flash_load_ok),
+    .load_wait      (flash_load_wait),
     .phy_cs_n       (phy_cs_n),
     .phy_sck_en     (phy_sck_en),
     .phy_dq_oe      (phy_dq_oe),

@@ -44,6 +44,7 @@ for run in design binary; do
   # release 1.1's link has a chip-select high time port
   defines=
   grep -q flash_cs_high $rtl/ospi_link.sv && defines="-D CS_HIGH_PORT"
+  grep -q flash_load_wait $rtl/ospi_link.sv && defines="$defines -D LOAD_WAIT_PORT"
   cat > $run.ys <<YS
 read_slang $rtl/ospi_pkg.sv $root/sim/ICGx2_ASAP7_75t_L.v $rtl/ospi_clock_gate.sv $rtl/ospi_sync.sv \
   $rtl/ospi_gray_sync.sv $rtl/ospi_link_reset.sv $rtl/ospi_tracker.sv $rtl/ospi_tracker_bank.sv \

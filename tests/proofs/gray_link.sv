@@ -6,6 +6,7 @@ module gray_link_check (
   input  logic        flash_clk,
   input  logic        core_cfg_ready_in,
   input  logic        flash_cfg_ready_in,
+  input  logic        flash_load_wait_in,
   input  logic        port_req,
   input  logic [22:0] port_line,
   input  logic [1:0]  port_word,
@@ -134,6 +135,10 @@ module gray_link_check (
 `endif
     .flash_cfg_ready   (flash_cfg_ready),
     .flash_load_ok     (flash_load_ok),
+`ifdef LOAD_WAIT_PORT
+    // a configuration load that waits, free
+    .flash_load_wait   (flash_load_wait_in),
+`endif
     .flash_ready       (flash_ready)
   );
 

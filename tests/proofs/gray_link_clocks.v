@@ -3,6 +3,7 @@
 module gray_link_clocks (
   input  wire        core_cfg_ready_in,
   input  wire        flash_cfg_ready_in,
+  input  wire        flash_load_wait_in,
   input  wire        port_req,
   input  wire [22:0] port_line,
   input  wire [1:0]  port_word,
@@ -31,6 +32,7 @@ module gray_link_clocks (
     .flash_clk         (phase[2]),
     .core_cfg_ready_in (core_cfg_ready_in),
     .flash_cfg_ready_in(flash_cfg_ready_in),
+    .flash_load_wait_in(flash_load_wait_in),
     .port_req          (port_req),
     .port_line         (port_line),
     .port_word         (port_word),

@@ -6,6 +6,7 @@
 module gray_link_clocks (
   input  wire        core_cfg_ready_in,
   input  wire        flash_cfg_ready_in,
+  input  wire        flash_load_wait_in,
   input  wire        port_req,
   input  wire [22:0] port_line,
   input  wire [1:0]  port_word,
@@ -40,6 +41,7 @@ module gray_link_clocks (
     .flash_clk         (flash_clk),
     .core_cfg_ready_in (core_cfg_ready_in),
     .flash_cfg_ready_in(flash_cfg_ready_in),
+    .flash_load_wait_in(flash_load_wait_in),
     .port_req          (port_req),
     .port_line         (port_line),
     .port_word         (port_word),

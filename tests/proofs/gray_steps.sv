@@ -114,6 +114,7 @@ module gray_fetch_steps (
   logic              cmd_push;
   logic [32:0]       cmd_data;
   logic [4:0]        free_gray;
+  logic [15:0][3:0]  free_list;
   logic [3:0]        epoch_gray;
   logic              hold_link;
   logic              busy;
@@ -134,8 +135,10 @@ module gray_engine_steps (
   input  logic               link_up,
   input  logic               link_clear,
   input  logic               cfg_ready,
+  input  logic               load_wait,
   input  logic               cmd_empty,
   input  logic [32:0]        cmd_data,
+  input  logic [15:0][3:0]   free_list,
   input  logic [3:0]         epoch,
   input  logic [4:0]         free_bin,
   input  logic [31:0]        opcode,
