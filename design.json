@@ -84,12 +84,12 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=hits",
-      "+test=core_reset",
-      "+test=flash_reset,link_cancel",
-      "+test=apb_reset,checks",
-      "+test=invalidate,walk_end",
-      "+test=cancel,epoch_steps",
+      "+test=hits,burst_prefetch,narrow_bursts",
+      "+test=core_reset,link_pulse",
+      "+test=flash_reset,link_cancel,reload_applied",
+      "+test=apb_reset,checks,apb_in_reset,reset_outputs",
+      "+test=invalidate,walk_end,ring_free,ring_idle",
+      "+test=cancel,epoch_steps,cancel_stale",
       "+test=contention",
       "+test=config,cs_high",
       "+test=errors",

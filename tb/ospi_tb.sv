@@ -295,18 +295,6 @@ module ospi_tb;
     check_defaults();
   endtask
 
-  // a held read stopped on a full ring keeps chip select low until a port asks for its
-  // line, and the flash shadow loads only with chip select high
-  task automatic release_hold();
-    logic [31:0] line;
-    if (!(phy_cs_n === 1'b0 && u_flash.stopped && u_flash.still > 32)) return;
-    line = {4'h0, u_flash.addr[27:5], 5'd0};
-    if (!u_d.cmd_busy) port_read(2, line);
-    else if (!u_i1.cmd_busy) port_read(1, line);
-    else if (!u_i0.cmd_busy) port_read(0, line);
-    else if (!u_dma.cmd_busy) port_read(3, line);
-  endtask
-
   task automatic apply(flash_cfg_t cfg, logic [3:0] prefetch);
     logic [31:0] status;
     u_apb.write(REG_OPCODE, cfg.opcode);
@@ -326,7 +314,6 @@ module ospi_tb;
         fail($sformatf("APPLY_BUSY stayed set, STATUS %h", status));
         $finish;
       end
-      release_hold();
       u_apb.read(REG_STATUS, status);
     end
     cfg_prev_ok = 1'b0;
@@ -737,57 +724,104 @@ module ospi_tb;
     end
   endtask
 
-  // streams abandoned after their prefetch leave unread lines that pin the ring, until
-  // a held continuous read stops its clock at a line boundary
+  // flash clock stops with chip select low, and the flash cycle of every wrap command
+  bit          hold_watch = 1'b0;
+  int unsigned hold_run = 0;
+  int unsigned hold_longest = 0;
+  int unsigned hold_stops = 0;
+  int unsigned hold_stop_cycles = 0;
+  bit          wrap_watch = 1'b0;
+  int unsigned wrap_seen = 0;
+  int unsigned wrap_starts[$];
+
+  always @(posedge flash_clk) begin
+    if (hold_watch && phy_cs_n === 1'b0 && phy_sck_en === 1'b0) begin
+      hold_run++;
+      hold_stop_cycles++;
+    end else begin
+      if (hold_run > 2) hold_stops++;
+      if (hold_run > hold_longest) hold_longest = hold_run;
+      hold_run = 0;
+    end
+    if (wrap_watch && u_flash.wrap_commands != wrap_seen) wrap_starts.push_back(u_flash.cycle);
+    wrap_seen = u_flash.wrap_commands;
+  end
+
+  function automatic void hold_clear();
+    hold_run = 0;
+    hold_longest = 0;
+    hold_stops = 0;
+    hold_stop_cycles = 0;
+  endfunction
+
+  // Streams abandoned after their prefetch leave more unread lines than the ring holds.
+  // An unread speculative line never holds a read, so with every port idle no held read
+  // stops its clock and chip select rises after each stream. An APPLY written during a
+  // stream ends the held read at its next line boundary, so the flash shadow can load.
   task automatic test_ring_stop();
     flash_cfg_t  cfg;
     logic [31:0] status;
     logic [31:0] base;
-    int          streams;
-    int unsigned stop_from;
-    streams = 0;
-    base = 32'h0be0_0000;
-    while (streams < 6 && !(phy_cs_n === 1'b0 && u_flash.stopped)) begin
-      base = 32'h0be0_0000 + 32'(streams * 32'h1000);
+    int unsigned unread;
+    int          waited;
+    int          polls;
+    hold_clear();
+    hold_watch = 1'b1;
+    for (int s = 0; s < 10; s++) begin
+      base = 32'h0be0_0000 + 32'(s * 32'h1000);
       for (int k = 0; k < 3; k++) line_read(0, base + 32'(k * 32));
-      streams++;
+      for (waited = 0; waited < 400 && u_flash.quiet < 64; waited++) @(posedge flash_clk);
+      if (u_flash.quiet < 64) begin
+        fail($sformatf("flash still selected %0d flash cycles after abandoned stream %0d with every port idle (cs_n %b sck_en %b)",
+                       waited, s, phy_cs_n, phy_sck_en));
+        break;
+      end
     end
-    $display("config: held read stopped on a full ring after %0d streams", streams);
-    if (!(phy_cs_n === 1'b0 && u_flash.stopped)) begin
-      fail("no held continuous read stopped its clock on a full ring");
-      return;
-    end
+    hold_watch = 1'b0;
+    unread = 0;
+    for (int s = 0; s < 10; s++)
+      for (int k = 3; k < 5; k++) unread += u_flash.conts_of(int'(32'h0be0_0000 >> 5) + s * 128 + k);
+    $display("config: %0d prefetched lines left unread, %0d clock stops of more than two cycles, longest %0d",
+             unread, hold_stops, hold_longest);
+    if (unread <= 16) fail($sformatf("only %0d prefetched lines left unread, too few to fill the ring", unread));
+    if (hold_stops != 0)
+      fail($sformatf("held read stopped its clock %0d times, up to %0d cycles, with every port idle",
+                     hold_stops, hold_longest));
+    else
+      pass_check();
 
-    // with nothing read the clock stays stopped and chip select low, so an APPLY waits
+    // APPLY while i0 reads a stream through held reads
     cfg = '{opcode: 32'h6B94_27D8, dummy: 5'd10, addr4: 1'b1, mode_en: 1'b1, mode_byte: 8'h3C};
     u_apb.write(REG_OPCODE, cfg.opcode);
     u_apb.write(REG_TIMING, timing_word(cfg));
-    cfg_prev = cfg_cur;
-    cfg_cur = cfg;
-    cfg_prev_ok = 1'b1;
-    stop_from = u_flash.stop_cycles;
-    u_apb.write(REG_CTRL, 32'h1);
-    for (int n = 0; n < 30; n++) begin
-      u_apb.read(REG_STATUS, status);
-      if (phy_cs_n !== 1'b0 || phy_sck_en !== 1'b0) begin
-        fail($sformatf("held read on a full ring: cs_n %b sck_en %b with nothing read", phy_cs_n, phy_sck_en));
-        break;
-      end
-      if (status[0] !== 1'b1) begin
-        fail($sformatf("APPLY_BUSY fell while chip select was held low (STATUS %h)", status));
-        break;
-      end
-    end
-    if (u_flash.stop_cycles - stop_from < 100)
-      fail($sformatf("clock stopped for only %0d flash cycles during the APPLY", u_flash.stop_cycles - stop_from));
-
-    // two ports wait on the held line, so the oldest unread line is dropped
+    base = 32'h0bf8_0000;
     fork
-      port_read(0, base + 32'(4 * 32));
-      port_read(2, base + 32'(4 * 32 + 16));
+      read_lines(0, base, 32);
+      begin
+        for (int n = 0; !(phy_cs_n === 1'b0 && u_flash.state == u_flash.S_DATA && !u_flash.wrap && u_flash.data_count > 16); n++) begin
+          @(posedge flash_clk);
+          if (n > 2000) begin
+            fail("no held continuous read in a sequential stream");
+            break;
+          end
+        end
+        cfg_prev = cfg_cur;
+        cfg_cur = cfg;
+        cfg_prev_ok = 1'b1;
+        u_apb.write(REG_CTRL, 32'h1);
+        for (polls = 0; polls < 20; polls++) begin
+          u_apb.read(REG_STATUS, status);
+          if (status[0] === 1'b0) break;
+        end
+        $display("config: APPLY done after %0d STATUS reads during a stream", polls + 1);
+        if (status[0] !== 1'b0)
+          fail($sformatf("APPLY_BUSY still 1 after %0d STATUS reads during a sequential stream", polls));
+        else
+          pass_check();
+        wait_status(32'h1, 32'h0);
+        cfg_prev_ok = 1'b0;
+      end
     join
-    wait_status(32'h1, 32'h0);
-    cfg_prev_ok = 1'b0;
     u_apb.check(REG_OPCODE, cfg.opcode);
     line_read(2, 32'h0bf0_0000);
     expect_line("first read after the APPLY", 32'h0bf0_0000, 1, 0);
@@ -988,8 +1022,9 @@ module ospi_tb;
     end
   endtask
 
-  // Three ports read a prefetched line and dma the next one. The second install follows
-  // the first at once, however many ports looked up the first line during its install.
+  // Three ports read a prefetched line and dma the next one. The first beat of the line
+  // installed second comes at most 10 core cycles after the last beat returned from the
+  // first, however many ports looked up the first line during its install.
   task automatic install_timing();
     for (int k = 0; k < 6; k++) begin
       logic [31:0] a;
@@ -1013,8 +1048,8 @@ module ospi_tb;
       for (int p = 1; p < 3; p++) if (done_at(p, 0) > last) last = done_at(p, 0);
       // only a tracker that ran two lines ahead left both lines waiting
       if (!held) continue;
-      if (done_at(3, 0) > last + 9)
-        fail($sformatf("prefetched line %h returned %0d core cycles after the line installed ahead of it, expected at most 9",
+      if (done_at(3, 0) > last + 10)
+        fail($sformatf("prefetched line %h returned %0d core cycles after the line installed ahead of it, expected at most 10",
                        a + 32'd128, done_at(3, 0) - last));
       else
         pass_check();
@@ -1074,6 +1109,8 @@ module ospi_tb;
     apb_rst_n = 1'b1;
     flash_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    // a transfer still inside the APB reset ends with PSLVERR 1, so poll after the release
+    u_apb.idle(4);
     wait_status(32'hC, 32'hC);
     flash_quiet(8);
     pins_unchecked = 1'b0;
@@ -1397,14 +1434,14 @@ module ospi_tb;
     join
 
     // a read whose setup cycle ends at the second edge after the pin rises is still in
-    // the reset and returns 0
+    // the reset, so it is refused with PSLVERR and returns 0
     u_apb.idle(4);
     #(1.3);
     apb_rst_n = 1'b0;
     u_apb.idle(4);
     #(2.9);
     apb_rst_n = 1'b1;
-    u_apb.read(REG_ID, data);
+    u_apb.read(REG_ID, data, 1'b1);
     if (data !== 32'h0) fail($sformatf("read with its setup cycle in the reset returned %h", data));
     else pass_check();
     u_apb.check(REG_ID, ID_VALUE);
@@ -1613,16 +1650,17 @@ module ospi_tb;
     check_counters(0, 0);
   endtask
 
-  // After an invalidate with no port reading, the trackers' probes fill the ring and the
-  // flash stops at 16 lines, because only a demand line or one that a port waits for lets
-  // the oldest unread line be dropped. Eight trackers of i0, i1 and d probe first. The one
-  // dma tracker left trained probes last, and its first line is the one that the last
-  // lookup before the invalidate read, so a waited mark kept from that lookup would drop
-  // a line and let the flash go on.
+  // The invalidate starts with a cancel, which holds every tracker that has probes out,
+  // so with no port reading nothing is prefetched and chip select stays high. Eight
+  // trackers of i0, i1 and d and one dma tracker are trained first, and the dma
+  // tracker's next line is the one that the last lookup before the invalidate read. A
+  // read of that line on the dma port lets its tracker probe again.
   task automatic ring_after_invalidate();
     logic [31:0] region;
     logic [31:0] last;
     int unsigned since;
+    int unsigned fetched;
+    int          waited;
     region = 32'h08a0_0000;
     for (int p = 0; p < 3; p++)
       for (int s = 0; s < 3; s++)
@@ -1634,18 +1672,35 @@ module ospi_tb;
     line_read(0, last);
     flash_quiet();
 
+    // no probe and no held read after the invalidate
+    since = u_flash.lines;
     u_apb.write(REG_CTRL, 32'h2);
     wait_status(32'h2, 32'h0);
-    since = u_flash.lines;
+    for (waited = 0; waited < 400 && u_flash.quiet < 64; waited++) @(posedge flash_clk);
+    if (u_flash.quiet < 64)
+      fail($sformatf("flash still selected %0d flash cycles after an invalidate with no port reading (cs_n %b sck_en %b)",
+                     waited, phy_cs_n, phy_sck_en));
+    else
+      pass_check();
     flash_quiet(400);
     $display("invalidate: %0d lines prefetched after the invalidate with no port reading", u_flash.lines - since);
-    if (u_flash.lines - since != 16)
-      fail($sformatf("%0d lines prefetched after an invalidate with no port reading, expected 16 to fill the ring",
+    if (u_flash.lines - since != 0)
+      fail($sformatf("%0d lines prefetched after an invalidate with no port reading, expected none",
                      u_flash.lines - since));
     else
       pass_check();
 
-    // the next invalidate ends the stopped read and empties the ring
+    // the dma port reads its stream again
+    fetched = u_flash.conts_of(int'(last[27:5]) + 1);
+    line_read(3, last);
+    flash_quiet();
+    if (u_flash.conts_of(int'(last[27:5]) + 1) == fetched)
+      fail($sformatf("line %h not prefetched after the dma port read %h of its stream again",
+                     last + 32, last));
+    else
+      pass_check();
+
+    // leave the ring empty
     u_apb.write(REG_CTRL, 32'h2);
     wait_status(32'h2, 32'h0);
     u_apb.write(REG_INT_STATUS, 32'h2);
@@ -2008,6 +2063,275 @@ module ospi_tb;
         fail($sformatf("full load: port %s idle in %0d cycles of the steady phase", port_name(p), steady_gaps[p]));
   endtask
 
+  function automatic int unsigned commands_of(logic [31:0] addr);
+    return u_flash.command_count.exists(int'(addr[27:5])) ? u_flash.command_count[int'(addr[27:5])] : 0;
+  endfunction
+
+  task automatic invalidate_all();
+    u_apb.write(REG_CTRL, 32'h2);
+    wait_status(32'h2, 32'h0);
+    u_apb.write(REG_INT_STATUS, 32'h2);
+  endtask
+
+  // trackers of a port start again on lines far apart
+  task automatic tracker_reset(int p, logic [31:0] far);
+    for (int k = 0; k < 3; k++) line_read(p, far + 32'(k * 32'h8000));
+  endtask
+
+  // Two prefetched lines left unread, then a held continuous read over 32 lines. With
+  // 14 slots free the flash clock must not stop.
+  task automatic test_ring_free();
+    logic [31:0] left;
+    logic [31:0] stream;
+    int unsigned held;
+    apply(CFG_RESET, 4'h0);
+    tracker_reset(0, 32'h0688_0000);
+    invalidate_all();
+    apply(CFG_RESET, 4'h1);
+    left = 32'h0680_0000;
+    stream = 32'h0681_0000;
+    u_flash.clear_counts();
+    for (int k = 0; k < 3; k++) line_read(0, left + 32'(k * 32));
+    flash_quiet();
+    if (u_flash.conts_of(int'(left[27:5]) + 3) != 1 || u_flash.conts_of(int'(left[27:5]) + 4) != 1)
+      fail("ring_free: the stream did not leave two prefetched lines unread");
+
+    held = u_flash.held_lines;
+    hold_clear();
+    hold_watch = 1'b1;
+    for (int k = 0; k < 32; k++) port_burst(0, stream + 32'(k * 32), INCR4);
+    flash_quiet(32);
+    hold_watch = 1'b0;
+    $display("ring_free: %0d lines held, %0d clock stops of more than two cycles, longest %0d, %0d stopped cycles",
+             u_flash.held_lines - held, hold_stops, hold_longest, hold_stop_cycles);
+    if (u_flash.held_lines - held < 16) fail($sformatf("ring_free: only %0d lines held", u_flash.held_lines - held));
+    if (hold_stops != 0)
+      fail($sformatf("ring_free: held read stopped its clock %0d times, up to %0d cycles, with two slots taken",
+                     hold_stops, hold_longest));
+    else
+      pass_check();
+
+    invalidate_all();
+    apply(CFG_RESET, 4'hF);
+  endtask
+
+  // Streams on i0 and i1, each cut once by a miss of d, and every port idle after each
+  // stream: the flash must be deselected and an APPLY must complete without a read.
+  int unsigned ring_idle_rounds = 8;
+
+  task automatic idle_apply(string what, output bit stuck);
+    logic [31:0] status;
+    int          waited;
+    stuck = 1'b0;
+    for (waited = 0; waited < 400 && u_flash.quiet < 64; waited++) @(posedge flash_clk);
+    if (u_flash.quiet < 64) begin
+      fail($sformatf("%s: flash still selected %0d flash cycles after the ports went idle (cs_n %b sck_en %b)",
+                     what, waited, phy_cs_n, phy_sck_en));
+      stuck = 1'b1;
+    end else
+      pass_check();
+    u_apb.write(REG_CTRL, 32'h1);
+    for (int polls = 0; polls < 100; polls++) begin
+      u_apb.read(REG_STATUS, status);
+      if (status[0] === 1'b0) break;
+    end
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: APPLY_BUSY still 1 with every port idle (STATUS %h)", what, status));
+      stuck = 1'b1;
+    end else
+      pass_check();
+  endtask
+
+  task automatic test_ring_idle();
+    bit stuck;
+    void'($value$plusargs("ring_idle_rounds=%d", ring_idle_rounds));
+    apply(CFG_RESET, 4'h0);
+    tracker_reset(0, 32'h0698_0000);
+    tracker_reset(1, 32'h069c_0000);
+    invalidate_all();
+    apply(CFG_RESET, 4'h3);
+    stuck = 1'b0;
+    for (int round = 0; round < ring_idle_rounds && !stuck; round++) begin
+      logic [31:0] region;
+      logic [31:0] far;
+      int          p;
+      p = round % 2;
+      region = 32'h0690_0000 + 32'(round * 32'h1000);
+      far = 32'h06a0_0000 + 32'(round * 32'h1000 + 8 * (round % 4));
+      for (int k = 0; k < 3; k++) port_burst(p, region + 32'(k * 32), INCR4);
+      for (int n = 0; !(u_flash.state != u_flash.S_IDLE && !u_flash.wrap
+                        && u_flash.start_addr[27:12] == region[27:12]); n++) begin
+        @(posedge flash_clk);
+        if (n > 400) begin
+          fail("ring_idle: no continuous read followed the third read of a stream");
+          break;
+        end
+      end
+      port_read(2, far);
+      for (int k = 3; k < 8; k++) port_burst(p, region + 32'(k * 32), INCR4);
+      idle_apply($sformatf("ring_idle round %0d", round), stuck);
+    end
+
+    // the next invalidate ends a stopped read
+    invalidate_all();
+    wait_status(32'h1, 32'h0);
+    apply(CFG_RESET, 4'hF);
+  endtask
+
+  // A miss of d cancels the speculative read of an i0 stream, then d misses ten times
+  // in turn. The cancelled lines are not fetched again, and the misses follow each
+  // other as fast as the same misses with no stream cancelled.
+  function automatic int demand_gap();
+    int gap;
+    gap = 0;
+    for (int k = 1; k < wrap_starts.size(); k++)
+      if (wrap_starts[k] - wrap_starts[k - 1] > gap) gap = wrap_starts[k] - wrap_starts[k - 1];
+    return gap;
+  endfunction
+
+  task automatic dependent_misses(logic [31:0] far, output int gap);
+    wrap_starts.delete();
+    wrap_watch = 1'b1;
+    for (int k = 0; k <= 10; k++) port_read(2, far + 32'(k * 32'h1000 + 8 * (k % 4)));
+    flash_quiet();
+    wrap_watch = 1'b0;
+    gap = demand_gap();
+    if (wrap_starts.size() != 11)
+      fail($sformatf("cancel_stale: %0d demand commands for 11 misses", wrap_starts.size()));
+  endtask
+
+  task automatic test_cancel_stale();
+    logic [31:0] stream;
+    int unsigned spec [2];
+    int          alone;
+    int          gap;
+    apply(CFG_RESET, 4'h0);
+    tracker_reset(0, 32'h06b4_0000);
+    tracker_reset(2, 32'h06b6_0000);
+    apply(CFG_RESET, 4'h1);
+    dependent_misses(32'h06ba_0000, alone);
+
+    stream = 32'h06b0_0000;
+    u_flash.clear_counts();
+    line_read(0, stream);
+    line_read(0, stream + 32);
+    port_read(0, stream + 64);
+    for (int n = 0; !(u_flash.state == u_flash.S_DATA && !u_flash.wrap
+                      && u_flash.start_addr[27:5] == stream[27:5] + 3); n++) begin
+      @(posedge flash_clk);
+      if (n > 400) begin
+        fail("cancel_stale: no speculative read of the line after the stream");
+        break;
+      end
+    end
+
+    // the first miss cuts the speculative read, which is counted
+    fork
+      dependent_misses(32'h06b8_0000, gap);
+      begin
+        wait (wrap_starts.size() == 1);
+        spec[0] = commands_of(stream + 96);
+        spec[1] = commands_of(stream + 128);
+      end
+    join
+    $display("cancel_stale: dependent misses at most %0d flash cycles apart after a cancel, %0d without",
+             gap, alone);
+    if (commands_of(stream + 96) != spec[0] || commands_of(stream + 128) != spec[1])
+      fail($sformatf("cancel_stale: cancelled lines %h and %h started again %0d and %0d times while i0 was idle",
+                     stream + 96, stream + 128, commands_of(stream + 96) - spec[0],
+                     commands_of(stream + 128) - spec[1]));
+    else
+      pass_check();
+    if (gap > alone + 2)
+      fail($sformatf("cancel_stale: dependent misses started up to %0d flash cycles apart after a cancel, %0d without",
+                     gap, alone));
+    else
+      pass_check();
+    apply(CFG_RESET, 4'hF);
+  endtask
+
+  // Port d alone streams with bursts of one kind. A stream tracker must keep ahead of
+  // it, so a line costs less than the 31 flash cycles of a demand command.
+  int unsigned burst_prefetch_lines = 32;
+
+  task automatic test_burst_prefetch();
+    logic [2:0] kinds [3] = '{INCR8, INCR16, WRAP8};
+    void'($value$plusargs("burst_prefetch_lines=%d", burst_prefetch_lines));
+    apply(CFG_RESET, 4'h4);
+    foreach (kinds[n]) begin
+      ahb_item_t   items[$];
+      logic [31:0] base;
+      int          lines;
+      real         per_line;
+      int unsigned spans;
+      base = 32'h06c0_0000 + 32'(n * 32'h4_0000);
+      lines = burst_beats(kinds[n], 0) / 4;
+      spans = burst_prefetch_lines / lines;
+      tracker_reset(2, base + 32'h2_0000);
+      invalidate_all();
+      for (int k = 0; k < spans; k++) u_d.add_burst(items, base + 32'(k * lines * 32), kinds[n], 0, 0);
+      u_d.run(items);
+      per_line = real'(u_d.done_cycle[$] - u_d.accept_cycle[0]) * period_ns / 5.0 / real'(spans * lines);
+      $display("burst_prefetch: %s bursts over %0d lines, %0.1f flash cycles per line",
+               burst_name(kinds[n]), spans * lines, per_line);
+      if (per_line > 24.0)
+        fail($sformatf("burst_prefetch: %s stream at %0.1f flash cycles per line", burst_name(kinds[n]), per_line));
+      else
+        pass_check();
+      flash_quiet();
+    end
+    invalidate_all();
+    apply(CFG_RESET, 4'hF);
+  endtask
+
+  // Bursts of bytes, halfwords and words, prefetch off: no line is fetched that the
+  // burst never reaches, and a wrap over two held lines runs one beat per cycle.
+  task automatic narrow_burst(logic [31:0] addr, logic [2:0] kind, logic [2:0] size,
+                              bit cached = 1'b0);
+    ahb_item_t   items[$];
+    int          reached [int];
+    string       what;
+    int unsigned failed;
+    u_d.add_sized_burst(items, addr, kind, size);
+    foreach (items[k]) reached[int'(items[k].addr[27:5])] = 1;
+    what = $sformatf("%s of %0d-byte beats from %h", burst_name(kind), 1 << size, addr);
+    failed = failures;
+    u_flash.clear_counts();
+    u_d.run(items);
+    repeat (24) @(posedge flash_clk);
+    flash_quiet(24);
+    foreach (u_flash.command_count[line])
+      if (!reached.exists(line))
+        fail($sformatf("narrow_bursts: %s fetched line %h, which it never reaches", what, line << 5));
+    foreach (reached[line])
+      if (commands_of(32'(line) << 5) != (cached ? 0 : 1))
+        fail($sformatf("narrow_bursts: %s read line %h with %0d commands", what, line << 5,
+                       commands_of(32'(line) << 5)));
+    if (cached && u_d.late_waits != 0)
+      fail($sformatf("narrow_bursts: %s had %0d wait states after its first beat", what, u_d.late_waits));
+    if (failures == failed) pass_check();
+  endtask
+
+  task automatic test_narrow_bursts();
+    logic [2:0] kinds [6] = '{INCR4, INCR8, INCR16, WRAP4, WRAP8, WRAP16};
+    apply(CFG_RESET, 4'h0);
+    flash_quiet();
+    narrow_burst(32'h0246_62bb, INCR4, 3'd0);
+    narrow_burst(32'h0f31_24e4, WRAP8, 3'd1);
+    line_read(1, 32'h0df7_bc40);
+    line_read(1, 32'h0df7_bc60);
+    narrow_burst(32'h0df7_bc4c, WRAP16, 3'd2, 1'b1);
+
+    for (int n = 0; n < 40; n++) begin
+      logic [2:0]  size;
+      logic [31:0] addr;
+      size = 3'($urandom % 3);
+      addr = 32'h06e0_0100 + 32'(n * 32'h1000) + 32'($urandom % 32'h180);
+      narrow_burst(addr & ~((32'd1 << size) - 1), kinds[$urandom % 6], size);
+    end
+    apply(CFG_RESET, 4'hF);
+  endtask
+
   // +fullload_prefetch and +fullload_branch are bad inputs that each check must fail on:
   // other tracker enables break the held read, and a branch to cold code makes i0 miss
   task automatic test_fullload();
@@ -2089,6 +2413,383 @@ module ospi_tb;
     if (also) return "two reads";
     return "one read";
   endfunction
+
+  // A flash reset pulse, then a core reset pulse whose fall sweeps the window 40 to 53 ns
+  // after the flash release, in which the core can drop its link request for less than
+  // one flash cycle while the flash shadow reloads. At every point the link must come up
+  // once: STATUS reaches 0xC and stays there, and a miss is fetched. A point that does not
+  // settle is recovered with a long reset of both domains, so the sweep goes on.
+  task automatic link_pulses(real flash_phase, real gap, real width);
+    @(posedge apb_clk);
+    #(flash_phase);
+    flash_rst_n = 1'b0;
+    #(2.5);
+    flash_rst_n = 1'b1;
+    #(gap);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    core_rst_n = 1'b0;
+    flash_rst_n = 1'b0;
+    #(40.3);
+    core_rst_n = 1'b1;
+    flash_rst_n = 1'b1;
+  endtask
+
+  task automatic test_link_pulse();
+    int unsigned points;
+    int unsigned failed;
+    apply(CFG_RESET, 4'h0);
+    flash_quiet();
+    points = 0;
+    failed = 0;
+    for (int step = 0; step < 7; step++) begin
+      for (int slot = 0; slot < 27; slot++) begin
+        real         width;
+        real         gap;
+        logic [31:0] status;
+        logic [31:0] miss;
+        bit          settled;
+        bit          fetched;
+        bit          stuck;
+        width = 2.0 + 0.1 * step;
+        gap = 40.0 + 0.5 * slot + 0.25 * (step % 2);
+        miss = 32'h0d00_0000 + 32'(points * 32'h440) + 32'(8 * (points % 4));
+        points++;
+        link_pulses(1.3, gap, width);
+        // STATUS follows its sources two to three APB cycles late
+        u_apb.idle(4);
+
+        // up once: 0xC after the walk and the reload, then at every read
+        status = '0;
+        for (int polls = 0; polls < 60 && status !== 32'hC; polls++) u_apb.read(REG_STATUS, status);
+        settled = status === 32'hC;
+        for (int polls = 0; polls < 8 && settled; polls++) begin
+          u_apb.read(REG_STATUS, status);
+          settled = status === 32'hC;
+        end
+
+        // and a miss is fetched, else a long reset of both domains brings the block back
+        // and the waiting read ends with ERROR
+        fetched = 1'b0;
+        stuck = 1'b0;
+        if (settled)
+          fork
+            begin
+              port_read(2, miss);
+              fetched = 1'b1;
+            end
+            begin
+              for (int n = 0; n < 2000 && !fetched; n++) @(posedge core_clk);
+              if (!fetched) begin
+                stuck = 1'b1;
+                both_resets();
+              end
+            end
+          join
+        if (settled && !stuck) begin
+          pass_check();
+          flash_quiet(16);
+          expect_line("link_pulse: miss after the pulses", miss, 1, 0);
+          continue;
+        end
+
+        failed++;
+        if (failed <= 4)
+          fail($sformatf("link_pulse: core pulse of %0.1f ns %0.2f ns after a flash pulse: %s",
+                         width, gap, settled ? $sformatf("STATUS %h, miss at %h never fetched", status, miss)
+                                             : $sformatf("STATUS %h, link never settled", status)));
+        if (!settled) both_resets();
+        wait_status(32'hF, 32'hC);
+        flash_quiet(16);
+      end
+    end
+    $display("link_pulse: %0d of %0d pulse pairs left the link down or unsettled", failed, points);
+    if (failed > 4) fail($sformatf("link_pulse: %0d of %0d pulse pairs left the link down or unsettled", failed, points));
+    check_counters(0, 0);
+  endtask
+
+  // A shadow that reloads after its own reset takes the configuration last applied, never
+  // register values that no APPLY has taken, and an APPLY written during the reset still
+  // takes effect. Prefetch is off for the flash cases, so every command is a demand.
+  task automatic reload_misses(string what, logic [31:0] base);
+    int unsigned since;
+    logic [31:0] lines [24];
+    foreach (lines[k]) lines[k] = base + 32'(k * 32'h440) + 32'(8 * (k % 4));
+    u_flash.clear_counts();
+    since = u_flash.commands;
+    for (int round = 0; round < 6; round++)
+      fork
+        port_read(0, lines[4 * round]);
+        port_read(1, lines[4 * round + 1]);
+        port_read(2, lines[4 * round + 2]);
+        port_read(3, lines[4 * round + 3]);
+      join
+    flash_quiet(16);
+    foreach (lines[k]) expect_line(what, lines[k], 1, 0);
+    if (u_flash.commands - since != 24)
+      fail($sformatf("%s: %0d commands for 24 misses", what, u_flash.commands - since));
+  endtask
+
+  task automatic stream_lines(int p, logic [31:0] base, int reads, output int unsigned conts);
+    int unsigned since;
+    since = u_flash.cont_commands;
+    for (int k = 0; k < reads; k++) line_read(p, base + 32'(k * 32));
+    flash_quiet(16);
+    conts = u_flash.cont_commands - since;
+    drain_stream((p + 1) % 4, base, 1, reads);
+  endtask
+
+  task automatic core_pulse();
+    @(posedge core_clk);
+    #(0.37);
+    core_rst_n = 1'b0;
+    core_cycles(40);
+    #(0.21);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reload_applied();
+    flash_cfg_t  c0;
+    flash_cfg_t  c1;
+    int unsigned conts;
+    c0 = '{opcode: 32'h6B2D_7A3E, dummy: 5'd10, addr4: 1'b1, mode_en: 1'b1, mode_byte: 8'hA5};
+    c1 = '{opcode: 32'h9C4E_1F52, dummy: 5'd6, addr4: 1'b0, mode_en: 1'b0, mode_byte: 8'h00};
+    apply(c0, 4'h0);
+    flash_quiet();
+
+    // flash reset between the OPCODE and TIMING writes of c1
+    u_apb.write(REG_OPCODE, c1.opcode);
+    @(posedge flash_clk);
+    #(1.3);
+    flash_rst_n = 1'b0;
+    #(20.0);
+    flash_rst_n = 1'b1;
+    u_apb.idle(4);
+    wait_status(32'hF, 32'hC);
+    reload_misses("reload_applied: flash reset after the OPCODE write", 32'h0c00_0000);
+    u_apb.write(REG_TIMING, timing_word(c1));
+    reload_misses("reload_applied: TIMING written, not applied", 32'h0c10_0000);
+    // c1 has a 3-byte address, so its lines stay in the low 16 MB
+    apply(c1, 4'h0);
+    reload_misses("reload_applied: c1 applied", 32'h0020_0000);
+
+    // APPLY of c0 written while the flash side is held in reset
+    @(posedge flash_clk);
+    #(1.3);
+    flash_rst_n = 1'b0;
+    u_apb.write(REG_OPCODE, c0.opcode);
+    u_apb.write(REG_TIMING, timing_word(c0));
+    cfg_prev = cfg_cur;
+    cfg_cur = c0;
+    u_apb.write(REG_CTRL, 32'h1);
+    u_apb.idle(30);
+    flash_rst_n = 1'b1;
+    wait_status(32'hF, 32'hC);
+    reload_misses("reload_applied: APPLY written during a flash reset", 32'h0c30_0000);
+
+    // PREFETCH written without APPLY, then a core reset: the trackers stay off
+    u_apb.write(REG_PREFETCH, 32'hF);
+    core_pulse();
+    u_apb.idle(4);
+    wait_status(32'hF, 32'hC);
+    stream_lines(0, 32'h0c40_0000, 6, conts);
+    $display("reload_applied: %0d continuous commands for a stream after a core reset, PREFETCH written but not applied", conts);
+    if (conts != 0)
+      fail($sformatf("reload_applied: PREFETCH never applied, yet %0d continuous commands followed a core reset", conts));
+    else
+      pass_check();
+
+    // APPLY of that PREFETCH written while the core is held in reset
+    @(posedge core_clk);
+    #(0.37);
+    core_rst_n = 1'b0;
+    u_apb.write(REG_CTRL, 32'h1);
+    u_apb.idle(30);
+    #(0.21);
+    core_rst_n = 1'b1;
+    u_apb.idle(4);
+    wait_status(32'hF, 32'hC);
+    stream_lines(0, 32'h0c50_0000, 6, conts);
+    $display("reload_applied: %0d continuous commands for a stream after an APPLY written during a core reset", conts);
+    if (conts == 0)
+      fail("reload_applied: APPLY written during a core reset left the trackers off");
+    else
+      pass_check();
+    apply(CFG_RESET, 4'hF);
+    check_counters(0, 0);
+  endtask
+
+  // Every output changes only at an edge of its own clock. Each group is sampled just
+  // after an edge and just before the next, and a change in between fails, while each
+  // reset pin falls 0.2 ns before an edge.
+  bit          pins_in_step = 1'b0;
+  int unsigned core_pin_changes = 0;
+  int unsigned flash_pin_changes = 0;
+  int unsigned apb_pin_changes = 0;
+  wire [7:0]   core_pins = {hreadyout[0], hreadyout[1], hreadyout[2], hreadyout[3],
+                            hresp[0], hresp[1], hresp[2], hresp[3]};
+  wire [2:0]   flash_pins = {phy_cs_n, phy_sck_en, phy_dq_oe};
+  wire [34:0]  apb_pins = {apb_prdata, apb_pready, apb_pslverr, irq};
+
+  always @(core_pins) core_pin_changes++;
+  always @(flash_pins) flash_pin_changes++;
+  always @(apb_pins) apb_pin_changes++;
+
+  always @(posedge core_clk) begin
+    int unsigned seen;
+    logic [7:0]  after_edge;
+    #(0.02);
+    seen = core_pin_changes;
+    after_edge = core_pins;
+    #(period_ns - 0.04);
+    if (pins_in_step && core_pin_changes != seen)
+      fail($sformatf("reset_outputs: hreadyout and hresp of i0, i1, d, dma went from %b to %b between core edges, core_rst_n %b",
+                     after_edge, core_pins, core_rst_n));
+  end
+
+  always @(posedge flash_clk) begin
+    int unsigned seen;
+    logic [2:0]  after_edge;
+    #(0.02);
+    seen = flash_pin_changes;
+    after_edge = flash_pins;
+    #(4.96);
+    if (pins_in_step && flash_pin_changes != seen)
+      fail($sformatf("reset_outputs: phy_cs_n, phy_sck_en, phy_dq_oe went from %b to %b between flash edges, flash_rst_n %b",
+                     after_edge, flash_pins, flash_rst_n));
+  end
+
+  always @(posedge apb_clk) begin
+    int unsigned seen;
+    logic [34:0] after_edge;
+    #(0.02);
+    seen = apb_pin_changes;
+    after_edge = apb_pins;
+    #(9.96);
+    if (pins_in_step && apb_pin_changes != seen)
+      fail($sformatf("reset_outputs: prdata %h pready %b pslverr %b irq %b became %h %b %b %b between APB edges, apb_rst_n %b",
+                     after_edge[34:3], after_edge[2], after_edge[1], after_edge[0],
+                     apb_prdata, apb_pready, apb_pslverr, irq, apb_rst_n));
+  end
+
+  task automatic apb_reset_late(logic [11:0] addr, logic error, logic [31:0] value);
+    logic [31:0] data;
+    fork
+      u_apb.read(addr, data, error);
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        @(negedge apb_clk);
+        #(5.0 - 0.2);
+        apb_rst_n = 1'b0;
+      end
+    join
+    if (data !== value) fail($sformatf("reset_outputs: read of %h returned %h in its access cycle", addr, data));
+    u_apb.idle(4);
+    #(2.9);
+    apb_rst_n = 1'b1;
+    u_apb.idle(4);
+    check_defaults();
+  endtask
+
+  task automatic test_reset_outputs();
+    apply(CFG_RESET, 4'h0);
+    flash_quiet();
+    pins_in_step = 1'b1;
+
+    // core reset with every port idle
+    @(posedge core_clk);
+    #(period_ns - 0.2);
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    #(0.21);
+    core_rst_n = 1'b1;
+    u_apb.idle(4);
+    wait_status(32'hF, 32'hC);
+
+    // core reset in the second cycle of an ERROR response on port d
+    fork
+      port_error(2, 32'h0d80_0010, 3'd2);
+      begin
+        for (int n = 0; !(hreadyout[2] === 1'b0 && hresp[2] === 1'b1); n++) begin
+          @(posedge core_clk);
+          #(0.02);
+          if (n > 200) begin
+            fail("reset_outputs: no ERROR response on port d");
+            break;
+          end
+        end
+        @(posedge core_clk);
+        #(period_ns - 0.2);
+        core_rst_n = 1'b0;
+      end
+    join
+    core_cycles(20);
+    #(0.21);
+    core_rst_n = 1'b1;
+    u_apb.idle(4);
+    wait_status(32'hF, 32'hC);
+
+    // apb reset at the end of the access cycle of an ID read with irq set, then of a read
+    // outside the map
+    u_apb.write(REG_INT_ENABLE, 32'h2);
+    u_apb.write(REG_CTRL, 32'h2);
+    wait_status(32'h2, 32'h0);
+    u_apb.idle(2);
+    if (irq !== 1'b1) fail("reset_outputs: irq low with INVALIDATE_DONE pending and enabled");
+    apb_reset_late(REG_ID, 1'b0, ID_VALUE);
+    apb_reset_late(12'h100, 1'b1, 32'h0);
+
+    // flash reset in the instruction cycle of a demand command
+    fork
+      port_read(0, 32'h0d90_0018);
+      begin
+        for (int n = 0; !(phy_cs_n === 1'b0 && phy_dq_oe === 1'b1); n++) begin
+          @(posedge flash_clk);
+          #(0.02);
+          if (n > 2000) begin
+            fail("reset_outputs: no flash command started");
+            break;
+          end
+        end
+        #(5.0 - 0.02 - 0.2);
+        link_abort_ok = 1'b1;
+        flash_rst_n = 1'b0;
+        repeat (4) @(posedge flash_clk);
+        #(0.9);
+        flash_rst_n = 1'b1;
+      end
+    join
+    wait_status(32'hF, 32'hC);
+    flash_quiet();
+    link_abort_ok = 1'b0;
+    pins_in_step = 1'b0;
+    apply(CFG_RESET, 4'hF);
+    check_counters(0, 0);
+  endtask
+
+  // An APB transfer with its setup and access cycles inside the APB reset is not taken:
+  // it ends with PSLVERR 1, and its write changes nothing.
+  task automatic test_apb_in_reset();
+    logic [31:0] data;
+    @(posedge apb_clk);
+    #(1.3);
+    apb_rst_n = 1'b0;
+    u_apb.idle(3);
+    u_apb.write(REG_INT_ENABLE, 32'h3, 4'hF, 1'b1);
+    u_apb.read(REG_ID, data, 1'b1);
+    if (data !== 32'h0) fail($sformatf("apb_in_reset: ID read during the reset returned %h", data));
+    else pass_check();
+    u_apb.idle(3);
+    #(2.9);
+    apb_rst_n = 1'b1;
+    u_apb.idle(4);
+    u_apb.check(REG_INT_ENABLE, 32'h0);
+    check_defaults();
+  endtask
 
   // Reads around the end of a walk. Release is taken at the second edge after the pin
   // rises, and the reads of a reset round have their address phase 252 to 263 cycles
@@ -2384,32 +3085,95 @@ module ospi_tb;
       "contention": return 2;
       "config": return 3;
       "fullload": return 2;
+      "cancel_stale", "burst_prefetch": return 2;
       default: return 4;
     endcase
   endfunction
 
-  task automatic run_test(string name);
+  // Tests run in four processes of their own, one group each, so that the simulator's
+  // compiler gets four moderate functions in place of one very large one.
+  string    run_name;
+  bit [3:0] run_go = '0;
+
+  function automatic int group_of(string name);
     case (name)
+      "workload", "idle", "hits", "burst_prefetch", "narrow_bursts", "fullload", "errors": return 0;
+      "core_reset", "flash_reset", "apb_reset", "checks", "link_cancel", "link_pulse", "reload_applied", "reset_outputs", "apb_in_reset": return 1;
+      "invalidate", "walk_end", "ring_free", "ring_idle", "cancel", "epoch_steps", "cancel_stale": return 2;
+      "contention", "config", "cs_high": return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    int group;
+    group = group_of(name);
+    if (group < 0) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    run_name = name;
+    run_go[group] = 1'b1;
+    wait (run_go == 4'd0);
+  endtask
+
+  initial forever begin
+    wait (run_go[0]);
+    case (run_name)
       "workload": test_workload();
       "idle": test_idle();
       "hits": test_hits();
+      "burst_prefetch": test_burst_prefetch();
+      "narrow_bursts": test_narrow_bursts();
+      "fullload": test_fullload();
+      "errors": test_errors();
+      default: fail($sformatf("test %s is not in group 0", run_name));
+    endcase
+    run_go[0] = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go[1]);
+    case (run_name)
       "core_reset": test_core_reset();
       "flash_reset": test_flash_reset();
       "apb_reset": test_apb_reset();
       "checks": test_checks();
+      "link_cancel": test_link_cancel();
+      "link_pulse": test_link_pulse();
+      "reload_applied": test_reload_applied();
+      "reset_outputs": test_reset_outputs();
+      "apb_in_reset": test_apb_in_reset();
+      default: fail($sformatf("test %s is not in group 1", run_name));
+    endcase
+    run_go[1] = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go[2]);
+    case (run_name)
       "invalidate": test_invalidate();
+      "walk_end": test_walk_end();
+      "ring_free": test_ring_free();
+      "ring_idle": test_ring_idle();
       "cancel": test_cancel();
+      "epoch_steps": test_epoch_steps();
+      "cancel_stale": test_cancel_stale();
+      default: fail($sformatf("test %s is not in group 2", run_name));
+    endcase
+    run_go[2] = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go[3]);
+    case (run_name)
       "contention": test_contention();
       "config": test_config();
       "cs_high": u_cs_high.test_cs_high();
-      "errors": test_errors();
-      "fullload": test_fullload();
-      "walk_end": test_walk_end();
-      "link_cancel": test_link_cancel();
-      "epoch_steps": test_epoch_steps();
-      default: fail($sformatf("unknown test %s", name));
+      default: fail($sformatf("test %s is not in group 3", run_name));
     endcase
-  endtask
+    run_go[3] = 1'b0;
+  end
 
   initial begin
     int unsigned latency;

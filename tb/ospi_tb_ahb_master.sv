@@ -331,6 +331,32 @@ module ospi_tb_ahb_master (
     end
   endfunction
 
+  // narrow beats step by the transfer size, and a wrapping burst wraps at beats times size
+  function automatic logic [31:0] next_sized(logic [31:0] addr, logic [2:0] burst, logic [2:0] size);
+    logic [31:0] step;
+    logic [31:0] span;
+    step = 32'd1 << size;
+    case (burst)
+      WRAP4: span = 4 * step;
+      WRAP8: span = 8 * step;
+      WRAP16: span = 16 * step;
+      default: span = 0;
+    endcase
+    if (span == 0) return addr + step;
+    return (addr & ~(span - 1)) | ((addr + step) & (span - 1));
+  endfunction
+
+  function automatic void add_sized_burst(ref ahb_item_t items[$], input logic [31:0] addr,
+                                          input logic [2:0] burst, input logic [2:0] size,
+                                          input int incr_beats = 4);
+    logic [31:0] a;
+    a = addr;
+    for (int b = 0; b < burst_beats(burst, incr_beats); b++) begin
+      items.push_back(item(a, b == 0 ? NONSEQ : SEQ, burst, size));
+      a = next_sized(a, burst, size);
+    end
+  endfunction
+
   task automatic read(logic [31:0] addr, logic [2:0] size = 3'd3);
     ahb_item_t items[$];
     items.push_back(item(addr, NONSEQ, SINGLE, size));

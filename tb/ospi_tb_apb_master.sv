@@ -39,7 +39,8 @@ module ospi_tb_apb_master (
     rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
     if (rst_n) powered <= 1'b1;
     if (!rst_n && rst_low_edges >= (powered ? 2 : 8)) begin
-      if (prdata !== 32'h0 || pready !== 1'b1 || pslverr !== 1'b0 || irq !== 1'b0)
+      // a transfer in reset ends with pslverr 1 in its access cycle
+      if (prdata !== 32'h0 || pready !== 1'b1 || (pslverr !== 1'b0 && !(psel && penable)) || irq !== 1'b0)
         fail($sformatf("apb outputs during reset: prdata %h pready %b pslverr %b irq %b",
                        prdata, pready, pslverr, irq));
     end

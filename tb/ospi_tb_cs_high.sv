@@ -21,8 +21,10 @@ module ospi_tb_cs_high (
 
   // CS_HIGH values that the flash shadow may hold, one bit each, followed on the APB pins.
   // An APPLY or a reload adds a value, and only a STATUS read that shows it done, with
-  // no CS_HIGH write meanwhile, narrows the set to the register's value.
+  // no CS_HIGH write meanwhile, narrows the set to the value last applied. A reload takes
+  // the value last applied, never a register write that no APPLY has taken.
   logic [3:0]  written = 4'd4;
+  logic [3:0]  applied = 4'd4;
   logic [15:0] shadow = 16'h0010;
   bit          loading = 1'b0;
   bit          mixed = 1'b0;
@@ -35,16 +37,17 @@ module ospi_tb_cs_high (
   always @(posedge apb_clk) begin
     if (apb_rst_n !== 1'b1) begin
       written = 4'd4;
+      applied = 4'd4;
       if (loading) begin
         shadow[4] = 1'b1;
         mixed = 1'b1;
       end
     end
 
-    // the flash shadow reloads from the register before the next command
+    // the flash shadow reloads the applied value before the next command
     if (flash_resets != resets_taken) begin
       resets_taken = flash_resets;
-      shadow = (loading ? shadow : 16'h0) | (16'h1 << written);
+      shadow = (loading ? shadow : 16'h0) | (16'h1 << applied);
       loading = 1'b1;
       reset_pending = 1'b1;
     end
@@ -53,20 +56,17 @@ module ospi_tb_cs_high (
       if (pwrite === 1'b1) begin
         if (paddr[11:2] == REG_TIMING[11:2] && pstrb[3]) begin
           written = pwdata[27:24];
-          if (loading) begin
-            shadow[written] = 1'b1;
-            mixed = 1'b1;
-          end
         end
         if (paddr[11:2] == REG_CTRL[11:2] && pstrb[0] && pwdata[0]) begin
-          shadow[written] = 1'b1;
+          applied = written;
+          shadow[applied] = 1'b1;
           loading = 1'b1;
         end
       end else if (paddr[11:2] == REG_STATUS[11:2]) begin
         if (prdata[3] !== 1'b1) begin
           reset_pending = 1'b0;
         end else if (prdata[0] === 1'b0 && loading && !reset_pending) begin
-          if (!mixed) shadow = 16'h1 << written;
+          if (!mixed) shadow = 16'h1 << applied;
           loading = 1'b0;
           mixed = 1'b0;
         end
@@ -384,13 +384,13 @@ module ospi_tb_cs_high (
     set_cs_high(4'd15, cfg, 4'h0);
     demand_queue(4'd15, cfg, 32'h00e4_0000);
 
-    // a TIMING write alone leaves the gap, and a flash reset reloads it from the register
+    // a TIMING write alone leaves the gap, also across a flash reset
     set_cs_high(4'd1, CFG_RESET, 4'h0);
     timing_cs_high = 4'd15;
     ospi_tb.u_apb.write(REG_TIMING, timing_word(CFG_RESET));
     demand_queue(4'd1, CFG_RESET, 32'h0d90_0000);
     quiet_reset();
-    demand_queue(4'd15, CFG_RESET, 32'h0d91_0000);
+    demand_queue(4'd1, CFG_RESET, 32'h0d91_0000);
 
     // an APB reset returns TIMING to its reset value and leaves the flash shadow
     set_cs_high(4'd12, CFG_RESET, 4'h0);
