@@ -3,7 +3,9 @@
 #   make -f tools/sim.mk sim-poppy              every test in poppy (four-state)
 #   make -f tools/sim.mk sim-verilator-config   one test, by name
 
-SIM_TESTS   ?= workload idle hits core_reset flash_reset link_cancel apb_reset checks invalidate walk_end cancel contention config errors fullload
+SIM_TESTS   ?= workload idle hits burst_prefetch narrow_bursts core_reset link_pulse flash_reset link_cancel reload_applied \
+  apb_reset checks apb_in_reset reset_outputs invalidate walk_end ring_free ring_idle cancel epoch_steps cancel_stale \
+  contention config cs_high errors fullload
 SIM_PERIOD  ?= 1.25
 SIM_SEED    ?= 1
 SIM_THREADS ?= 4
