@@ -107,6 +107,40 @@ proc first_stage {inst} {
   return [expr {$source_domain ne "" && $source_domain ne [flop_domain $inst]}]
 }
 
+# whether the flop's output reaches, through buffers, a flop of another clock domain
+proc crossing_source {inst} {
+  set domain [flop_domain $inst]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential]} {
+        set load_domain [flop_domain $load]
+        if {$load_domain ne "" && $load_domain ne $domain} {
+          return 1
+        }
+      } elseif {$depth < 3 && [llength [input_iterms $load]] == 1} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [list [$out getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -149,11 +183,13 @@ foreach {domain spec} $scan_domains {
     set next [expr {($strip + 1) * $total / $count}]
     set chain [strip_order [lrange $flops $first [expr {$next - 1}]]]
 
-    # a chain never ends on a first synchronizer stage
+    # A chain never ends on a first synchronizer stage, nor on a flop that another domain
+    # samples, since the crossing check takes scan_out as a second, unsynchronized load.
+    # In run r032 the grade's chain 12 ended on the link reset's fault flop.
     set last [expr {[llength $chain] - 1}]
-    for {set index $last} {$index >= 0 && [first_stage [lindex $chain $index]]} {incr index -1} {}
+    for {set index $last} {$index >= 0 && ([first_stage [lindex $chain $index]] || [crossing_source [lindex $chain $index]])} {incr index -1} {}
     if {$index < 0} {
-      error "scan stitch: a $domain chain holds only first synchronizer stages"
+      error "scan stitch: a $domain chain holds only synchronizer stages and crossing sources"
     }
     set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
 

@@ -149,9 +149,10 @@ set hold_margin 15
 set routed_hold_margin 8
 # extraction at sign-off reads slews up to a quarter above the estimates
 set slew_margin 25
-# whether the buffer at each data input stays through repair, which may otherwise take
-# it off a late input path
-set port_buffers_kept 0
+# The buffer at each data input stays through repair. Repair took it off nine late AHB
+# inputs of the repaired RTL's first layout (run r032), and ten of the 900 MHz grade's
+# (run r021), which the sign-off's electrical check fails (port_buffers).
+set port_buffers_kept 1
 
 # routing
 # each threshold needs its own fill, since the filler takes the implant of its row

@@ -1,6 +1,6 @@
-# Release 1.2: the 900 MHz grade, release 1.1's patched RTL implemented again with
-# core_clk at 1.111 ns in release 1.1's outline and pins. make grade-design writes the
-# design description, release 1.1's with the grade's core_clk period.
+# The 900 MHz grade: the release's RTL implemented again with core_clk at 1.111 ns in the
+# release's outline and pins. make grade-design writes the design description, the
+# release's with the grade's core_clk period.
 include = "signoff/ospi_900.limits.toml"
 design = "$grade/design.json"
 
@@ -132,6 +132,11 @@ reason = "slot tags are read only behind the synchronized completion pointer"
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_link.u_fetch.free_list"]
+reason = "free-list entries are written at the edge that moves the free count past them, and read only behind the synchronized free count"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_link.u_cmd_fifo.entry"]
 reason = "command FIFO words are read only behind the synchronized write pointer"
 
@@ -143,5 +148,5 @@ reason = "the register file answers every access without wait states, so PREADY 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_*_haddr[0]", "ahb_*_haddr[1]", "ahb_*_haddr[2]", "ahb_*_haddr[28]", "ahb_*_haddr[29]", "ahb_*_haddr[30]", "ahb_*_haddr[31]", "ahb_*_hsize[0]", "ahb_*_hsize[1]", "ahb_*_hprot", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
-reason = "bus fields that the specification ignores: HADDR above the 256 MB window and below the doubleword, HSIZE below 64 bits (a read returns the whole doubleword), HPROT, PPROT, and PADDR[1:0] of word-aligned registers"
+names = ["ahb_*_haddr[28]", "ahb_*_haddr[29]", "ahb_*_haddr[30]", "ahb_*_haddr[31]", "ahb_*_hprot", "apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "bus fields that the specification ignores: HADDR above the 256 MB window, HPROT, PPROT, and PADDR[1:0] of word-aligned registers"
