@@ -11,7 +11,9 @@ document.
 The last column names the testbench run (``+test=NAME``), protocol model or check that
 covers the case. All twelve testbench runs pass on the current RTL (run r003), and every
 run of the link and pipeline models ends with no error (see the specification, Protocol
-models). A named model fault is the fault switch whose counterexample is the case.
+models). The models follow the ring freed in slot order with a waited mark on in-flight
+entries, and were not updated to the free list and the drop that waits for no port. A
+named model fault is the fault switch whose counterexample is the case.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +46,12 @@ models). A named model fault is the fault switch whose counterexample is the cas
        the ring fills, the flash clock stops and a demand waiting for a line in flight
        never completes.
      - high
-     - While the ring is full and an in-flight line is demand or has a port waiting for
-       it, the oldest unread speculative slot is dropped.
-     - test=cancel (pass), link model (clean, fault FAULT_DROP_DEMAND_ONLY), pipeline
-       model (clean, faults FAULT_DROP_FOR_DEMAND_ONLY and
-       FAULT_SPECULATIVE_BLOCKS_DEMAND)
+     - Slots are freed in any order through a free list. When the completed lines not
+       yet freed and the lines in flight together exceed 16, the unread speculative line
+       that landed first is dropped, whether or not a port waits.
+     - test=cancel, test=ring_free and test=ring_idle (pass), link model (clean, fault
+       FAULT_DROP_DEMAND_ONLY), pipeline model (clean, faults FAULT_DROP_FOR_DEMAND_ONLY
+       and FAULT_SPECULATIVE_BLOCKS_DEMAND), both models on the ring freed in order
    * - DR-4
      - With one line buffer per port a hit burst that starts mid-line gets wait states,
        and a BUSY cycle lets the next line overwrite the buffer before its last beat, which
@@ -68,7 +71,7 @@ models). A named model fault is the fault switch whose counterexample is the cas
      - test=contention and test=checks (pass), four-state simulation after reset
        (``make xprop``, pass: no control output unknown)
    * - DR-6
-     - A lone flash reset zeroes the completion pointer while the core's free pointer is
+     - A lone flash reset zeroes the completion pointer while the core's free count is
        unchanged, so the core reads a Gray pointer that jumps several codes and sees
        more than 16 lines in the ring. A reset command queue replays stale commands.
      - high
@@ -89,10 +92,10 @@ models). A named model fault is the fault switch whose counterexample is the cas
        configuration to 8 and the next line is sampled during the dummy phase and cached
        with valid checks. A change of the dummy count during a dummy phase does the same.
      - high
-     - Each domain reloads its shadow registers from the APB registers when it leaves
-       reset, before any command. The flash shadow loads only between commands with chip
-       select high.
-     - test=config, test=flash_reset and test=apb_reset (pass)
+     - Each domain loads the applied configuration, the registers at the last APPLY, into
+       its shadow registers when it leaves reset, before any command. The flash shadow
+       loads only between commands with chip select high.
+     - test=config, test=flash_reset, test=apb_reset and test=reload_applied (pass)
    * - DR-9
      - Lines prefetched before the flash was reprogrammed stay in the ring through an
        invalidate and are installed afterwards, so old code is returned.
@@ -403,7 +406,7 @@ settled against the RTL, as the fix column says.
        cleared epoch has arrived, or the acknowledgement runs ahead.
      - risk
      - Settled by the RTL: the flag rises only from the synchronized request, after the
-       eight-cycle clear. Link reset says so.
+       sixteen-cycle clear. Link reset says so.
      - no test aims at it; the bounded search of run r016 found no lead above three with the link up
    * - A-8
      - An invalidate's wait step could now wait on an acknowledgement that holds while

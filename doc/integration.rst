@@ -418,17 +418,24 @@ Resets
 ------
 
 Each functional clock has an active-low reset pin. A reset is asserted asynchronously and
-released through two flops in its domain, so a domain leaves reset at the second or third
-rising edge of its own clock after the pin rises, and its clock must run for it to do so.
-The pins need no timing of their own beyond the 1250 ps bound to the synchronizers, and have
-no removal check.
+synchronized in its domain by two flops that the pin clears. In the core and APB domains a
+third flop without clear follows them, so those domains enter reset at the first rising
+edge of their clock after the pin falls, and the flash domain's pins are flops with a
+synchronous reset. Every output therefore changes only just after a rising edge of its
+own clock, in reset too. A domain leaves reset at the second or third rising edge of its
+own clock after the pin rises. Its clock must run for it to leave reset, and in the core
+and APB domains also to enter it. The pins need no timing of their own beyond the 1250 ps
+bound to the synchronizers, and have no removal check.
 
-The three resets can be released in any order and at any time relative to one another, and
-each domain can be reset alone while the others run. The block is ready for traffic once
-the STATUS register reads 0x0000000C, which follows the last of the three releases by the
-core's reset walk (256 core cycles) and the reload of the shadows. While ``core_rst_n`` is
-low the top must give at least one rising edge of ``core_clk`` with ``hready`` 1 on every
-AHB port, because each port's ``phase_open`` flop has no reset.
+Each reset pin may be pulsed low for any width, at any time and in any order, and each
+domain can be reset alone while the others run. After the last release the link comes up
+once and stays up, and the block is ready for traffic once the STATUS register reads
+0x0000000C, which follows the last of the three releases by the core's reset walk (256
+core cycles) and the load of the shadows. In the reset at power-up the top must give at
+least one rising edge of ``core_clk`` with ``hready`` 1 on every AHB port while
+``core_rst_n`` is low, because each port's ``phase_open`` flop has no reset and is unknown
+until then. A later core reset needs no such edge: ``phase_open`` keeps its value, and a
+data phase of the port that is open at the reset ends with ERROR after release.
 
 .. list-table::
    :header-rows: 1
@@ -439,16 +446,20 @@ AHB port, because each port's ``phase_open`` flop has no reset.
    * - ``core_rst_n``
      - Every port drives ``hreadyout`` 0, and a data phase still open at release ends with
        ERROR. A running flash command ends and the command queue and ring are emptied. After
-       release the cache is written invalid, the core shadow reloads and reads are served
-       from an empty cache. APB accesses continue, with CORE_READY 0 until the walk ends.
+       release the cache is written invalid, the core shadow loads the applied
+       configuration and reads are served from an empty cache. APB accesses continue,
+       with CORE_READY 0 until the walk ends.
    * - ``flash_rst_n``
      - ``phy_cs_n`` rises and the flash side stops. Hits are still served, and misses wait
-       until the flash domain is out of reset and its shadow has reloaded. FLASH_READY is 0
-       until then.
+       until the flash domain is out of reset and its shadow has loaded the applied
+       configuration. FLASH_READY is 0 until then.
    * - ``apb_rst_n``
-     - The registers return to their reset values and ``irq`` falls. Traffic continues
-       with the configuration applied before the reset, and the ready flags keep their
-       values.
+     - The registers and the applied configuration return to their reset values and
+       ``irq`` falls. Traffic continues with the configuration applied before the reset,
+       and the ready flags keep their values. A later reset of the core or flash domain
+       loads the reset configuration into that domain's shadow unless an APPLY has been
+       written since. APB transfers made during the reset are refused with
+       ``apb_pslverr`` 1.
 
 Test mode and scan
 ------------------
@@ -456,8 +467,8 @@ Test mode and scan
 In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` should be held
 low. Scan shift needs both controls at 1. ``test_mode`` then keeps the reset synchronizers
 inactive and the macros idle, so the reset pins have no effect during shift. Every flop
-but the reset synchronizers is a scan flop, and every flop and macro is clocked by
-``scan_clk``.
+but the two cleared flops of each reset synchronizer is a scan flop, and every flop and
+macro is clocked by ``scan_clk``.
 
 The 16 chains run from ``scan_in[n]`` to ``scan_out[n]`` and never mix domains, so no
 lockup latch is needed. They are stitched by location, with the chains of one domain

@@ -141,10 +141,15 @@ Pins
 ``<p>`` is one of ``i0``, ``i1``, ``d`` and ``dma`` (port index 0 to 3). The four ports
 are identical and independent.
 
-Each reset pin is synchronized in its domain by two flops. A domain therefore enters reset
-asynchronously when its pin falls, and leaves it at the second or third rising edge of its
-clock after the pin rises. The cycle after that edge is called the first cycle after
-release below.
+Each reset pin is synchronized in its domain by two flops that the pin clears. In the core
+and APB domains a third flop without clear follows them, so these two domains enter reset
+at the first rising edge of their clock after the pin falls, or at the second when the fall
+comes within the setup time of that flop. The flash domain enters reset when its pin
+falls, and its pins, which are driven by flops, change at the next rising edge of
+``flash_clk``. Every output of the block therefore changes only just after a rising edge
+of its own clock. A domain leaves reset at the second or third rising edge of its clock
+after the pin rises. The cycle after that edge is called the first cycle after release
+below.
 
 Data layout
 -----------
@@ -183,9 +188,9 @@ cycle with ``hreadyout`` 1. The port answers every address phase as follows.
 
 A port with no data phase in progress drives ``hreadyout`` 1 and ``hresp`` 0. Each beat
 of a burst is a separate address phase, and the port returns the beat that holds the
-``haddr`` of that address phase. ``hburst`` is used only to decide whether the next line
-is fetched ahead. A read with ``hsize`` 0 to 3 is answered with ERROR only after a core
-reset (see `Core reset`_). Responses on different ports are independent, and their
+``haddr`` of that address phase. ``hburst`` and ``hsize`` are used only to decide which
+lines are fetched ahead. A read with ``hsize`` 0 to 3 is answered with ERROR only after a
+core reset (see `Core reset`_). Responses on different ports are independent, and their
 relative order is free.
 
 Latency and streaming
@@ -193,17 +198,25 @@ Latency and streaming
 
 Each port holds two line buffers. A read whose line is held valid in one of them is
 answered with no wait state, in the cycle after its address phase, with one exception.
-The first beat of a burst that starts mid-line, on a line held in a buffer, and runs past
-that line is held for as many cycles as its start beat (``haddr[4:3]``, 0 to 3) unless
-the next line is also held, so that beat comes by cycle A+4 at the latest. Any other read
-is a lookup in the cache pipeline, which takes one lookup per core cycle from all sources
-together.
+The first beat of a burst that starts mid-line, on a line held in a buffer, and leaves
+that line is held for 4 cycles less the burst's beats left in that line, when that is
+more than 0 (``haddr[4:3]`` cycles for doublewords), unless the next line is also held,
+so that beat comes by cycle A+4 at the latest. Any other read is a lookup in the cache
+pipeline, which takes one lookup per core cycle from all sources together.
 
 With the address phase in cycle A, an uncontended lookup that hits returns its beat in
 cycle A+5, so ``hreadyout`` is 0 in cycles A+1 to A+4. This is the hit latency that
-verification measures (figure ``hit_latency_cycles``, at most 5). While an INCR, INCR4,
-INCR8 or INCR16 burst runs past the end of its line, or a WRAP8 or WRAP16 burst reaches
-its next line, the port fetches the next line into its other buffer ahead of need. An
+verification measures (figure ``hit_latency_cycles``, at most 5).
+
+A port fetches ahead, into its other buffer, only the lines that a burst reaches by its
+``hburst`` and ``hsize``. An INCR4, INCR8 or INCR16 burst covers its number of beats times
+its transfer size in bytes from its first address. It fetches the next line when that
+range runs past the end of its line, and again at each line that it enters while more than
+32 bytes of the burst remain. A WRAP4, WRAP8 or WRAP16 burst wraps at its number of beats
+times its transfer size. At 32 bytes or less it stays in its line and fetches nothing
+ahead. At 64 bytes its next line is the other line of its 64-byte block, and at 128 bytes
+(WRAP16 of doublewords) the next line within its 128-byte block. An INCR burst of
+undefined length always counts as leaving its line, and SINGLE never does. An
 uncontended burst over cached lines therefore delivers one beat per cycle after its first
 beat, whether it starts on a line boundary or in mid-line, and whether or not the master
 inserts BUSY cycles (figure ``hit_cycles_per_beat``, core cycles from the first to the
@@ -233,6 +246,12 @@ completed prefetch slot or already being fetched is fetched a second time only a
 fetch was cancelled, its unread slot was dropped, the cached copy failed a check, or an
 invalidate or a flash reset removed it (see `Collisions`_).
 
+With its PREFETCH bit set, a port that reads a sequential stream has the stream fetched
+ahead of its reads, whatever kind of burst it reads with (SINGLE, INCR, INCR4, INCR8,
+INCR16, WRAP4, WRAP8 or WRAP16), and prefetching never makes a stream slower than demand
+fetching. A speculative line whose fetch was cancelled is fetched again only after a port
+reads a line of its stream again.
+
 When the other ports are idle and ``phy_cs_n`` has been 1 for at least 64 flash cycles, a
 read that misses with its address phase in core cycle A drives ``phy_cs_n`` 0 from the
 fourth or fifth rising edge of ``flash_clk`` after the end of core cycle A+5.
@@ -241,8 +260,9 @@ Core reset
 ~~~~~~~~~~
 
 While the core domain is in reset every port drives ``hreadyout`` 0 and ``hresp`` 0, so a
-master that samples it completes no data phase. ``hreadyout`` is 0 no later than the
-first rising edge of ``core_clk`` after ``core_rst_n`` falls.
+master that samples it completes no data phase. Both are 0 from just after the first
+rising edge of ``core_clk`` after ``core_rst_n`` falls (see `Pins`_), so a master first
+samples 0 at the edge after that one.
 
 Each port keeps one flop, ``phase_open``, that has no reset and keeps running during the
 reset. At every rising edge of ``core_clk`` at which ``hready`` is 1 it loads
@@ -254,10 +274,13 @@ with the two-cycle ERROR response, starting in the first cycle after release, an
 with OKAY. A port with ``phase_open`` 0 drives ``hreadyout`` 1 in the first cycle after
 release and takes an address phase in that cycle.
 
-``phase_open`` is unknown at power-up until the first edge with ``hready`` 1. The AHB
-protocol keeps ``hready`` 1 during reset, and the integration must give at least one
-rising edge of ``core_clk`` with ``hready`` 1 while ``core_rst_n`` is low. The testbench
-and the four-state simulation do the same.
+``phase_open`` is unknown at power-up until the first edge with ``hready`` 1, so in the
+reset at power-up the integration must give at least one rising edge of ``core_clk`` with
+``hready`` 1 while ``core_rst_n`` is low. The testbench and the four-state simulation do
+the same. In a later reset ``phase_open`` keeps its value and goes on running, and no such
+edge is needed. While a data phase of the port is open, ``hready`` is the port's own
+``hreadyout``, which is 0 in reset, so ``phase_open`` stays 1 and that data phase ends with
+ERROR after release.
 
 After a core reset the cache is empty. The core first writes every tag set invalid (the
 reset walk, 256 core cycles), and a read taken during the walk waits until the walk has
@@ -411,10 +434,12 @@ Clock stop
 A data cycle is clocked only when a prefetch slot is reserved for its line, so every
 clocked beat has room in the ring whatever the PHY's round trip. A command is not started
 until a slot is reserved for its first line, and the 16 data cycles of a line are never
-interrupted. When chip select is held at a line boundary and every slot is taken, the
-controller keeps ``phy_cs_n`` 0 and drives ``phy_sck_en`` 0 until a slot is freed, then
-continues with the next data cycle. ``phy_sck_en`` is 0 in no other cycle with
-``phy_cs_n`` 0.
+interrupted. When chip select is held at a line boundary and every slot holds a demand
+line or a line being installed, the controller keeps ``phy_cs_n`` 0 and drives
+``phy_sck_en`` 0 until a slot is freed, then continues with the next data cycle. The
+clock never stops for a slot that holds an unread speculative line, so with every port
+idle a held read runs to its end and chip select rises. ``phy_sck_en`` is 0 in no other
+cycle with ``phy_cs_n`` 0.
 
 Ending a command early
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -486,6 +511,11 @@ write to a read-only register gets ``apb_pslverr`` 1, reads 0 and has no effect.
 ``apb_paddr[1:0]`` and ``apb_pprot`` are ignored. A write changes only the bytes whose
 ``apb_pstrb`` bit is 1, except where the table says otherwise. Bits not named in the table
 read 0 and ignore writes.
+
+A transfer is refused when the APB domain is in reset in its setup cycle or its access
+cycle. It completes with ``apb_pslverr`` 1, a read returns 0 and a write changes nothing.
+``apb_prdata`` and ``irq`` are 0 while the domain is in reset, from just after the first
+rising edge of ``apb_clk`` after ``apb_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -579,18 +609,31 @@ Applying the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to OPCODE, TIMING or PREFETCH changes only the APB register and has no effect on
-traffic. APPLY copies the three registers into holding registers, then loads the core
-shadow (PREFETCH) and the flash shadow (OPCODE and TIMING) through a request and
-acknowledge handshake with each domain. APPLY_BUSY is 1 from the write until both domains
-have acknowledged, about 12 APB cycles when no command runs. The flash shadow loads only
-in a cycle with ``phy_cs_n`` 1, so APPLY_BUSY stays 1 while a held continuous read runs. An APPLY written while APPLY_BUSY is
-1 is kept and runs after the current one, with the register values of that later time.
-Writes to the three registers while APPLY_BUSY is 1 take effect only with a later APPLY.
+traffic. APPLY takes the three registers, TIMING with CS_HIGH, as they are at the APPLY
+write into the applied configuration, and loads it into the core shadow (PREFETCH) and the
+flash shadow (OPCODE and TIMING) through a request and acknowledge handshake with each
+domain. APPLY_BUSY is 1 from the write until both domains have acknowledged, about 12 APB
+cycles when no command runs. The flash shadow loads only in a cycle with ``phy_cs_n`` 1.
+While a load waits, a held continuous read ends at its next line boundary, so the load
+waits at most for the end of the running command or held line. An APPLY written while
+APPLY_BUSY is 1 is kept and runs after the current one, with the register values at its
+own write. Writes to the three registers after an APPLY write take effect only with a
+later APPLY.
 
-When the core or flash domain leaves reset, its shadow reloads from the APB registers
-before that domain issues a command. An APPLY written while a domain is in reset
-completes after that domain leaves reset. If the APB domain is reset while a reload is
-pending, the reload takes the reset values of the registers.
+When the core or flash domain leaves reset, its shadow loads the applied configuration
+before that domain issues a command. Register values that no APPLY has taken are never
+loaded. A domain in reset acknowledges an APPLY at once, so APPLY_BUSY can fall while the
+domain is still in reset. The domain then loads the applied configuration when it leaves
+reset, before any command, and CORE_READY or FLASH_READY shows when it has. An APB reset
+returns the registers and the applied configuration to their reset values. The shadows
+keep their values, so traffic continues with the configuration applied before the APB
+reset, and a later reset of the core or flash domain loads the reset values into that
+domain's shadow unless an APPLY has been written since.
+
+A second APPLY that is queued behind a first and written within about two APB cycles
+(20 ns) of the rise of ``flash_rst_n`` can let the first APPLY's configuration load into
+the flash shadow first. The second then follows about 90 ns later. This window is the
+uncertainty of the flash reset synchronizer.
 
 Invalidate
 ~~~~~~~~~~
@@ -602,7 +645,14 @@ comes after INVALIDATE_BUSY has returned to 0 returns data read by a flash comma
 was issued after the INVALIDATE write. A read taken while the invalidate runs may return
 old or new data. An INVALIDATE written while INVALIDATE_BUSY is 1 queues exactly one more
 invalidate after the first, and further writes before it starts merge into it. An
-INVALIDATE written during a core reset runs after the reset walk.
+invalidate cancels speculative work as a demand miss does (see `Collisions`_), so a stream
+whose speculative lines it removed is fetched ahead again only after a port reads it again.
+
+An INVALIDATE written during a core reset, or one that a core reset interrupts, finishes
+with the reset walk. INVALIDATE_BUSY falls when the walk has finished, 256 to about 320
+core cycles after the release, and INVALIDATE_DONE is then set. Reads after that return
+data fetched after the write, since the walk empties the cache and the link reset
+empties the ring.
 
 Error counters and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,8 +704,8 @@ reset does, and the first access after it is made in the first cycle after relea
        ERROR after release (see `Core reset`_). The core halves of the core and flash
        crossings reset, and the flash halves follow through the link handshake, so a
        running command ends and the command queue and ring are emptied. After release the
-       reset walk runs, the core shadow reloads, and reads are then
-       served from an empty cache. APB accesses continue normally, and CORE_READY is 0
+       reset walk runs, the core shadow loads the applied configuration, and reads are
+       then served from an empty cache. APB accesses continue normally, and CORE_READY is 0
        until the walk has finished.
    * - ``flash_rst_n``
      - ``phy_cs_n`` rises and the flash side stops. Both halves of every core and flash
@@ -664,12 +714,12 @@ reset does, and the first access after it is made in the first cycle after relea
        served throughout. Misses wait until both domains are out of reset and the flash
        shadow has reloaded, and are then fetched. FLASH_READY is 0 until then.
    * - ``apb_rst_n``
-     - The registers return to their reset values, and the APB halves of the
-       configuration and event crossings reset. The core and flash shadows keep their
-       values until the next APPLY, so traffic continues with the configuration applied
-       before the reset, and the ready flags keep their values. During the reset
-       ``apb_prdata`` is 0, ``apb_pready`` 1, ``apb_pslverr`` 0 and ``irq`` 0. Check
-       failures that occur during the reset are not counted.
+     - The registers and the applied configuration return to their reset values, and the
+       APB halves of the configuration and event crossings reset. The core and flash
+       shadows and the ready flags keep their values, so traffic continues with the
+       configuration applied before the reset (see `Applying the configuration`_).
+       Transfers during the reset are refused (see `APB registers`_). Check failures that
+       occur during the reset are not counted.
 
 Collisions
 ----------
@@ -709,15 +759,19 @@ Where it says the order is free, the testbench must accept either order.
      - Every speculative fetch is cancelled. A running speculative command ends early (see
        `Ending a command early`_), queued speculative commands are discarded, and a line
        of a cancelled command that completes after the cancel is dropped. No byte of a
-       cancelled command is ever returned. The demand command is sent next.
+       cancelled command is ever returned. The demand command is sent next. A stream
+       whose speculative lines were cancelled is fetched ahead again only after a port
+       reads a line of it again.
    * - A demand miss while a demand command runs, or two demand misses close together
      - Demand work is never cancelled. Demand commands are sent in the order in which
        their misses were found, and every waiting read completes.
-   * - A read waits for a line being fetched, demand or speculative, while every
-       prefetch slot is taken and some hold unread speculative lines
-     - The oldest unread speculative line that no read has started to install is dropped
-       to make room, so no read waits behind a full ring. A dropped line is fetched again
-       if it is read later.
+   * - The completed lines in the prefetch slots and the fetches in flight together need
+       more than the 16 slots, and some slots hold unread speculative lines
+     - The unread speculative line that landed first, of those that no read has started
+       to install, is dropped to make room, whether or not a read waits. No read waits
+       behind a full ring, and no held read stops its clock for an unread line (see
+       `Clock stop`_). Demand lines are never dropped, and a dropped line is fetched
+       again if it is read later.
    * - INVALIDATE during traffic
      - Speculative work is cancelled and new misses wait. Demand fetches already issued
        complete and their reads are answered. Every completed slot is then dropped and all
@@ -725,10 +779,11 @@ Where it says the order is free, the testbench must accept either order.
        then look up again and fetch new data, and every line buffer is emptied. Reads
        taken during the invalidate may return old or new data (see `Invalidate`_).
    * - APPLY while a command or a held continuous read runs
-     - The flash shadow loads at the first cycle with ``phy_cs_n`` 1, between two
-       commands. Commands sent before it use the old configuration and commands after it
-       the new one. Lines already in the ring or the cache are kept, so software
-       invalidates when the new configuration changes the data read.
+     - A held continuous read ends at its next line boundary, and the flash shadow loads
+       at the first cycle with ``phy_cs_n`` 1, between two commands. Commands sent before
+       it use the old configuration and commands after it the new one. Lines already in
+       the ring or the cache are kept, so software invalidates when the new configuration
+       changes the data read.
    * - APPLY and INVALIDATE in one write
      - Both run, and the order in which they finish is free.
    * - A PREFETCH change while trackers are active
@@ -750,8 +805,9 @@ Where it says the order is free, the testbench must accept either order.
    * - APB reset during traffic
      - Reads and fetches continue with the applied configuration. An APPLY or INVALIDATE
        that had not yet reached its domain is lost. One that had reached it completes,
-       but its status and INVALIDATE_DONE are not reported.
+       but its status and INVALIDATE_DONE are not reported. An INVALIDATE written while
+       that one still runs merges into it and is reported when it finishes.
    * - Reset during an invalidate
-     - After a core reset the invalidate runs again from its start, after the reset
-       walk, and INVALIDATE_DONE is set when it finishes. A flash reset removes the
+     - After a core reset the invalidate finishes with the reset walk, and
+       INVALIDATE_DONE is then set (see `Invalidate`_). A flash reset removes the
        fetches that the invalidate waits for, and the invalidate then finishes.

@@ -217,19 +217,23 @@ becomes free.
 
 The next line of a burst goes into the buffer that does not hold the current line. It is
 requested from the NONSEQ beat and again at each line crossing, unless a buffer already
-holds or waits for it. INCR bursts of undefined length always request it, INCR4, INCR8
-and INCR16 bursts request it when they run past their line, and WRAP8 and WRAP16 bursts
-request the next line within their wrap boundary. SINGLE and WRAP4 never request a next
-line, and a WRAP8 makes no request at its crossing. Without contention the next line is
-granted right after the current line's grant, or in the first data-phase cycle when the
-first beat comes from a buffer. Next-line and replay lookups are demand lookups. An INCR
+holds or waits for it. The request follows the bytes that the burst covers, its beats
+times its transfer size (``hburst`` and ``hsize``). INCR bursts of undefined length always
+request it and SINGLE never does. INCR4, INCR8 and INCR16 bursts request it when their
+range runs past their line, and again at a crossing while more than 32 bytes remain. A
+wrapping burst of 32 bytes or less never requests a next line, one of 64 bytes requests
+the other line of its 64-byte block, and one of 128 bytes (WRAP16 of doublewords) the next
+line within its 128-byte block. Without contention the next line is granted right after
+the current line's grant, or in the first data-phase cycle when the first beat comes from
+a buffer. Next-line and replay lookups are demand lookups. An INCR
 of undefined length cannot know its end, so it fetches one line past it, and that line
 completes into its buffer.
 
 A burst that starts mid-line on a VALID buffer would reach its next line before that line
-can land. Unless the next line is already VALID, its first beat is held for as many
-cycles as its start beat index (0 to 3), so it is returned by cycle A+4 at the latest, and
-the next line, asked for in the first data-phase cycle, arrives when the burst reaches it.
+can land. Unless the next line is already VALID, its first beat is held for 4 cycles less
+the burst's beats left in its line, when that is more than 0 (the start beat index for
+doublewords), so it is returned by cycle A+4 at the latest, and the next line, asked for
+in the first data-phase cycle, arrives when the burst reaches it.
 From then on an uncontended burst keeps one beat per cycle, with or without BUSY cycles.
 VALID buffers are emptied at the end of every walk (after reset and during an
 invalidate) and whenever the port is reset. A write, or a read with ``hsize`` above 3,
@@ -238,7 +242,10 @@ gets the two-cycle ERROR response without a lookup.
 ``phase_open`` is a flop without reset that loads ``hsel & htrans[1]`` at every edge with
 ``hready`` 1 and runs during core reset. At release a port with ``phase_open`` 1 gives the
 ERROR response. Its power-up value is set by the first edge with ``hready`` 1, which the
-AHB protocol provides during reset, and the four-state simulation drives the same.
+integration gives in the reset at power-up and the four-state simulation drives the same.
+In a later reset it keeps its value. ``hreadyout`` and ``hresp`` are gated by the core
+reset, which rises only just after a clock edge (see `Clocks, resets and modes`_), so
+neither pin moves between edges.
 
 Memories
 --------
@@ -352,28 +359,28 @@ leaves it pending.
 The walk writes the all-zero word into sets 0 to 255, one per cycle, and clears the
 pseudo-LRU bits of each set. It runs after core reset and when the sequencer asks for it
 during an invalidate (``walk_start``). ``walk_busy`` rises in the cycle after
-``walk_start``, which also clears the install request mask. The ports empty their VALID
-buffers when a walk ends, and ``core_ready`` rises when the reset walk has finished.
+``walk_start``, which also clears the install request mask. A ``walk_start`` during the
+reset walk starts the walk again from set 0, so an invalidate that reaches the core just
+after a core reset finishes with the reset walk. The ports empty their VALID buffers when
+a walk ends, and ``core_ready`` rises when the reset walk has finished.
 
 Prefetch ring and link protocol
 -------------------------------
 
 The fetch sequencer and the flash engine share three structures: a command FIFO from the
 core to the flash domain, the ring of 16 line slots in the prefetch macro with a slot-tag
-array beside it in the flash domain, and two Gray-coded ring pointers. Every command and
-every in-flight entry is marked demand or speculative, and every command carries the
-abort epoch in which it was issued.
+array beside it in the flash domain, and two Gray-coded ring counts (completion and free)
+with the free list of slot indices beside the free count. Every command and every
+in-flight entry is marked demand or speculative, and every command carries the abort
+epoch in which it was issued.
 
 In-flight table and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The in-flight table has 8 entries of {valid, line, critical beat, demand, waited}, and an
+The in-flight table has 8 entries of {valid, line, critical beat, demand}, and an
 entry's index is the command tag of its command. An entry is created when a miss from L3
 is recorded and removed when its slot completes, when a cancel removes it (speculative
-entries only) or when the link goes down (all entries). A port lookup that passes L3 on
-the line of an in-flight entry sets that entry's waited mark (the sequencer sees port
-lookups through ``obs_line``). The mark stays in the core, so the flash side still treats
-the command as speculative and a cancel still ends it.
+entries only) or when the link goes down (all entries).
 
 Demand commands are sent first, in the order in which their misses were recorded, and
 speculative commands after them, with the instruction ports' trackers ahead of the data
@@ -393,9 +400,9 @@ A demand miss that L2 found uncovered cancels speculative work in its L3 cycle, 
 the redirect in the next cycle that the requirements ask for. If any speculative in-flight
 entry exists, every such entry is removed at once, speculative commands still queued in
 the core are removed, the 4-bit abort epoch is incremented and ``wake`` is raised so that
-every waiting port looks up again. The trackers restart their look-ahead. Demand work is
-never touched, so a cancel can never leave a port waiting for a demand line that nobody
-fetches.
+every waiting port looks up again. Trackers with probes out are held until their port
+reads their stream again (see `Stream trackers`_). Demand work is never touched, so a
+cancel can never leave a port waiting for a demand line that nobody fetches.
 
 The epoch crosses to the flash domain as a Gray-coded count, so two cancels in one flash
 cycle move it by two and neither is lost. When the engine sees a new epoch while a
@@ -420,35 +427,41 @@ command is never ended early.
 Ring
 ~~~~
 
-The flash engine reserves slots in ring order. It starts a command, or continues a held
-read into its next line, only when a slot is free, which is when the write pointer is
-less than 16 slots ahead of the synchronized free pointer. The slot tag {line, command
-tag, epoch, demand} is written when the slot is reserved. The ring writer packs four
-16-bit beats into a 64-bit word, with the lower address in the lower byte of each beat
-({``phy_dq_in[7:0]``, ``phy_dq_in[15:8]``}), and writes word {slot, word index} of the
-prefetch macro on ``flash_clk``. Words are stored in line order, so a WRAP read writes its
-critical beat first, at that beat's position. The completion pointer, a 5-bit Gray count
-that the core synchronizes, advances one flash edge after the last word's macro write.
+Slots are handed to the flash engine through a free list, a two-clock FIFO of 16 slot
+indices. Entry k, modulo 16, names the slot of the engine's k-th line since the link came
+up, and the list holds slots 0 to 15 in order when the link is cleared. The engine starts
+a command, or continues a held read into its next line, only when its write count is less
+than 16 lines ahead of the synchronized free count. The slot tag {line, command tag,
+epoch, demand} is kept at entry k and written when the line is reserved. The ring writer
+packs four 16-bit beats into a 64-bit word, with the lower address in the lower byte of
+each beat ({``phy_dq_in[7:0]``, ``phy_dq_in[15:8]``}), and writes word {slot, word index}
+of the prefetch macro on ``flash_clk``. Words are stored in line order, so a WRAP read
+writes its critical beat first, at that beat's position. The completion pointer, a 5-bit
+Gray count that the core synchronizes, advances one flash edge after the last word's macro
+write.
 
-The core reads each newly completed slot's tag behind the completion pointer, where it is
-stable. A speculative slot whose epoch is not the current epoch, or that the core takes in
-during a cancel, belongs to a cancelled command, including one that completed after the
-cancel, and is dropped at once with a ``wake``. Any other slot becomes a valid ring slot
-that lookups compare against, its in-flight entry is removed and ``wake`` is raised. A
-slot is consumed when the refill unit has installed it or found its line present. The
-free pointer, a 5-bit Gray count to the flash side, advances in order over consumed and
-dropped slots.
+The core reads each newly completed line's tag behind the completion pointer, where it is
+stable, and takes its slot from the same entry of the free list. A speculative slot whose
+epoch is not the current epoch, or that the core takes in during a cancel, belongs to a
+cancelled command, including one that completed after the cancel, and is dropped at once
+with a ``wake``. Any other slot becomes a valid ring slot that lookups compare against,
+its in-flight entry is removed and ``wake`` is raised. A slot is consumed when the refill
+unit has installed it or found its line present. The core frees slots in any order, one a
+cycle, as they are consumed or dropped. It writes the slot's index into the free list at
+its free count and advances the count, a 5-bit Gray count to the flash side, at the same
+edge, so an entry is stable before the flash side can see it.
 
 A port lookup that passes L3 on a ring slot marks the slot as installing. The mark clears
-when the slot is consumed, or ages out after 32 to 64 cycles if no install follows. While
-the ring is full (16 slots not yet freed) and any in-flight entry is demand or waited, the
-oldest completed speculative slot from the free pointer is dropped, skipping slots marked
-as installing. The free pointer waits four cycles before it passes a dropped slot, so that
-a lookup that saw the slot valid just before the drop is still caught as an install
-before the flash side can reuse it. A demand mark alone is not enough: a port waiting on a
-line that is fetched speculatively, behind a ring of unread prefetches, would wait for
-ever (see `Protocol models`_). A PENDING line buffer repeats its lookup on every ``wake``
-until its line arrives, so every demand slot is consumed.
+when the slot is consumed, or ages out after 32 to 64 cycles if no install follows. Every
+in-flight entry needs a slot. When the completed lines not yet freed and the in-flight
+entries together exceed 16, no slot is waiting to be freed and no completion is being
+taken in, the core drops the unread speculative line that landed first, skipping slots
+marked as installing. The drop does not wait for a port, so an unread speculative line
+never stops a held read. Demand lines and installing lines are never dropped, and a
+dropped line is fetched again if it is read later. A dropped slot is held for four cycles
+before it is freed, so that a lookup that saw it valid just before the drop is still
+caught as an install before the flash side can reuse it. A PENDING line buffer repeats its
+lookup on every ``wake`` until its line arrives, so every demand slot is consumed.
 
 Only equality of epochs is used, so a lead of the epoch over the acknowledgement under 16
 counts is safe. The epoch counts on at a cancel, which needs a speculative in-flight
@@ -492,8 +505,11 @@ this adds at most 15 flash cycles of clock after each command.
 Chip select is held only from a CONT read to a CONT read. At the end of the 16th data cycle
 of a CONT line, the engine goes straight on with the next data cycle only when the FIFO
 head is already a CONT command for the next line (not past the top line), with the same
-command epoch, and that epoch is still the current flash epoch. If no slot is free at
-that point it keeps ``phy_cs_n`` 0 and drives ``phy_sck_en`` 0 until a slot is freed.
+command epoch, that epoch is still the current flash epoch, and no flash configuration
+load waits (``load_wait``). If no slot is free at that point it keeps ``phy_cs_n`` 0 and
+drives ``phy_sck_en`` 0 until a slot is freed. Since the core frees a slot of an unread
+speculative line before the ring runs out (see `Ring`_), this stop lasts only while every
+slot holds a demand line or a line being installed.
 After a WRAP read chip select always rises, because the flash would go on wrapping within
 the line. ``flash_load_ok`` is 1 in reset, while idle and while draining an ended
 command, all with chip select high, and 0 during a command, so the flash shadow loads
@@ -531,10 +547,10 @@ Link reset
 A reset of either domain takes the link down through the handshake in
 ``rtl/ospi_link_reset.sv``. It uses three signals, each passed through a two-flop
 synchronizer: the core's request and the flash side's acknowledgement and fault. The
-crossing flops of both halves (ring pointers, epoch, acknowledgement and command FIFO
-pointers) are not cleared by the domain reset. Each side clears its own half in a clear
-step, taken only once the other side has stopped listening. The synchronizers do see
-those jumps, but neither side uses what it samples until the link is up again (see
+crossing flops of both halves (ring pointers, free list, epoch, acknowledgement and
+command FIFO pointers) are not cleared by the domain reset. Each side clears its own half
+in a clear step, taken only once the other side has stopped listening. The synchronizers
+do see those jumps, but neither side uses what it samples until the link is up again (see
 Crossing checks, reset-domain crossings).
 
 The epoch acknowledgement holds while the link is down, the flash side's clear sets it to
@@ -548,18 +564,23 @@ queues. In release 1.0 the acknowledgement follows the core's stale epoch while 
 side waits for the core's clear, and jumps.
 
 A flash reset raises the fault flag and drops the acknowledgement, and ``phy_cs_n`` rises
-at once. The core side drops its request and stops when it is reset, sees the fault or
-loses the acknowledgement. While the link is down the core empties the ring, the
-in-flight table and its command queues, and it raises ``wake`` whenever the link goes down
-or comes up. The core waits until both the acknowledgement and the fault are low and no
-install is reading the prefetch macro. It then clears its half for eight core cycles,
-longer than one flash cycle, so that the flash side samples cleared pointers before it
-can see a new request, and requests the link again. The flash side clears its half in
-the flash cycle after it sees the request fall, and acknowledges a new request only with
-``flash_cfg_ready`` 1, that is once its shadow has reloaded. At power-on the flash side
-starts in its fault step and the core's request is low, so the flash side's clear always
-comes before the first link-up. ``flash_ready`` is the
-acknowledged state of the link.
+at the next edge of ``flash_clk``. The core side drops its request and stops when it is
+reset, sees the fault or loses the acknowledgement. While the link is down the core
+empties the ring, the in-flight table and its command queues, and it raises ``wake``
+whenever the link goes down or comes up. The core waits until both the acknowledgement and
+the fault are low and no install is reading the prefetch macro. It then clears its half
+for sixteen core cycles, and requests the link only if the acknowledgement and the fault
+both read 0 at the end of the clear. Otherwise the clear runs again. The request therefore
+stays low for at least seventeen core cycles (21.25 ns), longer than the flash side's
+synchronizer and the way back, so an acknowledgement that the flash side gave to a request
+that a short core reset withdrew is seen before the clear ends, and the flash side samples
+cleared pointers before it can see the new request. A reset pulse of any width on either
+side therefore brings the link up once after the last release. The flash side clears its
+half in the flash cycle after it sees the request fall, and acknowledges a new request
+only with ``flash_cfg_ready`` 1, that is once its shadow has loaded the applied
+configuration. At power-on the flash side starts in its fault step and the core's request
+is low, so the flash side's clear always comes before the first link-up. ``flash_ready``
+is the acknowledged state of the link.
 
 Stream trackers
 ~~~~~~~~~~~~~~~
@@ -568,11 +589,23 @@ Stream trackers
 three. A tracker holds the last line, a signed stride in lines (-8 to +8), a 2-bit
 confidence and a look-ahead count. The trackers observe every port lookup that passes L3,
 one cycle later. A lookup within eight lines of the last line of one of its port's
-trackers is taken by the first such tracker. The same stride raises that tracker's
-confidence, and another nonzero distance sets the new stride with confidence 1. A lookup
-that is near none of its port's trackers restarts one of them, chosen in turn. From
-confidence 2 a tracker asks to probe one and then two strides past its last line, if the
-PREFETCH bit of its port is set. Requests are served instruction ports first, then the
+trackers is taken by the first such tracker. A lookup of the tracker's last line, or of the
+line one stride before it, is a repeat, because a waiting port looks up both of its line
+buffers again at every wake. A repeat changes neither the stride, the confidence nor the
+last line. Another lookup at the same stride raises the tracker's confidence, and one at
+another nonzero distance sets the new stride with confidence 1. A lookup that is near none
+of its port's trackers restarts one of them, chosen in turn. From confidence 2 a tracker
+asks to probe one and then two strides past its last line, if the PREFETCH bit of its port
+is set.
+
+A cancel, including the one that starts an invalidate, holds every tracker that has a
+probe out. A held tracker asks for no probe until its port makes a lookup that the tracker
+takes, repeat or not, and it then probes again from one stride past its last line. A
+tracker with no probe out is not changed by a cancel. A cancelled speculative line is
+therefore fetched again only after its port reads a line of its stream again, and with
+the look-ahead by ``hburst`` and ``hsize`` of `Port front-end`_ a sequential stream read
+with bursts of any kind is fetched ahead of its reads and never runs slower than demand
+fetching. Requests are served instruction ports first, then the
 data port, then the DMA port. A probe is a lookup of lowest priority, and its MISS
 records a speculative miss.
 
@@ -594,6 +627,12 @@ model`` runs both outside CI with four threads and a five-minute limit, and ``ma
 model-faults`` runs one copy of a model per fault switch, each of which must end with an
 error. The model folder's own documents, Protocol models and Lookup pipeline model,
 describe both in full.
+
+Both models follow the design before the free list: the ring is freed in slot order, and a
+waited mark on in-flight entries lets the ring drop act only while a demand or waited line
+is outstanding. They were not updated, so they do not check the free list, the drop rule
+of `Ring`_ or the tracker hold of `Stream trackers`_, and their results below are those of
+that design.
 
 The requirements ask for the protocol to be model-checked before its RTL is written. That
 was not done. The models were written and run while the sequencer, the flash engine and
@@ -679,8 +718,10 @@ These rules were added to the sequencer and flash engine because of the models:
 * A probe is raised only while the flash side has acknowledged the current epoch. The
   first link run found the epoch running ahead of the flash side without bound, through
   repeated probes and cancels, until a cancelled command's epoch looked current.
-* A port lookup covered by a speculative entry marks it waited, and the ring drop fires
-  for a demand or a waited entry. Both models deadlocked with a demand mark alone.
+* The ring drop must not wait for a demand line alone. Both models deadlocked when it
+  fired only for a demand entry, with a port waiting on a speculative line behind a ring
+  of unread prefetches. The models' form of the rule is the waited mark, and the RTL's
+  is a drop that waits for no port (see `Ring`_).
 * Speculative entries never fill the in-flight table (three free entries for a probe).
   The link model cannot show this failure, because its free probes always rescue the
   state, and the pipeline model's form of the rule is described above.
@@ -845,14 +886,22 @@ asynchronous. No figure is given for scan_clk, so the APB figure at the same rat
 used. A clock multiplexer (``ospi_clock_mux``) at the root of each functional domain
 selects scan_clk when ``test_mode`` is 1.
 
-Each domain has an active-low asynchronous reset pin, released through
-``ospi_reset_sync``: two flops with asynchronous clear that give an active-high reset,
-synchronous to the domain. They are the only flops with an asynchronous clear and stay
-out of the scan chains. Control flops use that synchronous reset, and datapath flops have
-none. In test mode the synchronizer output is forced inactive so that shift is never
-reset. ``phase_open``, the acknowledge flops of the configuration handshakes and the
-synchronizer flops have no reset. The crossing flops of the link are cleared by the link
-handshake, not by a domain reset (see `Link reset`_).
+Each domain has an active-low asynchronous reset pin, synchronized by ``ospi_reset_sync``.
+Two flops that the pin clears (``stage1_n``, ``stage2_n``) give an active-high reset that
+is released at the second or third rising edge of the domain's clock after the pin rises.
+In the core and APB domains a third flop without clear (``held``, loaded with the inverse
+of ``stage2_n``) gates the reset, so the domain enters reset only just after a clock edge:
+the first rising edge after the pin falls, or the second when the fall comes within that
+flop's setup time. Those two domains drive pins from their reset through gates
+(``hreadyout``, ``hresp``, ``apb_prdata``, ``apb_pslverr`` and ``irq``), and no pin moves
+between edges. The flash domain's synchronizer has no third flop (``EDGE_ASSERT`` 0), so
+its reset acts at once, and its pins are flops with a synchronous reset. The cleared flops
+are the only flops with an asynchronous clear and stay out of the scan chains. Control
+flops use the synchronous reset, and datapath flops have none. In test mode the
+synchronizer output is forced inactive so that shift is never reset. ``phase_open``, the
+acknowledge flops of the configuration handshakes and the synchronizer flops have no
+reset. The crossing flops of the link are cleared by the link handshake, not by a domain
+reset (see `Link reset`_).
 
 There are two modes. In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift``
 both are 1, every flop and macro pin is clocked by scan_clk, and the macro wrappers hold
@@ -861,23 +910,32 @@ chip enable and write enable low.
 Configuration and event crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-APPLY copies the APB registers into holding registers, which load the core shadow
-(PREFETCH) and the flash shadow (OPCODE and TIMING) through a request and acknowledge
-handshake with each domain. The holding registers do not change while a transfer runs,
+APPLY takes OPCODE, TIMING and PREFETCH as they are at its write into the applied
+configuration (``applied_*``), APB registers beside the holding registers. Every transfer,
+an APPLY or a reload, loads the holding registers from the applied configuration, and
+they load the core shadow (PREFETCH) and the flash shadow (OPCODE and TIMING) through a
+request and acknowledge handshake with each domain, so register values that no APPLY has
+taken never reach a shadow. The holding registers do not change while a transfer runs,
 so their multi-bit paths to the shadows are timed as datapath-only maximum delays of at
 most one period of the receiving clock. The flash side loads and acknowledges only while
-``flash_load_ok`` is 1, which must hold whenever chip select is high, in reset too. The
-core shadow loads about 23 ns after the APPLY write and the flash shadow about 32.5 ns
-after it, plus any wait for ``flash_load_ok``.
+``flash_load_ok`` is 1, which must hold whenever chip select is high, in reset too. While
+a flash load waits (``flash_load_wait``, the synchronized request not yet acknowledged)
+the engine does not continue a held read into its next line, so the read ends at its line
+boundary and the load follows with chip select high. The core shadow loads about 23 ns
+after the APPLY write and the flash shadow about 32.5 ns after it, plus any wait for
+``flash_load_ok``.
 
-Each domain asks for a reload when it leaves reset, about 32 ns after release in the core
-and 72 ns in the flash domain, and its ready flag (``core_cfg_ready``,
-``flash_cfg_ready``) stays 0 until the reload is done, so no command uses a default
-configuration after a lone reset. A lone APB reset returns the registers to their
-defaults but leaves the shadows and the ready flags as they are. The acknowledge flops of
-these handshakes have no reset. They follow the synchronized request as a third stage,
-so that a reset of one side cannot strand the other. Error injection and the invalidate
-request use handshakes of the same form.
+Each domain raises its reload request (``core_reload``, ``flash_reload``) in its first
+cycle out of reset and keeps it until its shadow has loaded, about 40 ns later in the core
+and 55 ns in the flash domain. No reload runs during reset. The domain's ready flag
+(``core_cfg_ready``, ``flash_cfg_ready``) stays 0 until the load, so no command uses a
+default configuration after a lone reset. A lone APB reset returns the registers and the
+applied configuration to their reset values but leaves the shadows and the ready flags as
+they are. The acknowledge flops of these handshakes have no reset. They follow the
+synchronized request as a third stage, so that a reset of one side cannot strand the
+other, and a domain in reset acknowledges a transfer at once and loads nothing. The
+applied configuration that it loads on leaving reset includes any APPLY written during
+the reset. Error injection and the invalidate request use handshakes of the same form.
 
 Each check failure kind is counted in the core by a 6-bit Gray counter that advances at
 most once per core cycle. The APB domain synchronizes it and adds the difference since
@@ -961,17 +1019,18 @@ release 1.1's RTL and fails on release 1.0's.
      - The APB side reads them only in STATUS (CORE_READY, FLASH_READY), and the
        testbench waits for both bits after every power-up.
    * - Holding registers ``core_hold``, ``flash_hold_opcode``, ``flash_hold_mode_en``,
-       ``flash_hold_mode_byte``, ``flash_hold_dummy`` and ``flash_hold_addr4`` of
-       ``u_config.u_sync``
+       ``flash_hold_mode_byte``, ``flash_hold_dummy``, ``flash_hold_addr4`` and
+       ``flash_hold_cs_high`` of ``u_config.u_sync``
      - ``qualified``
      - Not covered, as for the handshake levels. Their paths are timed as datapath-only
        maximum delays.
    * - Data words ``slot_tag`` of ``u_link.u_engine``, read behind the completion
-       pointer, and ``entry`` of ``u_link.u_cmd_fifo``, read behind the write pointer
+       pointer, ``free_list`` of ``u_link.u_fetch``, read behind the free count, and
+       ``entry`` of ``u_link.u_cmd_fifo``, read behind the write pointer
      - ``qualified``
      - That a word is written before its pointer moves and is not rewritten while it can
-       be read is not covered on the RTL. The link model checks it for ring slots (see
-       `Protocol models`_).
+       be read is not covered on the RTL. The link model checks it for ring slots freed
+       in order, not for the free list (see `Protocol models`_).
    * - Any flop (``u_*``) into ``scan_out`` (func mode)
      - ``other``
      - Read only in shift mode, where the chains are timed (see `Scan`_).
@@ -1042,7 +1101,7 @@ toggle.
        ``invalidate_taken``
      - ``l3_miss``, ``slot_consume_valid``, ``invalidate_req``, ``fetch_request_q``
    * - ``u_config.u_core_gate``
-     - core shadow (``pf_enable``, ``core_cfg_ready``, ``core_reload``), ``core_gray``
+     - core shadow (``pf_enable``, ``core_cfg_ready``), ``core_gray``
        of both event counters
      - ``core_req_sync`` with ``core_ack`` low, ``l3_tag_fail``, ``parity_fail_q``
    * - ``u_link.u_engine_gate``
@@ -1051,11 +1110,11 @@ toggle.
    * - ``u_config.u_sync.u_flash_gate``
      - flash shadow (``flash_opcode``, ``flash_dummy``, ``flash_addr4``,
        ``flash_mode_en``, ``flash_mode_byte``, ``flash_cs_high`` from release 1.1,
-       ``flash_cfg_ready``, ``flash_reload``)
+       ``flash_cfg_ready``)
      - ``flash_req_sync`` with ``flash_ack`` low
    * - ``u_config.u_regs_gate``
-     - configuration and interrupt registers, holding registers, APB side of the
-       event counters
+     - configuration and interrupt registers, applied configuration (``applied_*``),
+       holding registers, APB side of the event counters
      - ``access_pending``, a handshake start or finish, a pending event count
 
 A gate near the root receives its clock about 230 ps before the flops at nominal
@@ -1101,9 +1160,10 @@ take or restart, and the refill registers hold while the unit is idle.
 The one-cycle strobes (``refill_wake``, ``slot_consume_valid``, ``err_inject_taken``,
 ``walk_done`` and ``parity_fail_q``) stay ungated, because they must clear in the cycle
 after the refill gate's enable can drop. The synchronizer stages, the acknowledge flops
-of the handshakes, the link handshake state and the reset synchronizers stay ungated as
-well. ``prdata_q``, ``pslverr_q`` and ``access_index`` load at the end of the APB setup
-phase, which only the pins announce, so they stay on the ungated APB branch.
+of the handshakes, the reload requests (``core_reload``, ``flash_reload``), the link
+handshake state and the reset synchronizers stay ungated as well. ``prdata_q``,
+``pslverr_q`` and ``access_index`` load at the end of the APB setup phase, which only the
+pins announce, so they stay on the ungated APB branch.
 
 The flops that take every edge in idle are counted on the synthesized netlist. A flop
 counts when its clock pin traces back through the clock net drivers to its domain's
@@ -1586,8 +1646,8 @@ Scan
 Every functional flop becomes a scan flop after the floorplan, and 16 chains are stitched
 by location after the first global placement: thirteen for the core domain, two for the
 flash domain and one for the APB domain. Chains never mix domains, so no lockup latch is
-needed. The reset synchronizers, which have an asynchronous clear, stay out of the
-chains, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
+needed. The flops of the reset synchronizers that the pins clear stay out of the chains,
+and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en``
 on their test enable, the root multiplexers select scan_clk, the reset synchronizers are
 held inactive and the macros are held idle, all by ``test_mode``.
 
