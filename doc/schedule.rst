@@ -51,7 +51,7 @@ Group               Clock      SS      SS     SS     SS     FF      FF     FF   
 ==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
 macros_ways01_low   core_clk   395.7   146.5  116.7  256.3  796.6   529.9  34.7  213.2  -30.0    tree reach   -30    -30       -28.6     18.6
 macros_ways23_low   core_clk   313.9   217.5  112.1  226.6  759.1   568.0  30.4  195.9  -30.0    tree reach   -30    -30       -30.5     19.5
-macro_tag           core_clk   189.6   152.8  90.9   146.4  653.9   530.7  21.6  155.0  -54.6    setup        none   -35       -36.2     18.8
+macro_tag           core_clk   189.6   152.8  90.9   146.4  653.9   530.7  21.6  155.0  -54.6    setup        -44    -46       -36.2     18.8
 macros_ways01_high  core_clk   402.9   200.8  87.5   253.5  803.4   565.7  24.6  203.6  -30.0    tree reach   -30    -30       -30.9     19.1
 macros_ways23_high  core_clk   310.3   239.6  86.1   241.3  755.7   578.7  23.2  202.8  -30.0    tree reach   -30    -30       -29.0     19.0
 prefetch_read       core_clk   732.8   782.7  112.9  221.8  967.7   833.5  12.5  217.2  +23.8    FF hold in   none   +25       +26.3     18.7
@@ -59,10 +59,13 @@ prefetch_write      flash_clk  4423.1  none   139.7  none   4637.8  none   11.2 
 loop_lookup_miss    core_clk   140.2   555.9  83.1   84.9   586.2   893.4  21.9  32.8   +7.1     FF hold in   none   0         +0.2      19.8
 loop_fetch_epoch    core_clk   477.9   388.0  56.5   55.3   848.1   794.0  16.7  17.3   -8.5     FF hold out  none   0         -6.2      13.8
 loop_trackers       core_clk   97.2    80.7   42.1   38.1   601.4   560.4  15.5  15.8   +7.3     FF hold out  none   0         +8.1      11.9
-loop_command_fifo   core_clk   430.5   255.9  61.7   62.7   817.0   748.1  17.5  19.3   -3.8     FF hold out  none   0         +0.5      19.5
+loop_command_fifo   core_clk   430.5   255.9  61.7   62.7   817.0   748.1  17.5  19.3   -3.8     FF hold out  none   -22       +0.5      19.5
 ==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
 
-All figures are in picoseconds and come from run r010. Slack is the worst over the
+All figures are in picoseconds and come from run r010, release 1.0's layout, but for the
+Reach and Intended columns of the tag macro and the command FIFO, which release 1.4 sets
+(below). Release 1.4's schedule check, with every group's slacks, balance and achieved
+offset, is in the record of run r033. Slack is the worst over the
 group's paths, and "none" means that the group has no path on that side. The margin is
 what is left of the 20 ps once the achieved offset is compared with the intended one.
 The clock pins of each group are listed in the flow settings (``skew_schedule`` and
@@ -70,10 +73,19 @@ The clock pins of each group are listed in the flow settings (``skew_schedule`` 
 
 The intended offsets come from the balance points of unrecorded layout runs on the
 same floorplan, and run r010 confirms them. The four data macro groups balance beyond
-the tree's reach and are intended at it. The tag macro balances at -54.6 ps (setup) and is
-intended 35 ps early, which the tap that it shares with the data macros reaches. The
-prefetch read port is intended 25 ps late, where its FF hold in sets the point. Every
-other group balances inside the 20 ps band and stays at nominal.
+the tree's reach and are intended at it. The prefetch read port is intended 25 ps late,
+where its FF hold in sets the point. Every other group balances inside the 20 ps band and
+stays at nominal, but for two groups of release 1.4.
+
+Release 1.4's first layout (run r032), with release 1.1's offsets, put the tag macro's
+balance point at -68.0 ps (setup, 139.1 ps in and 92.2 ps out at SS) and the command
+FIFO's write group at -22.9 ps (its FF hold out). The tag macro came out 42.1 to 44.5 ps
+early in three layouts that asked for -35, -68 and -46 ps, so -44 ps is its reach, and
+it is intended at -46 ps. The write group, six registers, now gets a tap of its own
+like the one-register groups and is intended at -22 ps, which it reaches (-22.6 ps in run
+r033). Its balance point moved with it to -43.2 ps, still set by its FF hold out, which
+fell only from 39.3 to 35.6 ps, so the schedule check fails that group by 1.2 ps (see the
+record of run r033).
 
 A group set by hold drifts from run to run as hold repair pads its paths again, and a
 group set by setup drifts as repair sizes the paths out of it only to its margin. In run
@@ -121,10 +133,10 @@ The read port's paths in and out both have over 700 ps of setup slack at SS, so 
 is set by the FF hold of its address inputs. The write port has only paths into it, which
 start in the flash engine, and its balance point lies inside the band.
 
-The abort-loop groups stay on the register tree. A group of one register that the
-repairs leave more than 10 ps off its intended offset gets a tap of its own, as the L3
-miss register does in run r010. The fetch epoch group, the trackers and the command FIFO
-have no tap.
+The abort-loop groups stay on the register tree. A group of up to six registers that
+the repairs leave more than 10 ps off its intended offset gets a tap of its own, as the
+L3 miss register does in run r010 and the command FIFO's write group in run r033. The
+fetch epoch group and the trackers have no tap.
 
 Taps
 ----

@@ -169,7 +169,7 @@ foreach tag $vt_tags {
 set skew_schedule {
   macros_ways01_low   core_clk  -30 {u_cache.u_data0.u_macro/clk u_cache.u_data2.u_macro/clk}
   macros_ways23_low   core_clk  -30 {u_cache.u_data4.u_macro/clk u_cache.u_data6.u_macro/clk}
-  macro_tag           core_clk  -35 {u_cache.u_tag.u_macro/clk}
+  macro_tag           core_clk  -46 {u_cache.u_tag.u_macro/clk}
   macros_ways01_high  core_clk  -30 {u_cache.u_data1.u_macro/clk u_cache.u_data3.u_macro/clk}
   macros_ways23_high  core_clk  -30 {u_cache.u_data5.u_macro/clk u_cache.u_data7.u_macro/clk}
   prefetch_read       core_clk   25 {u_prefetch.u_macro/rclk}
@@ -191,15 +191,17 @@ set abort_loop_groups {
   loop_lookup_miss  core_clk   0 {u_cache.u_lookup.l3_miss*/CLK}
   loop_fetch_epoch  core_clk   0 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
   loop_trackers     core_clk   0 {u_link.u_trackers.g_tracker*.u_tracker.confidence*/CLK u_link.u_trackers.g_tracker*.u_tracker.ahead*/CLK u_link.u_trackers.g_tracker*.u_tracker.valid*/CLK}
-  loop_command_fifo core_clk   0 {u_link.u_cmd_fifo.write_*/CLK}
+  loop_command_fifo core_clk -22 {u_link.u_cmd_fifo.write_*/CLK}
 }
 set skew_tap_candidates 12
 # nets that are tried again with the other tap sizes
 set skew_tap_resized 3
 # ps per um of tap wire, which extraction reads up to 25 ps off the estimate at 150 um
 set skew_tap_distance_cost 0.1
-# an abort-loop group of one register gets its own tap when 10 ps off its offset
-set skew_loop_tap_pins 1
+# An abort-loop group of up to six registers gets its own tap when 10 ps off its offset.
+# The command FIFO's write pointer (six flops) took its balance point to -22.9 ps in run
+# r032, set by its FF hold out, and the register tree alone left it at +1.4 ps.
+set skew_loop_tap_pins 6
 set skew_loop_tolerance 10
 
 # a speed grade's own settings, which replace those above where the grade differs
