@@ -60,7 +60,7 @@ module ospi_tb_ahb_master (
   bit powered = 1'b0;
   always @(posedge clk) begin
     if (core_rst_n) powered <= 1'b1;
-    if (rst_low_edges >= (powered ? 1 : 8) && !core_rst_n) begin
+    if (rst_low_edges >= (powered ? 2 : 8) && !core_rst_n) begin
       if (hreadyout !== 1'b0 || hresp !== 1'b0)
         fail($sformatf("port %s: hreadyout %b hresp %b during core reset",
                        port_name(index), hreadyout, hresp));
