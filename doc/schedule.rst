@@ -59,12 +59,11 @@ prefetch_write      flash_clk  4423.1  none   139.7  none   4637.8  none   11.2 
 loop_lookup_miss    core_clk   140.2   555.9  83.1   84.9   586.2   893.4  21.9  32.8   +7.1     FF hold in   none   0         +0.2      19.8
 loop_fetch_epoch    core_clk   477.9   388.0  56.5   55.3   848.1   794.0  16.7  17.3   -8.5     FF hold out  none   0         -6.2      13.8
 loop_trackers       core_clk   97.2    80.7   42.1   38.1   601.4   560.4  15.5  15.8   +7.3     FF hold out  none   0         +8.1      11.9
-loop_command_fifo   core_clk   430.5   255.9  61.7   62.7   817.0   748.1  17.5  19.3   -3.8     FF hold out  none   -22       +0.5      19.5
+loop_command_fifo   core_clk   430.5   255.9  61.7   62.7   817.0   748.1  17.5  19.3   -3.8     FF hold out  none   0         +0.5      19.5
 ==================  =========  ======  =====  =====  =====  ======  =====  ====  =====  =======  ===========  =====  ========  ========  ======
 
 All figures are in picoseconds and come from run r010, release 1.0's layout, but for the
-Reach and Intended columns of the tag macro and the command FIFO, which release 1.4 sets
-(below). Release 1.4's schedule check, with every group's slacks, balance and achieved
+Reach and Intended columns of the tag macro, which release 1.4 sets (below). Release 1.4's schedule check, with every group's slacks, balance and achieved
 offset, is in the record of run r033. Slack is the worst over the
 group's paths, and "none" means that the group has no path on that side. The margin is
 what is left of the 20 ps once the achieved offset is compared with the intended one.
@@ -81,11 +80,12 @@ Release 1.4's first layout (run r032), with release 1.1's offsets, put the tag m
 balance point at -68.0 ps (setup, 139.1 ps in and 92.2 ps out at SS) and the command
 FIFO's write group at -22.9 ps (its FF hold out). The tag macro came out 42.1 to 44.5 ps
 early in three layouts that asked for -35, -68 and -46 ps, so -44 ps is its reach, and
-it is intended at -46 ps. The write group, six registers, now gets a tap of its own
-like the one-register groups and is intended at -22 ps, which it reaches (-22.6 ps in run
-r033). Its balance point moved with it to -43.2 ps, still set by its FF hold out, which
-fell only from 39.3 to 35.6 ps, so the schedule check fails that group by 1.2 ps (see the
-record of run r033).
+it is intended at -46 ps. The write group stays at nominal, on the register tree. A tap
+of its own took it to -22.6 ps in a trial, but its balance point followed to -43.2 ps,
+still set by its FF hold out, and with that tap, which is taken from the nearest tree net
+whatever gate drives it, the sign-off's equivalence check found the next states of the
+group's six registers changed. The schedule check therefore fails that group's balance
+by about 3 ps (see the record of run r033).
 
 A group set by hold drifts from run to run as hold repair pads its paths again, and a
 group set by setup drifts as repair sizes the paths out of it only to its margin. In run
@@ -133,10 +133,10 @@ The read port's paths in and out both have over 700 ps of setup slack at SS, so 
 is set by the FF hold of its address inputs. The write port has only paths into it, which
 start in the flash engine, and its balance point lies inside the band.
 
-The abort-loop groups stay on the register tree. A group of up to six registers that
-the repairs leave more than 10 ps off its intended offset gets a tap of its own, as the
-L3 miss register does in run r010 and the command FIFO's write group in run r033. The
-fetch epoch group and the trackers have no tap.
+The abort-loop groups stay on the register tree. A group of one register that the
+repairs leave more than 10 ps off its intended offset gets a tap of its own, as the L3
+miss register does in run r010. The fetch epoch group, the trackers and the command FIFO
+have no tap.
 
 Taps
 ----

@@ -27,9 +27,8 @@ set routed_hold_margin 15
 
 # skew schedule
 # The groups keep release 1.1's offsets, where the repaired RTL's grade layout (run r032)
-# still puts every balance point. Run r021 put the L3 miss register's balance at +23.7 ps
-# (FF hold in), and run r022, with the synthesis above, at +14.9 ps, inside the nominal
-# band, so it stays at nominal.
+# still puts every balance point, and the tag macro stays at -35 ps. Run r021 put the L3
+# miss register's balance at +23.7 ps (FF hold in), and run r022, with the synthesis
+# above, at +14.9 ps, inside the nominal band, so it stays at nominal.
 lset skew_schedule 10 -35
-lset abort_loop_groups 14 0
-set skew_loop_tap_pins 1
+

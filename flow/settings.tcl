@@ -191,17 +191,18 @@ set abort_loop_groups {
   loop_lookup_miss  core_clk   0 {u_cache.u_lookup.l3_miss*/CLK}
   loop_fetch_epoch  core_clk   0 {u_link.u_fetch.epoch*/CLK u_link.u_fetch.miss_taken*/CLK}
   loop_trackers     core_clk   0 {u_link.u_trackers.g_tracker*.u_tracker.confidence*/CLK u_link.u_trackers.g_tracker*.u_tracker.ahead*/CLK u_link.u_trackers.g_tracker*.u_tracker.valid*/CLK}
-  loop_command_fifo core_clk -22 {u_link.u_cmd_fifo.write_*/CLK}
+  loop_command_fifo core_clk   0 {u_link.u_cmd_fifo.write_*/CLK}
 }
 set skew_tap_candidates 12
 # nets that are tried again with the other tap sizes
 set skew_tap_resized 3
 # ps per um of tap wire, which extraction reads up to 25 ps off the estimate at 150 um
 set skew_tap_distance_cost 0.1
-# An abort-loop group of up to six registers gets its own tap when 10 ps off its offset.
-# The command FIFO's write pointer (six flops) took its balance point to -22.9 ps in run
-# r032, set by its FF hold out, and the register tree alone left it at +1.4 ps.
-set skew_loop_tap_pins 6
+# An abort-loop group of one register gets its own tap when 10 ps off its offset. The
+# tap takes the nearest tree net, whatever gate drives it, so a group behind a clock gate
+# must not get one: in run r032 a tap on the command FIFO's six write-pointer flops
+# changed their gating, which the sign-off's equivalence check failed.
+set skew_loop_tap_pins 1
 set skew_loop_tolerance 10
 
 # a speed grade's own settings, which replace those above where the grade differs
