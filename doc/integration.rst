@@ -7,11 +7,12 @@ holds its ten memory macros (nine ``fakeram_256x128`` and one ``fakeregfile_64x6
 routes signals on M1 to M7 and has a single supply. Everything seen at the pins is
 specified in the interface document.
 
-``make handoff`` builds the views of release 1.1 from the routed and extracted database
-of its ECO (``build/eco/flow``) into ``HANDOFF`` (``build/handoff`` unless given), and
-``make handoff-1.0`` builds release 1.0's from ``build/flow`` into ``build/handoff-1.0``.
-Release 1.1 keeps release 1.0's outline, pins and pin order (see `Release 1.1`_). It fails unless every view exists,
-names every port of ``ospi``, and every timing model matches the block's flat timing
+``make handoff`` builds the views of release 1.4 from its routed and extracted database
+(``build/flow``) into ``HANDOFF`` (``build/handoff`` unless given), and ``make
+grade-handoff`` those of its 900 MHz grade into ``build/handoff-900``. Release 1.4 keeps
+release 1.1's outline, pins and pin order (see `Release 1.4`_). The hand-off fails unless
+every view exists, names every port of ``ospi``, and every timing model matches the
+block's flat timing
 within the tolerance given under `Timing models`_.
 
 Views
@@ -51,9 +52,6 @@ Views
      - Domain, length and flops of each scan chain, from ``scan_in`` to ``scan_out``.
    * - ``power.rst``
      - The power report of the block.
-   * - ``spare_map.txt``
-     - Release 1.3 only: every spare cell's instance, cell, place and group (see
-       `Release 1.3: spare cells`_).
 
 Outline and pins
 ----------------
@@ -486,98 +484,74 @@ one, so the pattern tool must take each chain's inversions from ``ospi.v``, and
      - Flops in the domain
    * - core
      - 13
-     - 419 (run r010, unchanged in release 1.1)
-     - 5,447
+     - 433 or 434
+     - 5,637
    * - flash
      - 2
-     - 424 and 425 in release 1.0 (run r010); 432 and 425 in release 1.1
-     - 849; 857
+     - 428 and 429
+     - 857
    * - APB
      - 1
-     - 267 in release 1.0 (run r010); 275 in release 1.1
-     - 267; 275
+     - 331
+     - 331
 
-A pattern takes 425 shift cycles in release 1.0 (run r010), 4.25 us at 10 ns, and 432 in
-release 1.1, 4.32 us.
+The figures are release 1.4's (run r033). A pattern takes 434 shift cycles, 4.34 us at
+10 ns.
 
-Release 1.1
+Release 1.4
 -----------
 
-Release 1.1 adds a programmable chip-select high time: CS_HIGH in TIMING bits 27:24, the
-least number of flash cycles with ``phy_cs_n`` 1 between two commands that are not held
-(0 acts as 1). TIMING now resets to 0x04000108, four cycles or 20 ns at 200 MHz, where
-release 1.0 kept chip select high for one cycle. The interface document's Chip-select high
-time gives the rules. Software written for release 1.0 that writes the whole TIMING
-register sets CS_HIGH to 0 and so gets the old one-cycle gap: it should keep bits 27:24 at
-the device's time, or write TIMING with ``apb_pstrb[3]`` 0.
+Release 1.4 is release 1.1's function with six faults mended (the README lists them),
+laid out again from synthesis. The chip takes it in place of releases 1.1 and 1.3, and
+its 900 MHz grade in place of release 1.2. The outline, every signal pin's layer, shape
+and position, the pin order, the supply straps and the port budgets are release 1.1's:
+the pins are placed from a table written from release 1.1's routed database. The
+netlist, parasitics, GDS, scan chains and timing models are release 1.4's own, and cell
+and net names inside the block differ from release 1.1's.
 
-The change was made as a functional ECO on release 1.0's routed database. Ports, pins,
-pin order, outline and every placed cell of release 1.0 are unchanged (the sign-off's
-frozen check), so the LEF and the chip's floorplan need no change. The timing models are
-written again from the ECO's database, and the 16 new flops lengthen the APB chain by 8
-and one flash chain by 8 (see `Test mode and scan`_).
+What integration sees differently from release 1.1:
 
-Release 1.1 also mends a crossing fault of release 1.0. The flash side's epoch
-acknowledgement, a Gray-coded count, could change in two bits at one flash edge when a
-demand-miss cancel and an invalidate came close together, so the core could sample a
-value that was never sent. Whether that can cause a wrong read was not established. The
-acknowledgement now counts one step an edge. Release 1.1 should be used in place of
-release 1.0.
+* The core and APB domains enter reset at the first rising edge of their clock after
+  the reset pin falls, or the second, rather than at once, and every output changes
+  only just after an edge of its own clock. The flash domain is unchanged. A reset pulse
+  of any width is allowed (see `Resets`_).
+* An APB transfer whose setup or access cycle falls in the APB reset completes with
+  ``apb_pslverr`` 1, where release 1.1 gave OKAY. A bus that starts APB traffic right
+  after releasing ``apb_rst_n`` must wait for the domain to leave reset, three edges of
+  ``apb_clk``.
+* A reset of the core or flash domain loads the configuration last applied, never
+  register values written without APPLY, so software need not repeat a configuration
+  after such a reset.
+* The chip-select high time, the commands and the register map are release 1.1's.
+* Release 1.4 has no spare cells. Release 1.3's spare stage was made for release 1.1's
+  database and has not been run on release 1.4's.
 
-900 MHz grade (release 1.2)
----------------------------
+Release 1.1 added the programmable chip-select high time, CS_HIGH in TIMING bits 27:24
+(reset 4, 20 ns at 200 MHz), and mended release 1.0's epoch acknowledgement, which could
+change two bits of its Gray count at one flash edge. Software written for release 1.0
+that writes the whole TIMING register sets CS_HIGH to 0 and so gets a one-cycle gap: it
+should keep bits 27:24 at the device's time, or write TIMING with ``apb_pstrb[3]`` 0.
 
-The chip's performance variant runs core_clk at 900 MHz. The grade is release 1.1's
-function, built again for a core_clk period of 1.111 ns, and takes release 1.1's place
-without a change to the chip's floorplan: the outline, every signal pin's layer, shape and
-position, the pin order, the supply straps, the blockages and the port budgets in
-picoseconds are release 1.1's. The grade's pins are placed from a table written from
-release 1.1's routed database, and the project's floorplan check holds the grade's
-layout to release 1.1's abstract. ``make grade-handoff`` builds the grade's views into
-``build/handoff-900`` under the same names as release 1.1's.
+900 MHz grade
+-------------
 
-What integration sees differently:
+The chip's performance variant runs core_clk at 900 MHz. The grade is release 1.4's
+function, built again for a core_clk period of 1.111 ns, in release 1.4's outline, pins
+and pin order. The project's floorplan check holds the grade's layout to release 1.4's
+abstract. ``make grade-handoff`` builds its views under the same names as release
+1.4's. The timing models and ``ospi_func.sdc`` state core_clk at 1.111 ns, and the
+one-cycle bounds of the reset and scan pins in both modes are 1,111 ps. flash_clk,
+apb_clk and scan_clk are unchanged. Its netlist, parasitics, GDS and scan chains are its
+own, and its power at full load is given in ``doc/power_900.rst``.
 
-* The timing models and ``ospi_func.sdc`` state core_clk at 1.111 ns, and the one-cycle
-  bounds of the reset and scan pins in both modes are 1,111 ps where release 1.1 has
-  1,250 ps. flash_clk, apb_clk and scan_clk are unchanged.
-* The netlist, parasitics and GDS are the grade's own. Cell and net names inside the
-  block differ from release 1.1's, and so do the scan chains' order and lengths, which
-  ``scan_chains.txt`` gives.
-* Power at full load is 66.5 mW at TT in the sign-off's power check, 57.8 mW of it in
-  the macros, against release 1.1's 59.4 mW, and the static drop inside the block is
-  1.12% (7.86 mV) against 1.02% (run r027, estimates on the macros' typical-only views).
-  The chip's grid may therefore take at most 1.88% at each instance's pins. The idle
-  ratio is 7.49% of full load at 900 MHz, and ``doc/power_900.rst`` gives the breakdown.
-* The core_clk insertion of the grade's unscheduled registers is 231.2 to 291.3 ps
-  (nominal 270.7 ps, run r026) against release 1.1's 230.0 to 265.5 ps (nominal
-  254.6 ps, run r020), so a top that clocks its interface registers at the block's mean
-  arrival takes the latency arcs of the grade's own models.
+Earlier releases
+----------------
 
-Release 1.3: spare cells
-------------------------
-
-Release 1.3 is release 1.1 with 1,125 spare cells in its base layers: 75 groups of 15
-RVT cells (inverters, a buffer, NAND2, NOR2, AND2, AOI21, OAI21, XOR2, AO22 as a
-multiplexer, a muxed-scan register and a tie-low and tie-high cell), placed in free sites
-of release 1.1's routed database. Ports, pins, pin order, outline, clock tree, every
-connection of the function and every placed cell are release 1.1's (the sign-off's
-frozen check), so the LEF, the chip's floorplan and the block's function need no
-change; the netlist, GDS, parasitics and timing models are written again from release
-1.3's database. The spares help only in the database that is taped out: the chip takes
-release 1.3 in place of release 1.1 once release 1.3 is signed off.
-
-``make spare-handoff`` builds release 1.3's views into ``build/handoff-1.3``, under release
-1.1's names, with one more file, ``spare_map.txt``: every spare's instance, cell, place
-(lower-left corner in um, orientation) and group. A metal fix uses it as the
-specification's section on spare cells says: find the groups nearest the change, cut the
-spare inputs that the fix needs from their group's tie net (``spare_gNN_tie_lo``) and
-connect them to the fix's nets, connect the spare's output, and, for a register, clock it
-from the leaf of the clock gate that clocks the registers it works with; then route with
-every base layer held and sign the result off. A used spare is renamed without the
-``spare_`` prefix. Every spare input is tied low through its group's tie cell and every
-spare output is open, so the spares draw leakage only; their registers are on no scan
-chain.
+Releases 1.0 to 1.3 keep the six faults that release 1.4 mends. Release 1.1 was a
+functional ECO on release 1.0's routed database, release 1.2 its 900 MHz grade, and
+release 1.3 release 1.1 with 1,125 spare cells for metal fixes. Their flows and views
+build at commit 733b2a9 (``make old-releases``), and their integration notes are those
+of that commit.
 
 Open items
 ----------
@@ -589,16 +563,18 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - Release 1.1 is signed off (run r029, with the sign-off on four cores, and again
-       in run r030), and so is the 900 MHz grade, release 1.2 (run r030, four cores,
-       26 of 30 mutants caught). Release 1.0 catches 25 of 30 over all modules, where
-       26 are needed, and the item stands open in the sign-off's pending list: the
-       check's own proof of an equivalent survivor (mutant 11) is cut off by its fixed
-       CPU-time limit in most runs. The bench, which checks read data, status and every
-       flash command, passes on each survivor; one (23) was seen to move the timing of
-       a read taken during a cache walk, which the specification leaves free.
-       Release 1.3 (spare cells) is not yet released from a fresh clone.
-       Every other check passes.
+     - Release 1.4 and its 900 MHz grade pass every check of the sign-off but the mutant
+       score (run r033): each catches 25 of 30 mutants over all modules, where 26 are
+       needed. The survivors and their classes are in the README and the record of run
+       r033; one (30) is a test gap in the bench's burst streams. Releases 1.1 and 1.2
+       were signed off at commit 733b2a9 (runs r029 and r030) and keep the faults that
+       release 1.4 mends.
+   * - Schedule and hand-off
+     - The command FIFO's write group has its balance point 2.8 ps beyond the schedule's
+       rule on release 1.4's database, so ``make handoff`` writes every view but the
+       schedule view (``skew_schedule.txt``).
+   * - Spare cells
+     - Release 1.4 has no spare cells.
    * - Macros
      - The macros are black boxes in the GDS, in DRC and in LVS, and their timing views
        are typical only.

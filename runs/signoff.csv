@@ -1,42 +1,42 @@
 name,figure,value
 ospi,bench_flash_cycles_per_line,16
 ospi,bench_fullload_flash_cycles_per_line,16
-ospi,bench_fullload_from_ns,11889.7
-ospi,bench_fullload_to_ns,24389.7
+ospi,bench_fullload_from_ns,12909.7
+ospi,bench_fullload_to_ns,25409.7
 ospi,bench_hit_cycles_per_beat,1
 ospi,bench_hit_latency_cycles,5
-ospi,cell_area_um2,5453.47
+ospi,cell_area_um2,5667.73
 ospi,core_area_um2,33678.5
 ospi,die_area_um2,35315.4
-ospi,excepted_endpoints,3136
+ospi,excepted_endpoints,3282
 ospi,exceptions,22
-ospi,hold_slack_ns,0.008575
+ospi,hold_slack_ns,0.010664
 ospi,max_delays_ns,1.25
 ospi,period_ns,1.25
-ospi,power_mw,59.4305
-ospi,setup_slack_ns,0.104439
-ospi,synth_cells,32658
-ospi,timed_endpoints,29602
-ospi,wire_length_um,359820
+ospi,power_mw,59.4693
+ospi,setup_slack_ns,0.050993
+ospi,synth_cells,34113
+ospi,timed_endpoints,30644
+ospi,wire_length_um,369021
 ospi_900,bench_flash_cycles_per_line,16
 ospi_900,bench_fullload_flash_cycles_per_line,16
 ospi_900,bench_fullload_from_ns,12850
 ospi_900,bench_fullload_to_ns,23970
 ospi_900,bench_hit_cycles_per_beat,1
 ospi_900,bench_hit_latency_cycles,5
-ospi_900,cell_area_um2,5585.26
+ospi_900,cell_area_um2,5681.65
 ospi_900,core_area_um2,33678.5
 ospi_900,die_area_um2,35315.4
-ospi_900,excepted_endpoints,3150
+ospi_900,excepted_endpoints,3280
 ospi_900,exceptions,22
-ospi_900,hold_slack_ns,0.013773
+ospi_900,hold_slack_ns,0.011854
 ospi_900,max_delays_ns,1.111
 ospi_900,period_ns,1.111
-ospi_900,power_mw,66.512
-ospi_900,setup_slack_ns,0.007983
-ospi_900,synth_cells,33500
-ospi_900,timed_endpoints,29665
-ospi_900,wire_length_um,377931
+ospi_900,power_mw,66.4352
+ospi_900,setup_slack_ns,0.02701
+ospi_900,synth_cells,34223
+ospi_900,timed_endpoints,30643
+ospi_900,wire_length_um,376892
 ospi_eco,bench_flash_cycles_per_line,16
 ospi_eco,bench_fullload_flash_cycles_per_line,16
 ospi_eco,bench_fullload_from_ns,12909.7
