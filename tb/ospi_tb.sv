@@ -2250,35 +2250,45 @@ module ospi_tb;
     apply(CFG_RESET, 4'hF);
   endtask
 
-  // Port d alone streams with bursts of one kind. A stream tracker must keep ahead of
-  // it, so a line costs less than the 31 flash cycles of a demand command.
+  // Every port streams alone with bursts of each kind in turn, so that each of its three
+  // trackers takes one stream. A tracker must keep ahead of the stream, so a line costs
+  // less than the 31 flash cycles of a demand command.
   int unsigned burst_prefetch_lines = 32;
 
   task automatic test_burst_prefetch();
     logic [2:0] kinds [3] = '{INCR8, INCR16, WRAP8};
     void'($value$plusargs("burst_prefetch_lines=%d", burst_prefetch_lines));
-    apply(CFG_RESET, 4'h4);
-    foreach (kinds[n]) begin
-      ahb_item_t   items[$];
-      logic [31:0] base;
-      int          lines;
-      real         per_line;
-      int unsigned spans;
-      base = 32'h06c0_0000 + 32'(n * 32'h4_0000);
-      lines = burst_beats(kinds[n], 0) / 4;
-      spans = burst_prefetch_lines / lines;
-      tracker_reset(2, base + 32'h2_0000);
-      invalidate_all();
-      for (int k = 0; k < spans; k++) u_d.add_burst(items, base + 32'(k * lines * 32), kinds[n], 0, 0);
-      u_d.run(items);
-      per_line = real'(u_d.done_cycle[$] - u_d.accept_cycle[0]) * period_ns / 5.0 / real'(spans * lines);
-      $display("burst_prefetch: %s bursts over %0d lines, %0.1f flash cycles per line",
-               burst_name(kinds[n]), spans * lines, per_line);
-      if (per_line > 24.0)
-        fail($sformatf("burst_prefetch: %s stream at %0.1f flash cycles per line", burst_name(kinds[n]), per_line));
-      else
-        pass_check();
-      flash_quiet();
+    for (int p = 0; p < 4; p++) begin
+      apply(CFG_RESET, 4'(1 << p));
+      foreach (kinds[n]) begin
+        ahb_item_t   items[$];
+        logic [31:0] base;
+        int          lines;
+        int          span;
+        real         per_line;
+        int unsigned spans;
+        base = 32'h06c0_0000 + 32'((p * 3 + n) * 32'h4_0000);
+        lines = burst_beats(kinds[n], 0) / 4;
+        spans = burst_prefetch_lines / lines;
+        tracker_reset(p, base + 32'h2_0000);
+        invalidate_all();
+        for (int k = 0; k < spans; k++) u_d.add_burst(items, base + 32'(k * lines * 32), kinds[n], 0, 0);
+        case (p)
+          0: begin u_i0.run(items); span = u_i0.done_cycle[$] - u_i0.accept_cycle[0]; end
+          1: begin u_i1.run(items); span = u_i1.done_cycle[$] - u_i1.accept_cycle[0]; end
+          2: begin u_d.run(items); span = u_d.done_cycle[$] - u_d.accept_cycle[0]; end
+          default: begin u_dma.run(items); span = u_dma.done_cycle[$] - u_dma.accept_cycle[0]; end
+        endcase
+        per_line = real'(span) * period_ns / 5.0 / real'(spans * lines);
+        $display("burst_prefetch: port %0d %s bursts over %0d lines, %0.1f flash cycles per line",
+                 p, burst_name(kinds[n]), spans * lines, per_line);
+        if (per_line > 24.0)
+          fail($sformatf("burst_prefetch: port %0d %s stream at %0.1f flash cycles per line",
+                         p, burst_name(kinds[n]), per_line));
+        else
+          pass_check();
+        flash_quiet();
+      end
     end
     invalidate_all();
     apply(CFG_RESET, 4'hF);
