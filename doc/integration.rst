@@ -563,12 +563,10 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - Release 1.4 and its 900 MHz grade pass every check of the sign-off but the mutant
-       score (run r033): each catches 25 of 30 mutants over all modules, where 26 are
-       needed. The survivors and their classes are in the README and the record of run
-       r033; one (30) is a test gap in the bench's burst streams. Releases 1.1 and 1.2
-       were signed off at commit 733b2a9 (runs r029 and r030) and keep the faults that
-       release 1.4 mends.
+     - Release 1.4 and its 900 MHz grade are signed off (run r034, 26 of 30 mutants
+       caught in each). Neither sign-off was run from a fresh clone. Releases 1.1 and
+       1.2 were signed off at commit 733b2a9 (runs r029 and r030) and keep the faults
+       that release 1.4 mends.
    * - Schedule and hand-off
      - The command FIFO's write group has its balance point 2.8 ps beyond the schedule's
        rule on release 1.4's database, so ``make handoff`` writes every view but the

@@ -6,7 +6,7 @@ from synthesis at 800 MHz and as the 900 MHz grade in release 1.1's outline and 
 a working copy at commit 1d6c3c1 whose layouts are those of run r032's last trial.
 
 1. ``signoff run signoff/ospi.toml --record -j 4`` and ``signoff run
-   signoff/ospi_900.toml --record -j 4``, side by side from 05:55 (48 and 50 minutes),
+   signoff/ospi_900.toml --record -j 4``, side by side from 05:55 (their mutant checks ended 48 and 47 minutes in),
    with the own checks below on four more cores for part of that time.
 2. ``make skew gating gray-spread check checks proofs monitors idle-ratio`` on release
    1.4's database, ``make grade-checks``, ``make -k handoff-views``, and ``make
@@ -139,6 +139,10 @@ The layout
 Release 1.4's routed layout (``make picture``). The function grew from 32,671 to 34,113
 cells after synthesis (the free list alone holds 64 flops); the share of each mend was not
 measured. Utilization at the start of placement is 54.1%.
+
+CI: ``.ci/run`` on a clean clone of commit c63791c with an empty HOME, alone on the
+machine, passed in 555 s (``ci: 13 passed, 0 failed``); its sign-off step there took the
+release's pending row of that commit.
 
 Not run: the whole ``make signoff`` as one command, a release sign-off from a fresh clone,
 and the grade's hand-off.

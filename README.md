@@ -12,27 +12,28 @@ macro, one instance per flash device.
 
 <img src="runs/r033_routed.png" width="320" alt="routed layout of release 1.4, run r033">
 
-**Release 1.4 is not yet signed off.** Its sign-off, run r033 in a working copy
-at commit 1d6c3c1 (`signoff run ... --record -j 4` for each configuration, the
-two side by side), passes every check of both configurations in functional and
-scan shift modes but the mutant score, which falls one mutant short in each:
+**Release 1.4 and its 900 MHz grade are signed off** by run r034, in a working
+copy at commit b576a22 (`signoff run signoff/ospi.toml --record -j 4` and
+`signoff run signoff/ospi_900.toml --record -j 4`, side by side, 38 and 37
+minutes), in functional and scan shift modes, with nothing pending:
 
 ```
-SIGNOFF OPEN ospi (not signed off): 27 passed; open: mutants
-SIGNOFF FAIL ospi_900 (not signed off): 27 passed; failed: mutants
+SIGNOFF PASS ospi: 28 passed
+SIGNOFF PASS ospi_900: 28 passed
 ```
 
-Each caught 25 of 30 mutants over all modules (26 needed; control 15 of 20,
-passing), with the same survivors. Mutants 11, 23 and 24 survived in the earlier
-releases too and are classed in the run records r028 to r030 and the design
-review (C-6). Mutant 4, the flash reset of the link's acknowledgement flop, was
-proved equivalent in earlier runs and was left undecided here. Mutant 30 is new:
-the repeat rule of one tracker (`replay` in `ospi_tracker.sv`, held at 0), which
-the bench's burst streams on port d alone do not reach. The
-release's row in `signoff/pending`, which starts with `tool:`, gives the
-survivors; the grade has no row, so its verdict is FAIL.
+Each catches 26 of 30 mutants over all modules (86.7%) and 15 of 20 in control
+logic. Run r033, on the same layouts, had caught 25 in each: mutant 30, the
+repeat rule of one tracker of port i1 held at 0, survived because the bench's
+burst streams ran on port d alone, and `burst_prefetch` now runs them on every
+port. The four survivors are 4 (the flash reset of the link's acknowledgement
+flop, proved equivalent in earlier releases' runs and undecided here), 11 (the
+refill gate's enable, proved equivalent by `make proofs`, its proof cut off by
+the check's CPU-time limit), 23 and 24 (classed in the run records r028 to r030
+and the design review, C-6). Neither run was made from a fresh clone, and
+`make signoff` has not run whole as one command.
 
-Every own check passes on both databases with two listed misses. The schedule
+Every own check passes on both databases (run r033) with two listed misses. The schedule
 check fails the balance point of the command FIFO's write group on release
 1.4's database (-22.8 ps, set by its FF hold out, 2.8 ps beyond the 20 ps that
 the schedule allows from its nominal offset; every achieved offset is within
@@ -51,7 +52,7 @@ their causes. `rtl/` and `tb/` hold it: release 1.1's RTL and bench patches are
 folded into them, and the repair and its tests are made there. It is laid out in
 one new run from synthesis, in release 1.1's outline, pins and pin order (the
 pin table `flow/pins_release_1_1.txt`), at 800 MHz (`make gds`) and as the
-900 MHz grade (`make grade-gds`), and both are signed off. Each fault has a test
+900 MHz grade (`make grade-gds`), and both are signed off (run r034). Each fault has a test
 in the bench that fails on release 1.1's RTL and passes on release 1.4's.
 
 | Fault of release 1.1 | Mend in release 1.4 | Test (bench entry) |
@@ -106,7 +107,8 @@ in the skew schedule (doc/schedule_900.rst), where the tag macro stays at
 
 ## Targets and results
 
-Figures of run r033 (sign-off) and of the own checks on its databases. Figures
+Figures of runs r033 and r034 (sign-off, equal in both but the mutant score) and
+of the own checks on their databases. Figures
 marked *estimate* rest on the typical-only views of the memory macros.
 
 | Target (requirements) | Limit | Release 1.4, 800 MHz | 900 MHz grade | Source |
@@ -128,7 +130,7 @@ marked *estimate* rest on the typical-only views of the memory macros.
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | floorplan check |
 | Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 | 5, 1.000, 16.00 | testbench |
 | RTL line and branch coverage | 90% | 98.9% and 98.0% | 98.9% and 98.0% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 83.3% (miss) and 75% | 83.3% (miss) and 75% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 86.7% and 75% (run r034; r033: 83.3%) | 86.7% and 75% (run r034; r033: 83.3%) | sign-off |
 | Cells after synthesis | | 34,113 | 34,223 | sign-off |
 
 The core is 224.748 um by 149.850 um (33,678.5 um2), fixed at release 1.0's RTL
@@ -141,7 +143,7 @@ for the tag macro's reach and offset, and the record of run r033 gives release
 1.4's schedule check whole.
 
 The three exit criteria of the requirements stand as follows. Sign-off passes
-in both modes for every check but the mutant score (above). Every achieved
+in both modes for both configurations (run r034). Every achieved
 offset is within 20 ps of its intended one (worst 9.6 ps and 8.9 ps), though
 one balance point of the release is 2.8 ps beyond the schedule's rule. The
 hold-buffer share and the idle ratio are within target.
@@ -181,10 +183,11 @@ SIGNOFF_FLAGS=--record` builds both layouts and runs both sign-offs and every ow
 check one after another; a release then gives `--release` in place of
 `--record` (`SIGNOFF_GRADE_FLAGS` for the grade), since a release compares its
 figures with `runs/signoff.csv` and may not write them, and runs `make handoff
-grade-handoff`. In run r033 each layout
-took about 3.5 minutes, the two sign-offs 48 and 50 minutes side by side on four
-cores each, and each configuration's own checks about 10 minutes; `make signoff`
-has not yet run whole as one command.
+grade-handoff`. Each layout took about
+3.5 minutes (run r032), the two sign-offs 38 and 37 minutes side by side on four
+cores each (run r034; about 50 in run r033, with the own checks beside them),
+and each configuration's own checks about 10 minutes; `make signoff` has not yet
+run whole as one command.
 
 | Command | Result |
 |---|---|
@@ -210,8 +213,8 @@ its flow through global placement with its checks and the early sign-off), then
 release 1.4's flow through global placement with its checks, the equivalence
 proof of that netlist, the early sign-off, the floorplan, four-state, scan and
 reference-model checks, and the Gray-spread check against its spoilt reports.
-CI on a clean clone of this release's commits is recorded in the run record of
-run r033.
+`.ci/run` on a clean clone of commit c63791c with an empty HOME passed in 555 s
+("ci: 13 passed, 0 failed"), against the requirements' aim of 20 minutes.
 
 The tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst), the only place that names them. The
