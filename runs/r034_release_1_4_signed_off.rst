@@ -28,5 +28,6 @@ and ``--record`` wrote the same figures to ``runs/signoff.csv``.
 
 The own checks were not run again: the bench change touches only ``burst_prefetch``, and
 the monitors' and the idle ratio's runs of run r033 are of the bench before it. Not run:
-a sign-off from a fresh clone, ``make signoff`` as one command, and CI on this commit
-(it passed on commit c63791c, run r033).
+a sign-off from a fresh clone and ``make signoff`` as one command. CI (``.ci/run`` on a
+clean clone of commit f97213e, which records this run, with an empty HOME) passed in
+431 s, ``ci: 13 passed, 0 failed``, its mutant check passing on ten cores.
