@@ -522,6 +522,15 @@ What integration sees differently from release 1.1:
 * A reset of the core or flash domain loads the configuration last applied, never
   register values written without APPLY, so software need not repeat a configuration
   after such a reset.
+* An APPLY written while APPLY_BUSY is 1 takes the register values at its own write and
+  runs after the current one; release 1.1 took the values when the queued APPLY ran. A
+  driver that writes OPCODE, TIMING or PREFETCH after such an APPLY must write APPLY
+  again for those values to load (see the interface document, section Applying the
+  configuration).
+* While a flash load waits, a held continuous read ends at its next line boundary, the
+  flash shadow loads with ``phy_cs_n`` 1, and a new command starts, so an APPLY completes
+  while a port streams. Release 1.1 kept the held read going and APPLY_BUSY at 1 until
+  the read ended.
 * The chip-select high time, the commands and the register map are release 1.1's.
 * Release 1.4 has no spare cells. Release 1.3's spare stage was made for release 1.1's
   database and has not been run on release 1.4's.
