@@ -2994,22 +2994,68 @@ module ospi_tb;
   end
 `endif
 
+  // core clock phase at an APB edge
+  realtime core_rise = 0.0;
+  realtime core_step = 0.0;
+
+  always @(posedge core_clk) begin
+    core_step = $realtime - core_rise;
+    core_rise = $realtime;
+  end
+
+  function automatic real core_phase();
+    return core_rise + core_step - $realtime;
+  endfunction
+
+  // the phase moves by drift each APB cycle, and has just passed target
+  function automatic bit core_phase_past(real target, real drift);
+    real distance;
+    distance = (drift > 0.0) ? core_phase() - target : target - core_phase();
+    return distance - core_step * $floor(distance / core_step) < ((drift > 0.0) ? drift : -drift);
+  endfunction
+
   // A continuous read runs while a demand miss and an INVALIDATE cancel it a few core
-  // cycles apart. The miss starts 24 to 39 core cycles after the APB edge before the
-  // write, which puts its cancel from about eight cycles before the invalidate's to eight
-  // after, so that at some offsets both reach the flash side between two of its edges.
+  // cycles apart. The invalidate's cancel is timed by the APB and flash clocks, so the
+  // miss sweeps a fixed span of 30 to 48.75 ns after the APB edge before the write, one
+  // core cycle a step (24 to 39 cycles at 1.25 ns). That puts its cancel from about eight
+  // cycles before the invalidate's to eight after, so that at some offsets both reach the
+  // flash side between two of its edges.
+  //
+  // Both cancels leave on core edges, so a flash edge falls between them or not according
+  // to the phase of the core clock against the APB and flash clocks. At 1.25 ns that phase
+  // is fixed. At 1.111 ns, which the simulator rounds to 1.112 ns, nine core cycles take
+  // 10.008 ns and the phase creeps by 8 ps an APB cycle, and only about a quarter of it
+  // allows a double step. Each stream there starts once the phase has passed the next of
+  // four points a quarter period apart, so that any four neighbouring offsets see all four.
+  // The wait comes before the stream: by the end of a wait that long a held read has no
+  // speculative entry left for the miss to cancel.
   task automatic test_epoch_steps();
     int unsigned reached;
     int unsigned behind;
+    int          first;
+    int          last;
+    real         drift;
+    real         target;
+    real         phase;
     reached = 0;
     behind = 0;
-    for (int n = 24; n < 40; n++) begin
+    first = int'($floor(30.0 / period_ns));
+    last = int'($ceil(48.75 / period_ns));
+    drift = real'($rtoi(10.0 / core_step + 0.5)) * core_step - 10.0;
+    for (int n = first; n <= last; n++) begin
       logic [31:0] stream;
       logic [31:0] far;
       int unsigned steps;
       int unsigned lags;
       stream = 32'h0e80_0000 + 32'(n * 32'h1000);
       far = 32'h0ec0_0000 + 32'(n * 32'h1000 + 8 * (n % 4));
+
+      // this offset's phase of the core clock
+      if (drift > 0.0005 || drift < -0.0005) begin
+        target = (real'((n - first) % 4) + 0.5) * core_step / 4.0;
+        @(posedge apb_clk);
+        while (!core_phase_past(target, drift)) @(posedge apb_clk);
+      end
       line_read(0, stream);
       line_read(0, stream + 32);
       port_read(0, stream + 64);
@@ -3031,6 +3077,7 @@ module ospi_tb;
       lags = ack_two_behind;
 `endif
       @(posedge apb_clk);
+      phase = core_phase();
       fork
         u_apb.write(REG_CTRL, 32'h2);
         begin
@@ -3046,8 +3093,8 @@ module ospi_tb;
       lags = ack_two_behind - lags;
       if (steps != 0) reached++;
       if (lags != 0) behind++;
-      $display("epoch_steps: miss %0d core cycles after the APB edge, %0d double steps of the synchronized epoch, %0d flash edges with the acknowledgement two behind",
-               n, steps, lags);
+      $display("epoch_steps: miss %0d core cycles after the APB edge, core edge %0.3f ns after it, %0d double steps of the synchronized epoch, %0d flash edges with the acknowledgement two behind",
+               n, phase, steps, lags);
 `endif
 
       // the prefetched line and the missed line now read the new contents
@@ -3055,8 +3102,8 @@ module ospi_tb;
       port_read(3, far);
     end
 `ifdef OSPI_INTERNAL_CHECKS
-    $display("epoch_steps: %0d of 16 iterations moved the synchronized epoch by two at one flash edge, %0d left the acknowledgement two behind, %0d flash edges watched",
-             reached, behind, epoch_edges);
+    $display("epoch_steps: %0d of %0d iterations moved the synchronized epoch by two at one flash edge, %0d left the acknowledgement two behind, %0d flash edges watched",
+             reached, last - first + 1, behind, epoch_edges);
     if (epoch_edges == 0) fail("epoch_steps: the epoch was never watched with the link up");
     if (reached == 0) fail("epoch_steps: no iteration moved the synchronized epoch by two at one flash edge");
     else pass_check();
