@@ -50,8 +50,8 @@ named model fault is the fault switch whose counterexample is the case.
        yet freed and the lines in flight together exceed 16, the unread speculative line
        that landed first is dropped, whether or not a port waits.
      - test=cancel, test=ring_free and test=ring_idle (pass), link model (clean, fault
-       FAULT_DROP_DEMAND_ONLY), pipeline model (clean, faults FAULT_DROP_FOR_DEMAND_ONLY
-       and FAULT_SPECULATIVE_BLOCKS_DEMAND), both models on the ring freed in order
+       FAULT_DROP_DEMAND_ONLY and FAULT_DROP_WAITS_FOR_PORT), pipeline model (clean, fault
+       FAULT_DROP_FOR_DEMAND_ONLY), both models on the free list
    * - DR-4
      - With one line buffer per port a hit burst that starts mid-line gets wait states,
        and a BUSY cycle lets the next line overwrite the buffer before its last beat, which

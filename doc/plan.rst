@@ -628,11 +628,10 @@ model-faults`` runs one copy of a model per fault switch, each of which must end
 error. The model folder's own documents, Protocol models and Lookup pipeline model,
 describe both in full.
 
-Both models follow the design before the free list: the ring is freed in slot order, and a
-waited mark on in-flight entries lets the ring drop act only while a demand or waited line
-is outstanding. They were not updated, so they do not check the free list, the drop rule
-of `Ring`_ or the tracker hold of `Stream trackers`_, and their results below are those of
-that design.
+Both models follow the ring of `Ring`_. Slots are handed out through the free list and
+freed in any order, the ring drop waits for no port and skips slots marked as installing,
+and a dropped slot is held before it is freed. Neither model checks the tracker hold of
+`Stream trackers`_, since both let a probe be made for any line whenever the rules allow.
 
 The requirements ask for the protocol to be model-checked before its RTL is written. That
 was not done. The models were written and run while the sequencer, the flash engine and
@@ -652,52 +651,71 @@ Size and result
      - Size (design value)
      - Last result
    * - link
-     - 2 symmetric ports (4), 2 in-flight entries (8), command FIFO of 2 (4), ring of 3
-       slots with pointers modulo 6 (16, 32), 2 adjacent lines, epoch modulo 3 (16), 0 or
-       1 reset of either side and 0 or 1 invalidate per run
-     - no error in three runs: 1,864,943 states in 32 s (no reset or invalidate),
-       7,337,581 states in 145 s (one reset), 30,705,013 states in 242 s (one
+     - 2 symmetric ports (4), 2 in-flight entries (8), command FIFO of 2 (4), ring of 2
+       slots handed out through a free list, with counts modulo 4 (16, 32), 3 adjacent
+       lines, epoch modulo 3 (16), 0 or 1 reset of either side and 0 or 1 invalidate per
+       run
+     - no error in three runs: 1,585,158 states in 32 s (no reset or invalidate),
+       4,922,422 states in 112 s (one reset), 11,339,862 states in 122 s (one
        invalidate, without the liveness pass)
    * - pipeline
-     - 1 set (256), 2 ways (4), 3 lines, 2 ports (4), ring of 2 in-order slots (16), 2
-       in-flight entries with the two-entry margin (8), 1 pseudo-LRU bit (3), prefetch
-       read in 1 cycle (4), probes of any line in any cycle
-     - no error: 3,872,125 states, 30,211,717 rules fired, 166 s
+     - 1 set (256), 2 ways (4), 3 lines, 2 ports (4), ring of 2 slots freed in any order
+       through a free list (16), drop hold of 4 cycles (4), 2 in-flight entries with the
+       two-entry margin (8), 1 pseudo-LRU bit (3), prefetch read in 1 cycle (4), probes of
+       any line in any cycle
+     - no error: 6,418,403 states, 40,799,628 rules fired, 237 s. With install marks that
+       may age out at any time, an error (see `What they leave out`_)
 
 Every fault switch of ``make model-faults`` ended with the error that it guards against,
-in both models.
+in both models. The link model's two drop faults also run with stuck states allowed, so
+that each liveness property is seen to fail. The pipeline model's
+FAULT_SPECULATIVE_BLOCKS_DEMAND was retired with the waited mark: with a drop that waits
+for no port, speculative entries only delay a demand miss, and its run ended at the time
+limit with no error.
 
 What they check
 ~~~~~~~~~~~~~~~
 
-The link model checks that the flash side writes a slot only while it is free and that
-the core reads only complete slots, that ring states agree with the pointers and that a
-sampled pointer moves by one step, never a jump. It checks that a port is served the line
-it asked for, that a completed slot matches its in-flight entry, that a line is held at
-most once in the ring and the in-flight table, that no complete slot holds stale data
-after an invalidate, that every demand entry is backed by its command, that the epoch
-never runs a full turn ahead of the flash side, and that every reset handshake message
-arrives only where it is expected. Its liveness property is that from every state both
-ports can become idle.
+The link model checks that the flash side writes a slot only while it is free, that an
+install reads only a slot that the core holds, and that the core's ring states agree with
+its counts. Every free list entry that the free count covers must name a free slot, no
+slot may be named twice, and a sampled count moves by one step, never a jump. It checks
+that a port is served the line it asked for, that a completed slot matches its in-flight
+entry, that a line is held at most once in the ring and the in-flight table, that no
+complete slot holds stale data after an invalidate, that every demand entry is backed by
+its command, that the epoch never runs a full turn ahead of the flash side, and that every
+reset handshake message arrives only where it is expected. Its liveness properties are
+that from every state both ports can become idle, and that once new requests, probes,
+resets and invalidates stop, the link drains with every port served.
 
 The pipeline model checks that a line is never in two ways (counting entries with a
-nonzero syndrome), that a covered line is never fetched again, that a hit returns its own
-line's data, that the tag word used in L2 equals the tag array, that the in-flight table
-never overflows, and that an invalidate leaves no line fetched before it in the ways,
-the ring or the in-flight table. In place of liveness it runs a drain check: from every
-state with a port waiting, traffic stops and the flash returns each waiting line as soon
-as a slot is free, and every port must be idle within 40 cycles. The longest drain takes
-36 cycles.
+nonzero syndrome), that a covered line is never fetched again (counting a line whose
+install goes on after its slot has left the ring), that a hit returns its own line's data,
+that the tag word used in L2 equals the tag array, that the in-flight table never
+overflows, and that an invalidate leaves no line fetched before it in the ways, the ring
+or the in-flight table. It also checks that a consume report clears only the line that
+its install read, which is what the hold of a dropped slot protects, and that the free
+list holds every free slot once. In place of liveness it runs a drain check: from every
+state with a port waiting, traffic stops, install marks with no install to come age out,
+and the flash returns each in-flight line as soon as a slot is free. Every port must then
+be idle within 55 cycles. The longest drain takes 48 cycles.
 
 What they leave out
 ~~~~~~~~~~~~~~~~~~~
 
-The link model leaves out cycle timing (its lookup is atomic), the cache itself (a served
-line is taken as evicted at once), the beats within a line, the critical beat and the
-command phases, configuration loads, tracker behaviour (a probe may be made for any line
-whenever the rules allow), resets of both sides at once, and a reset and an invalidate in
-one run. Its invalidate run checks invariants and stuck states but not liveness, whose
-pass alone takes longer than five minutes. It loads the acknowledgement with the epoch, as
+The link model leaves out cycle timing. Its lookup is atomic, and the four-cycle hold of a
+dropped slot is modelled by letting any lookup inside the hold mark the slot as
+installing. It also leaves out the core's stage that takes a completed slot in, the cache
+itself (a served line is taken as evicted at once), the beats within a line, the critical
+beat and the command phases, configuration loads, tracker behaviour (a probe may be made
+for any line whenever the rules allow), resets of both sides at once, and a reset and an
+invalidate in one run. It frees any slot that can be freed, where the RTL frees the
+lowest-numbered one, and its invalidate keeps complete slots that are marked as
+installing, where the RTL drops them too. Its ring has two slots and three lines, because
+a line is held at most once in the ring and the in-flight table, so the drop can fire only
+with more lines than slots; three slots with four lines did not finish in the time limit.
+Its invalidate run checks invariants and stuck states but not liveness, because with the
+liveness pass that run took 246 s of the five minutes. It loads the acknowledgement with the epoch, as
 release 1.0 does, and counts the epoch modulo 3, so it cannot show the lead of three that
 the search on the whole-link harness found (see `Ring`_).
 
@@ -708,7 +726,19 @@ and more than one set. Its walk writes in L3 behind two idle cycles like an inst
 whereas the RTL walk writes in its grant cycle with none. Its demand miss is given room
 when two entries are free or speculative, whereas the RTL gives a probe three free
 entries (see `Stream trackers`_), so the RTL's form of that rule has been checked only by
-the link model.
+the link model. Its flash may write a freed slot at the next edge, sooner than the design
+can, and its link reset is taken only while no install is requested, running or marked,
+because one edge stands for the whole time the link is down.
+
+Its install marks age out only while no install of their slot is to come. In the RTL a
+mark ages out 32 to 64 cycles after it is set, whatever the refill unit is doing, so an
+install that starts more than 32 cycles after its lookup can outlive its mark. With marks
+allowed to age out at any time (``make model-pipeline-age-outs``) the model fails "a
+covered line is never fetched again": the ring drop takes a speculative slot whose install
+has already read its line, a port's replay records a demand miss for that line, and the
+demand slot that lands later is never asked for while the line stays cached, so it holds
+a ring slot until the line is evicted, an invalidate or a link reset. This is an open
+finding against release 1.4. It has not been seen in simulation.
 
 Rules the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -720,13 +750,16 @@ These rules were added to the sequencer and flash engine because of the models:
   repeated probes and cancels, until a cancelled command's epoch looked current.
 * The ring drop must not wait for a demand line alone. Both models deadlocked when it
   fired only for a demand entry, with a port waiting on a speculative line behind a ring
-  of unread prefetches. The models' form of the rule is the waited mark, and the RTL's
-  is a drop that waits for no port (see `Ring`_).
+  of unread prefetches. The models' first form of the rule was the waited mark. Both now
+  follow the RTL's drop, which waits for no port (see `Ring`_). With the waited mark put
+  back, the link model stops new traffic and is left with a command waiting for a slot
+  while both ports are idle. The installing mark and the hold of a dropped slot came with
+  the RTL, not from the models, and the pipeline model fails without either.
 * Speculative entries never fill the in-flight table (three free entries for a probe).
   The link model cannot show this failure, because its free probes always rescue the
   state, and the pipeline model's form of the rule is described above.
 * ``wake`` is raised when the link comes up after a reset of either side. The link model
-  cannot show this failure either, so the rule rests on reasoning.
+  deadlocks without it (FAULT_NO_READY_WAKE).
 * The crossing flops are cleared only by the clear step of the handshake, after the other
   side has stopped listening. With the flash side clearing at once, a demand entry was
   left with no command behind it.
@@ -837,10 +870,26 @@ traffic contains each case, and whether a run forces it on purpose.
      - ring full of a stream, branch away, read a line a tracker has in flight
      - cancel
      - no
-   * - pipeline FAULT_SPECULATIVE_BLOCKS_DEMAND
-     - as above, with the miss to a line that no tracker fetches
-     - cancel
+   * - link FAULT_DROP_WAITS_FOR_PORT
+     - a held stream fills the ring with unread prefetches while the ports are idle
+     - invalidate (ring_free, ring_idle)
+     - yes
+   * - link FAULT_NO_READY_WAKE
+     - a port waits while the link comes up after a reset
+     - core_reset, flash_reset
+     - no
+   * - link FAULT_EARLY_FREE_COUNT
+     - a later slot freed before an older unread one
+     - invalidate (ring_free)
      - partly
+   * - link FAULT_NO_DROP_HOLD, pipeline FAULT_FREE_AT_ONCE and FAULT_NO_RECENT_CATCH
+     - a lookup compares on a slot just as the drop takes it
+     - none
+     - no
+   * - link FAULT_FREE_INSTALLING, pipeline FAULT_DROP_INSTALLING
+     - a slot marked as installing when the ring drop fires
+     - none
+     - no
 
 Release 1.1's +test=epoch_steps sweeps a demand miss against an invalidate while a held
 read runs, so that the epoch moves by two before the flash side acknowledges. Cases

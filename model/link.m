@@ -1,32 +1,39 @@
 const
-  RING_SLOTS: 3;
-  POINTER_RANGE: 6;        -- twice the ring, so that full and empty differ
+  RING_SLOTS: 2;
+  POINTER_RANGE: 4;        -- twice the ring, so that full and empty differ
   FLIGHT_ENTRIES: 2;
   FIFO_DEPTH: 2;
-  LINE_COUNT: 2;
+  LINE_COUNT: 3;           -- one more than the ring, or the ring drop never fires
   EPOCH_COUNT: 3;
   RESETS: 0;
   INVALIDATES: 0;
+  TRAFFIC_STOPS: 1;
 
   -- fault switches, all 0 in the checked model
-  FAULT_ABORT_DEMAND: 0;      -- the abort also ends a running demand burst
-  FAULT_CANCEL_DEMAND: 0;     -- a cancel also removes demand entries
-  FAULT_HOLD_AFTER_WRAP: 0;   -- chip select may stay low after a WRAP command
-  FAULT_KEEP_LATE_SLOT: 0;    -- a cancelled speculative slot that completes late is kept
-  FAULT_KEEP_SLOTS: 0;        -- invalidate does not drop completed slots
-  FAULT_NO_HANDSHAKE: 0;      -- flash reset clears its pointers without the handshake
-  FAULT_DROP_DEMAND_ONLY: 0;  -- ring drop only while a demand entry is in flight
-  FAULT_NO_READY_WAKE: 0;     -- no wake when the link comes up after a reset
-  FAULT_PROBE_LAST_ENTRY: 0;  -- probes may fill the in-flight table
-  FAULT_PROBE_BEFORE_ACK: 0;  -- a probe may be recorded before the epoch is acknowledged
-  FAULT_NO_CLOCK_STOP: 0;     -- data beats are clocked with the ring full
+  FAULT_ABORT_DEMAND: 0;         -- the abort also ends a running demand burst
+  FAULT_CANCEL_DEMAND: 0;        -- a cancel also removes demand entries
+  FAULT_HOLD_AFTER_WRAP: 0;      -- chip select may stay low after a WRAP command
+  FAULT_KEEP_LATE_SLOT: 0;       -- a cancelled speculative slot that completes late is kept
+  FAULT_KEEP_SLOTS: 0;           -- invalidate does not drop completed slots
+  FAULT_NO_HANDSHAKE: 0;         -- flash reset clears its pointers without the handshake
+  FAULT_DROP_DEMAND_ONLY: 0;     -- ring drop only while a demand entry is in flight
+  FAULT_DROP_WAITS_FOR_PORT: 0;  -- ring drop only while a demand line or a waited line is in flight
+  FAULT_NO_READY_WAKE: 0;        -- no wake when the link comes up after a reset
+  FAULT_PROBE_LAST_ENTRY: 0;     -- probes may fill the in-flight table
+  FAULT_PROBE_BEFORE_ACK: 0;     -- a probe may be recorded before the epoch is acknowledged
+  FAULT_NO_CLOCK_STOP: 0;        -- data beats are clocked with the ring full
+  FAULT_EARLY_FREE_COUNT: 0;     -- the free count moves one step before its list entry is written
+  FAULT_NO_DROP_HOLD: 0;         -- a dropped slot may be freed inside the drop hold
+  FAULT_FREE_INSTALLING: 0;      -- a slot may be freed while an install still reads it
 
 type
   Line: 0..LINE_COUNT-1;
   Epoch: 0..EPOCH_COUNT-1;
   Lead: 0..EPOCH_COUNT;
   Tag: 0..FLIGHT_ENTRIES-1;
-  Slot: 0..RING_SLOTS-1;
+  Slot: scalarset(RING_SLOTS);
+  Position: 0..RING_SLOTS-1;
+  Rank: 0..RING_SLOTS-1;
   Pointer: 0..POINTER_RANGE-1;
   Occupancy: 0..POINTER_RANGE-1;
   FifoCount: 0..FIFO_DEPTH;
@@ -46,15 +53,18 @@ type
     demand: boolean;
     epoch: Epoch;
     issued: boolean;
-    waited: boolean;
   end;
 
-  SlotState: enum { SLOT_FREE, SLOT_COMPLETE, SLOT_INSTALLING, SLOT_CONSUMED, SLOT_DROPPED };
+  SlotState: enum { SLOT_FREE, SLOT_COMPLETE, SLOT_CONSUMED, SLOT_DROPPED };
 
+  -- installing is the install mark, and recent marks a slot dropped inside the drop hold
   RingSlot: record
     state: SlotState;
     line: Line;
     demand: boolean;
+    rank: Rank;              -- landing order among complete slots, 0 first
+    installing: boolean;
+    recent: boolean;
   end;
 
   SlotTag: record
@@ -96,11 +106,17 @@ var
   epoch: Epoch;
   ack_seen: Epoch;
   ring: array [Slot] of RingSlot;
-  free_pointer: Pointer;
+  drop_hold: boolean;
+  free_count: Pointer;
   completion_seen: Pointer;
   invalidate: Invalidate;
   core_link: LinkState;
   port: array [Port] of PortRecord;
+
+  -- free list, written by the core and read by the flash side, entry k for line k
+  free_list: array [Position] of Slot;
+  list_write: boolean;     -- entry write behind the free count, fault only
+  list_slot: Slot;
 
   -- command fifo, core to flash, in order
   fifo: array [0..FIFO_DEPTH-1] of Command;
@@ -112,7 +128,7 @@ var
   ack: Epoch;
   completion_pointer: Pointer;
   free_seen: Pointer;
-  slot_tag: array [Slot] of SlotTag;
+  slot_tag: array [Position] of SlotTag;
   macro: array [Slot] of LineData;
   flash_link: LinkState;
 
@@ -120,9 +136,10 @@ var
   to_flash: Message;
   to_core: Message;
 
-  -- environment budgets
+  -- environment
   resets_left: 0..RESETS;
   invalidates_left: 0..INVALIDATES;
+  traffic: boolean;
 
   -- epoch increments not yet seen by the flash side, and not yet acknowledged to the core
   flash_lead: Lead;
@@ -140,7 +157,7 @@ begin
   return (value + 1) % POINTER_RANGE;
 end;
 
-function slot_of(value: Pointer): Slot;
+function position_of(value: Pointer): Position;
 begin
   return value % RING_SLOTS;
 end;
@@ -150,28 +167,25 @@ begin
   return value + 1 < LINE_COUNT;
 end;
 
--- The flash side's free pointer is kept at 0 and the ring turns under it instead.
--- Only distances between pointers matter, so this removes rotations of one state.
+-- The flash side's free count is kept at 0 and the list turns under it instead.
+-- Only distances between counts matter, so this removes rotations of one state.
 function previous_pointer(value: Pointer): Pointer;
 begin
   return (value + POINTER_RANGE - 1) % POINTER_RANGE;
 end;
 
-procedure rotate_ring();
-var first_ring: RingSlot; first_tag: SlotTag; first_macro: LineData;
+procedure rotate_list();
+var first_slot: Slot; first_tag: SlotTag;
 begin
-  first_ring := ring[0];
+  first_slot := free_list[0];
   first_tag := slot_tag[0];
-  first_macro := macro[0];
-  for s: 0..RING_SLOTS-2 do
-    ring[s] := ring[s + 1];
-    slot_tag[s] := slot_tag[s + 1];
-    macro[s] := macro[s + 1];
+  for q: 0..RING_SLOTS-2 do
+    free_list[q] := free_list[q + 1];
+    slot_tag[q] := slot_tag[q + 1];
   end;
-  ring[RING_SLOTS - 1] := first_ring;
+  free_list[RING_SLOTS - 1] := first_slot;
   slot_tag[RING_SLOTS - 1] := first_tag;
-  macro[RING_SLOTS - 1] := first_macro;
-  free_pointer := previous_pointer(free_pointer);
+  free_count := previous_pointer(free_count);
   completion_seen := previous_pointer(completion_seen);
   completion_pointer := previous_pointer(completion_pointer);
 end;
@@ -197,6 +211,20 @@ procedure clear_slot(s: Slot);
 begin
   undefine ring[s];
   ring[s].state := SLOT_FREE;
+  ring[s].installing := false;
+  ring[s].recent := false;
+end;
+
+procedure fill_free_list();
+var q: Position;
+begin
+  q := 0;
+  for s: Slot do
+    free_list[q] := s;
+    if q < RING_SLOTS - 1 then q := q + 1; end;
+  end;
+  list_write := false;
+  undefine list_slot;
 end;
 
 function free_entries(): 0..FLIGHT_ENTRIES;
@@ -211,11 +239,33 @@ begin
   return count;
 end;
 
+function complete_slots(): 0..RING_SLOTS;
+var count: 0..RING_SLOTS;
+begin
+  count := 0;
+  for s: Slot do
+    if ring[s].state = SLOT_COMPLETE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function held_slots(): 0..RING_SLOTS;
+var count: 0..RING_SLOTS;
+begin
+  count := 0;
+  for s: Slot do
+    if ring[s].state != SLOT_FREE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function in_ring(l: Line): boolean;
 begin
-  return exists s: Slot do
-    (ring[s].state = SLOT_COMPLETE | ring[s].state = SLOT_INSTALLING) & ring[s].line = l
-  end;
+  return exists s: Slot do ring[s].state = SLOT_COMPLETE & ring[s].line = l end;
 end;
 
 function in_flight(l: Line): boolean;
@@ -246,9 +296,9 @@ begin
   if engine.state = ENGINE_DATA then
     engine.command.epoch := previous_epoch(engine.command.epoch);
   end;
-  for s: Slot do
-    if !isundefined(slot_tag[s].epoch) then
-      slot_tag[s].epoch := previous_epoch(slot_tag[s].epoch);
+  for q: Position do
+    if !isundefined(slot_tag[q].epoch) then
+      slot_tag[q].epoch := previous_epoch(slot_tag[q].epoch);
     end;
   end;
   ack_seen := previous_epoch(ack_seen);
@@ -287,16 +337,48 @@ begin
       entry[t].demand := demand;
       entry[t].epoch := epoch;
       entry[t].issued := false;
-      entry[t].waited := false;
     end;
   end;
   assert placed "miss recorded without a free entry";
+end;
+
+-- a complete slot lands behind every other complete slot and leaves the order here
+procedure land(s: Slot);
+begin
+  ring[s].rank := complete_slots();
+  ring[s].state := SLOT_COMPLETE;
+end;
+
+procedure leave(s: Slot; state: SlotState);
+var r: Rank;
+begin
+  r := ring[s].rank;
+  ring[s].state := state;
+  undefine ring[s].rank;
+  undefine ring[s].demand;
+  for u: Slot do
+    if ring[u].state = SLOT_COMPLETE then
+      if ring[u].rank > r then ring[u].rank := ring[u].rank - 1; end;
+    end;
+  end;
+end;
+
+function freeable(s: Slot): boolean;
+begin
+  return (ring[s].state = SLOT_CONSUMED | ring[s].state = SLOT_DROPPED)
+       & (!ring[s].installing | FAULT_FREE_INSTALLING = 1);
+end;
+
+function droppable(s: Slot): boolean;
+begin
+  return ring[s].state = SLOT_COMPLETE & !ring[s].demand & !ring[s].installing;
 end;
 
 procedure clear_core_link_state();
 begin
   for t: Tag do clear_entry(t); end;
   for s: Slot do clear_slot(s); end;
+  drop_hold := false;
 end;
 
 -- a port lookup: slot, covered or miss
@@ -308,17 +390,12 @@ begin
   if in_ring(l) then
     for s: Slot do
       if ring[s].state = SLOT_COMPLETE & ring[s].line = l then
-        ring[s].state := SLOT_INSTALLING;
+        ring[s].installing := true;
       end;
     end;
     port[p].state := PORT_WAIT;
 
   elsif in_flight(l) then
-    for t: Tag do
-      if entry[t].valid & entry[t].line = l & !entry[t].demand then
-        entry[t].waited := true;
-      end;
-    end;
     port[p].state := PORT_WAIT;
 
   else
@@ -376,12 +453,19 @@ end;
 
 procedure clear_core_crossing();
 begin
-  free_pointer := 0;
+  free_count := 0;
   completion_seen := 0;
+  fill_free_list();
   epoch := 0;
   ack_seen := 0;
   flash_lead := 0;
   ack_lead := 0;
+end;
+
+-- the slot that the flash side's line at the completion pointer goes to
+function writing_slot(): Slot;
+begin
+  return free_list[position_of(completion_pointer)];
 end;
 
 -- a command is backed while it is queued, in the fifo, running or completed unseen
@@ -402,7 +486,7 @@ begin
   end;
   for k: Occupancy do
     if k < distance(completion_pointer, completion_seen) then
-      if slot_tag[slot_of((completion_seen + k) % POINTER_RANGE)].tag = t then
+      if slot_tag[position_of((completion_seen + k) % POINTER_RANGE)].tag = t then
         return true;
       end;
     end;
@@ -416,10 +500,19 @@ begin
        & to_flash = MESSAGE_NONE & to_core = MESSAGE_NONE;
 end;
 
+function drained(): boolean;
+begin
+  return links_settled() & invalidate = INVALIDATE_IDLE
+       & (forall p: Port do port[p].state = PORT_IDLE end)
+       & free_entries() = FLIGHT_ENTRIES
+       & engine.state = ENGINE_IDLE & fifo_count = 0;
+end;
+
 startstate
 begin
   for t: Tag do clear_entry(t); end;
   for s: Slot do clear_slot(s); end;
+  drop_hold := false;
   for p: Port do
     undefine port[p];
     port[p].state := PORT_IDLE;
@@ -434,13 +527,32 @@ begin
   stop_engine();
   resets_left := RESETS;
   invalidates_left := INVALIDATES;
+  traffic := true;
+end;
+
+-- environment
+
+-- New requests, probes, resets and invalidates may stop, and the link must then
+-- drain by itself. They start again only once it has.
+rule "traffic stops"
+  TRAFFIC_STOPS = 1 & traffic
+==>
+begin
+  traffic := false;
+end;
+
+rule "traffic resumes"
+  !traffic & drained()
+==>
+begin
+  traffic := true;
 end;
 
 -- ports
 
 ruleset p: Port; l: Line do
   rule "port request"
-    port[p].state = PORT_IDLE
+    traffic & port[p].state = PORT_IDLE
   ==>
   begin
     port[p].line := l;
@@ -457,11 +569,27 @@ ruleset p: Port do
   end;
 end;
 
+-- The lookup is atomic, so a lookup that compared a slot just before its drop and
+-- marks it after is taken here: any replay or new request for the line of a slot
+-- dropped inside the hold may mark it, and its install is then skipped.
+ruleset p: Port; s: Slot do
+  rule "lookup from before a drop"
+    ring[s].recent
+    & ((port[p].state = PORT_REPLAY & port[p].line = ring[s].line)
+       | (traffic & port[p].state = PORT_IDLE))
+  ==>
+  begin
+    port[p].line := ring[s].line;
+    ring[s].installing := true;
+    port[p].state := PORT_WAIT;
+  end;
+end;
+
 -- trackers and cache
 
 ruleset l: Line do
   rule "tracker probe"
-    core_link = LINK_UP & invalidate = INVALIDATE_IDLE
+    traffic & core_link = LINK_UP & invalidate = INVALIDATE_IDLE
     & (ack_seen = epoch | FAULT_PROBE_BEFORE_ACK = 1)
     & (free_entries() >= 2
        | (free_entries() = 1
@@ -494,7 +622,7 @@ ruleset t: Tag do
   end;
 end;
 
--- completed slot arrives behind the completion pointer
+-- completed line arrives behind the completion pointer, in the slot its list entry names
 rule "core completion"
   core_link = LINK_UP & completion_seen != completion_pointer
 ==>
@@ -503,16 +631,17 @@ begin
   if distance(completion_pointer, completion_seen) > RING_SLOTS then
     error "completion pointer jumped";
   end;
-  s := slot_of(completion_seen);
+  s := free_list[position_of(completion_seen)];
   assert ring[s].state = SLOT_FREE "completion into a slot the core still holds";
-  tag_record := slot_tag[s];
+  tag_record := slot_tag[position_of(completion_seen)];
+  undefine slot_tag[position_of(completion_seen)];
   completion_seen := next_pointer(completion_seen);
   t := tag_record.tag;
 
   if !tag_record.demand & tag_record.epoch != epoch & FAULT_KEEP_LATE_SLOT = 0 then
     ring[s].state := SLOT_DROPPED;
   else
-    ring[s].state := SLOT_COMPLETE;
+    land(s);
     ring[s].line := tag_record.line;
     ring[s].demand := tag_record.demand;
     if !entry[t].valid then
@@ -527,67 +656,113 @@ begin
   wake();
 end;
 
-rule "ring drop"
-  distance(completion_seen, free_pointer) = RING_SLOTS
-  & exists t: Tag do
-      entry[t].valid & (entry[t].demand | (entry[t].waited & FAULT_DROP_DEMAND_ONLY = 0))
-    end
-  & exists s: Slot do
-      ring[s].state = SLOT_COMPLETE & !ring[s].demand
-    end
+-- Every in-flight entry needs a slot, so once the held slots and the entries pass
+-- the ring, the unread speculative line that landed first is dropped.
+ruleset s: Slot do
+  rule "ring drop"
+    core_link = LINK_UP & !drop_hold
+    & distance(completion_seen, free_count) + FLIGHT_ENTRIES - free_entries() > RING_SLOTS
+    & !exists u: Slot do freeable(u) end
+    & droppable(s)
+    & !exists u: Slot do droppable(u) & ring[u].rank < ring[s].rank end
+    & (FAULT_DROP_DEMAND_ONLY = 0
+       | exists t: Tag do entry[t].valid & entry[t].demand end)
+    & (FAULT_DROP_WAITS_FOR_PORT = 0
+       | exists t: Tag do
+           entry[t].valid
+           & (entry[t].demand
+              | exists p: Port do port[p].state != PORT_IDLE & port[p].line = entry[t].line end)
+         end)
+  ==>
+  begin
+    leave(s, SLOT_DROPPED);
+    ring[s].recent := true;
+    drop_hold := true;
+    wake();
+  end;
+end;
+
+-- the hold ends once every lookup that saw a dropped slot valid has marked it
+rule "drop hold ends"
+  drop_hold
 ==>
-var done: boolean; s: Slot;
 begin
-  done := false;
-  for k: 0..RING_SLOTS-1 do
-    s := slot_of((free_pointer + k) % POINTER_RANGE);
-    if !done & ring[s].state = SLOT_COMPLETE & !ring[s].demand then
-      done := true;
-      ring[s].state := SLOT_DROPPED;
+  drop_hold := false;
+  for s: Slot do
+    if ring[s].recent then
+      ring[s].recent := false;
+      undefine ring[s].line;
     end;
   end;
-  wake();
 end;
 
-rule "free pointer advance"
-  free_pointer != completion_seen
-  & (ring[slot_of(free_pointer)].state = SLOT_CONSUMED
-     | ring[slot_of(free_pointer)].state = SLOT_DROPPED)
+-- slots are freed in any order, one at a time, the list entry written with the count
+ruleset s: Slot do
+  rule "core frees slot"
+    core_link = LINK_UP & freeable(s) & !list_write
+    & (!drop_hold | FAULT_NO_DROP_HOLD = 1)
+  ==>
+  begin
+    if FAULT_EARLY_FREE_COUNT = 1 then
+      list_write := true;
+      list_slot := s;
+    else
+      free_list[position_of(free_count)] := s;
+    end;
+    free_count := next_pointer(free_count);
+
+    -- a free clears the done state only, so a fault that frees a marked slot leaves the mark
+    ring[s].state := SLOT_FREE;
+    undefine ring[s].demand;
+    if !ring[s].recent then
+      undefine ring[s].line;
+    end;
+    undefine macro[s];
+  end;
+end;
+
+rule "free list write"
+  list_write
 ==>
 begin
-  clear_slot(slot_of(free_pointer));
-  free_pointer := next_pointer(free_pointer);
+  free_list[position_of(previous_pointer(free_count))] := list_slot;
+  list_write := false;
+  undefine list_slot;
 end;
 
--- refill unit install of a ring slot
+-- refill unit install of a ring slot, skipped when the slot was dropped
 ruleset s: Slot do
   rule "install"
-    ring[s].state = SLOT_INSTALLING
+    ring[s].installing
   ==>
   begin
     if engine.state = ENGINE_DATA then
-      if engine.started & slot_of(completion_pointer) = s then
+      if engine.started & writing_slot() = s then
         error "install reads a slot that the flash side is writing";
       end;
     end;
     if isundefined(macro[s].line) then
       error "install reads a slot that holds no line";
     end;
-    for p: Port do
-      if port[p].state != PORT_IDLE then
-        if port[p].line = ring[s].line then
-          if macro[s].line != port[p].line then
-            error "a port was served a different line";
+    if ring[s].state = SLOT_COMPLETE then
+      for p: Port do
+        if port[p].state != PORT_IDLE then
+          if port[p].line = ring[s].line then
+            if macro[s].line != port[p].line then
+              error "a port was served a different line";
+            end;
+            if macro[s].stale & invalidate = INVALIDATE_IDLE then
+              error "a stale line was served after an invalidate";
+            end;
+            undefine port[p];
+            port[p].state := PORT_IDLE;
           end;
-          if macro[s].stale & invalidate = INVALIDATE_IDLE then
-            error "a stale line was served after an invalidate";
-          end;
-          undefine port[p];
-          port[p].state := PORT_IDLE;
         end;
       end;
+      leave(s, SLOT_CONSUMED);
+      undefine ring[s].line;
     end;
-    ring[s].state := SLOT_CONSUMED;
+    ring[s].installing := false;
     wake();
   end;
 end;
@@ -603,7 +778,7 @@ end;
 -- invalidate
 
 rule "invalidate request"
-  invalidates_left > 0 & invalidate = INVALIDATE_IDLE & core_link = LINK_UP
+  traffic & invalidates_left > 0 & invalidate = INVALIDATE_IDLE & core_link = LINK_UP
 ==>
 begin
   invalidates_left := invalidates_left - 1;
@@ -625,18 +800,20 @@ rule "invalidate drained"
 begin
   if FAULT_KEEP_SLOTS = 0 then
     for s: Slot do
-      if ring[s].state = SLOT_COMPLETE then
-        ring[s].state := SLOT_DROPPED;
+      if ring[s].state = SLOT_COMPLETE & !ring[s].installing then
+        leave(s, SLOT_DROPPED);
+        ring[s].recent := true;
       end;
     end;
   end;
+  drop_hold := true;
   invalidate := INVALIDATE_WALK;
 end;
 
 -- the walk runs in the refill unit after any install that has started
 rule "invalidate walk"
-  invalidate = INVALIDATE_WALK
-  & !exists s: Slot do ring[s].state = SLOT_INSTALLING end
+  invalidate = INVALIDATE_WALK & !drop_hold
+  & !exists s: Slot do ring[s].installing end
 ==>
 begin
   invalidate := INVALIDATE_IDLE;
@@ -660,16 +837,14 @@ begin
   ack := flash_epoch;
 end;
 
-rule "flash samples free pointer"
-  flash_link = LINK_UP & free_seen != free_pointer
+rule "flash samples free count"
+  flash_link = LINK_UP & free_seen != free_count
 ==>
 begin
-  if distance(free_pointer, free_seen) > RING_SLOTS then
-    error "free pointer jumped";
+  if distance(free_count, free_seen) > RING_SLOTS then
+    error "free count jumped";
   end;
-  undefine slot_tag[slot_of(free_seen)];
-  undefine macro[slot_of(free_seen)];
-  rotate_ring();
+  rotate_list();
 end;
 
 rule "flash pops command"
@@ -691,7 +866,7 @@ rule "flash data beats"
 ==>
 var s: Slot;
 begin
-  s := slot_of(completion_pointer);
+  s := writing_slot();
   if ring[s].state != SLOT_FREE then
     error "flash side writes a slot that the core holds";
   end;
@@ -704,19 +879,19 @@ rule "flash line complete"
 ==>
 var s: Slot; c: Command; hold: boolean; device_next: Line;
 begin
-  s := slot_of(completion_pointer);
+  s := writing_slot();
   c := engine.command;
   if ring[s].state != SLOT_FREE then
     error "flash side writes a slot that the core holds";
   end;
   macro[s].line := engine.device_line;
   macro[s].stale := c.stale;
-  slot_tag[s].line := c.line;
-  slot_tag[s].tag := c.tag;
-  slot_tag[s].epoch := c.epoch;
-  slot_tag[s].demand := c.demand;
+  slot_tag[position_of(completion_pointer)].line := c.line;
+  slot_tag[position_of(completion_pointer)].tag := c.tag;
+  slot_tag[position_of(completion_pointer)].epoch := c.epoch;
+  slot_tag[position_of(completion_pointer)].demand := c.demand;
   if distance(completion_pointer, free_seen) >= RING_SLOTS then
-    error "completion pointer passes the free pointer";
+    error "completion pointer passes the free count";
   end;
   completion_pointer := next_pointer(completion_pointer);
 
@@ -747,7 +922,7 @@ end;
 -- resets and the handshake
 
 rule "core reset"
-  resets_left > 0 & links_settled()
+  traffic & resets_left > 0 & links_settled()
 ==>
 begin
   resets_left := resets_left - 1;
@@ -762,7 +937,7 @@ begin
 end;
 
 rule "flash reset"
-  resets_left > 0 & links_settled()
+  traffic & resets_left > 0 & links_settled()
 ==>
 begin
   resets_left := resets_left - 1;
@@ -800,7 +975,7 @@ end;
 
 rule "core receives"
   to_core != MESSAGE_NONE
-  & !exists s: Slot do ring[s].state = SLOT_INSTALLING end
+  & !exists s: Slot do ring[s].installing end
 ==>
 begin
   switch to_core
@@ -828,24 +1003,37 @@ end;
 
 -- ownership
 
-invariant "core ring state matches its pointers"
+invariant "core ring state matches its counts"
+  core_link = LINK_UP -> held_slots() = distance(completion_seen, free_count);
+
+invariant "a free list entry that the count covers names a free slot"
   forall k: Occupancy do
-    k >= RING_SLOTS | k < distance(completion_seen, free_pointer)
-    | ring[slot_of((free_pointer + k) % POINTER_RANGE)].state = SLOT_FREE
+    k >= RING_SLOTS - distance(completion_seen, free_count)
+    | ring[free_list[position_of((completion_seen + k) % POINTER_RANGE)]].state = SLOT_FREE
   end;
+
+invariant "a slot index is in the free list once"
+  forall j: Occupancy do forall k: Occupancy do
+    j >= k | k >= RING_SLOTS - distance(completion_seen, free_count)
+    | free_list[position_of((completion_seen + j) % POINTER_RANGE)]
+      != free_list[position_of((completion_seen + k) % POINTER_RANGE)]
+  end end;
 
 invariant "a slot is written only while free"
   engine.state = ENGINE_DATA & engine.started
-  -> ring[slot_of(completion_pointer)].state = SLOT_FREE;
+  -> ring[writing_slot()].state = SLOT_FREE;
+
+invariant "an install reads only a slot that the core holds"
+  forall s: Slot do ring[s].installing -> ring[s].state != SLOT_FREE end;
 
 -- order
 
 invariant "completion pointer within the ring"
-  distance(completion_seen, free_pointer) <= RING_SLOTS
+  distance(completion_seen, free_count) <= RING_SLOTS
   & distance(completion_pointer, free_seen) <= RING_SLOTS;
 
-invariant "completion pointer never passes the free pointer"
-  links_settled() -> distance(completion_pointer, free_pointer) <= RING_SLOTS;
+invariant "completion pointer never passes the free count"
+  links_settled() -> distance(completion_pointer, free_count) <= RING_SLOTS;
 
 invariant "epoch never laps the flash side"
   flash_lead < EPOCH_COUNT & ack_lead < EPOCH_COUNT;
@@ -854,17 +1042,13 @@ invariant "epoch never laps the flash side"
 
 invariant "a line is held once"
   forall l: Line do
-    (exists s: Slot do
-         (ring[s].state = SLOT_COMPLETE | ring[s].state = SLOT_INSTALLING) & ring[s].line = l
-       end ? 1 : 0)
-    + (in_flight(l) ? 1 : 0) <= 1
+    (in_ring(l) ? 1 : 0) + (in_flight(l) ? 1 : 0) <= 1
   end;
 
 invariant "no stale line after an invalidate"
   invalidate = INVALIDATE_IDLE
   -> forall s: Slot do
-       (ring[s].state = SLOT_COMPLETE | ring[s].state = SLOT_INSTALLING)
-       -> !macro[s].stale
+       ring[s].state = SLOT_COMPLETE -> !macro[s].stale
      end;
 
 -- demand work
@@ -879,3 +1063,6 @@ invariant "every demand entry is backed by its command"
 
 liveness "port served"
   forall p: Port do port[p].state = PORT_IDLE end;
+
+liveness "link drains once traffic stops"
+  TRAFFIC_STOPS = 0 | (!traffic & drained());
