@@ -101,8 +101,8 @@ y = 152.019 um, with each ``VSS`` strap 0.128 um west of a ``VDD`` strap. The to
 straps across the block and joins them to every M7 strap it crosses by vias.
 
 Static IR drop inside the block, with ideal supplies at its M7 pins, was 1.02% (7.1 mV) on
-``VDD`` and 0.94% (6.6 mV) on ``VSS`` at TT (0.70 V) with 59.4 mW at full load (the
-macros' share an estimate), in the sign-off of run r011. The specification allows 3% on
+``VDD`` and 0.94% (6.6 mV) on ``VSS`` at TT (0.70 V) with 59.5 mW at full load (the
+macros' share an estimate), in the sign-off of run r035. The specification allows 3% on
 each rail from the bumps to the cells, and the chip's drop down to the M7 pins adds to the
 block's. The chip's grid may therefore take at most 1.98% on ``VDD`` and 2.06% on ``VSS``
 at each instance's pins.
@@ -139,7 +139,7 @@ top must clock its own registers on an interface at the block's clock pin arriva
 that mean, within its own skew. The models give the same latency as clock-tree arcs
 (earliest and latest register) and inside every setup, hold and clock-to-output arc, so
 a top timed with them sees any offset directly. The table gives the latency from each
-clock pin, with derates, at a pin transition of 20 ps (run r011).
+clock pin, with derates, at a pin transition of 20 ps (run r035).
 
 .. list-table::
    :header-rows: 1
@@ -152,44 +152,44 @@ clock pin, with derates, at a pin transition of 20 ps (run r011).
      - All registers (early to late)
    * - ``core_clk``
      - SS
-     - 230.0 ps
-     - 190.0 to 261.8 ps
-     - 182.4 to 277.5 ps
+     - 245.7 ps
+     - 197.6 to 277.6 ps
+     - 189.9 to 291.6 ps
    * - ``core_clk``
      - FF
-     - 146.8 ps
-     - 123.3 to 168.3 ps
-     - 110.1 to 186.4 ps
-   * - ``flash_clk``
-     - SS
-     - 234.5 ps
-     - 183.0 to 259.2 ps
-     - 182.9 to 262.3 ps
-   * - ``flash_clk``
-     - FF
      - 157.4 ps
-     - 123.4 to 166.7 ps
-     - 123.2 to 176.6 ps
+     - 129.9 to 179.2 ps
+     - 113.0 to 194.3 ps
+   * - ``flash_clk``
+     - SS
+     - 201.7 ps
+     - 159.0 to 231.4 ps
+     - 156.2 to 231.4 ps
+   * - ``flash_clk``
+     - FF
+     - 135.2 ps
+     - 108.1 to 157.9 ps
+     - 104.7 to 158.0 ps
    * - ``apb_clk``
      - SS
-     - 135.0 ps
-     - 111.3 to 158.6 ps
-     - 110.3 to 159.0 ps
+     - 145.3 ps
+     - 122.5 to 166.8 ps
+     - 121.0 to 166.8 ps
    * - ``apb_clk``
      - FF
-     - 84.9 ps
-     - 71.3 to 98.5 ps
-     - 70.4 to 98.9 ps
+     - 91.0 ps
+     - 77.9 to 103.9 ps
+     - 76.1 to 103.9 ps
    * - ``scan_clk``
      - SS
-     - 336.3 ps
-     - 272.0 to 382.6 ps
-     - 271.9 to 398.3 ps
+     - 336.2 ps
+     - 274.3 to 383.8 ps
+     - 266.6 to 394.8 ps
    * - ``scan_clk``
      - FF
-     - 217.5 ps
-     - 180.6 to 248.2 ps
-     - 170.0 to 266.3 ps
+     - 218.7 ps
+     - 181.1 to 261.6 ps
+     - 164.3 to 263.1 ps
 
 Port budgets
 ------------
@@ -255,7 +255,7 @@ every input is driven with a transition of 20 ps. An arc fails when it is more t
 looser or more than 10 ps tighter than flat timing, or is missing. A loose arc hides a
 miss at the top, while a tight one only costs margin. ``model_arcs.rpt`` lists for each
 interface the input with the latest setup and the output with the latest clock-to-output.
-Run r011 gave the following.
+Run r035 gave the following.
 
 .. list-table::
    :header-rows: 1
@@ -266,28 +266,28 @@ Run r011 gave the following.
      - Largest difference (positive where the model is tighter)
      - Faults
    * - func SS
-     - 2178
-     - -1.85 ps, ``scan_in[1]`` setup
+     - 2258
+     - -1.76 ps, ``scan_in[14]`` setup
      - 0
    * - func TT
-     - 2178
-     - -1.85 ps, ``scan_in[1]`` setup
+     - 2258
+     - -1.77 ps, ``scan_in[14]`` setup
      - 0
    * - func FF
-     - 2178
-     - -1.86 ps, ``scan_in[1]`` setup
+     - 2258
+     - -1.78 ps, ``scan_in[14]`` setup
      - 0
    * - shift SS
-     - 1802
-     - -1.85 ps, ``scan_in[1]`` setup
+     - 1842
+     - -1.77 ps, ``scan_in[14]`` setup
      - 0
    * - shift FF
-     - 1802
-     - -1.86 ps, ``scan_in[1]`` setup
+     - 1842
+     - -1.78 ps, ``scan_in[14]`` setup
      - 0
 
 The arcs of the functional model at SS that bind each interface, worst edge, were as
-follows (run r011).
+follows (run r035).
 
 .. list-table::
    :header-rows: 1
@@ -300,92 +300,92 @@ follows (run r011).
      - Model
      - Difference
    * - AHB i0
-     - ``ahb_i0_haddr[14]``
+     - ``ahb_i0_haddr[18]``
      - setup
-     - 271.4 ps
-     - 271.0 ps
-     - -0.40 ps
+     - 336.6 ps
+     - 336.6 ps
+     - +0.00 ps
    * - AHB i0
-     - ``ahb_i0_hrdata[28]``
+     - ``ahb_i0_hrdata[19]``
      - max
-     - 826.8 ps
-     - 826.8 ps
-     - +0.00 ps
+     - 875.4 ps
+     - 875.6 ps
+     - +0.20 ps
    * - AHB i1
-     - ``ahb_i1_haddr[27]``
+     - ``ahb_i1_haddr[5]``
      - setup
-     - 283.6 ps
-     - 283.4 ps
-     - -0.20 ps
-   * - AHB i1
-     - ``ahb_i1_hrdata[9]``
-     - max
-     - 822.5 ps
-     - 822.5 ps
-     - +0.00 ps
-   * - AHB d
-     - ``ahb_d_haddr[17]``
-     - setup
-     - 289.4 ps
-     - 289.3 ps
+     - 323.8 ps
+     - 323.7 ps
      - -0.10 ps
-   * - AHB d
-     - ``ahb_d_hrdata[30]``
+   * - AHB i1
+     - ``ahb_i1_hrdata[23]``
      - max
-     - 796.4 ps
-     - 796.5 ps
+     - 881.6 ps
+     - 881.7 ps
      - +0.10 ps
+   * - AHB d
+     - ``ahb_d_hburst[1]``
+     - setup
+     - 322.8 ps
+     - 322.9 ps
+     - +0.10 ps
+   * - AHB d
+     - ``ahb_d_hrdata[22]``
+     - max
+     - 873.1 ps
+     - 873.1 ps
+     - +0.00 ps
    * - AHB dma
      - ``ahb_dma_haddr[15]``
      - setup
-     - 290.0 ps
-     - 289.8 ps
+     - 324.6 ps
+     - 324.4 ps
      - -0.20 ps
    * - AHB dma
-     - ``ahb_dma_hrdata[35]``
+     - ``ahb_dma_hrdata[19]``
      - max
-     - 814.6 ps
-     - 814.6 ps
+     - 882.2 ps
+     - 882.2 ps
      - +0.00 ps
    * - PHY
      - ``phy_dq_in_valid``
      - setup
-     - 273.7 ps
-     - 273.6 ps
+     - 337.8 ps
+     - 337.7 ps
      - -0.10 ps
    * - PHY
-     - ``phy_dq_out[7]``
+     - ``phy_dq_out[13]``
      - max
-     - 776.7 ps
-     - 776.8 ps
+     - 716.3 ps
+     - 716.4 ps
      - +0.10 ps
    * - APB
-     - ``apb_paddr[2]``
+     - ``apb_paddr[5]``
      - setup
-     - 405.7 ps
-     - 405.8 ps
-     - +0.10 ps
+     - 455.4 ps
+     - 455.4 ps
+     - +0.00 ps
    * - APB
-     - ``apb_prdata[6]``
+     - ``apb_prdata[3]``
      - max
-     - 719.1 ps
-     - 719.4 ps
-     - +0.30 ps
+     - 653.8 ps
+     - 654.2 ps
+     - +0.40 ps
    * - scan
-     - ``scan_in[5]``
+     - ``scan_in[0]``
      - setup
-     - 75.4 ps
-     - 75.3 ps
+     - 66.4 ps
+     - 66.3 ps
      - -0.10 ps
    * - scan
-     - ``scan_out[11]``
+     - ``scan_out[4]``
      - max
-     - 678.8 ps
-     - 678.9 ps
-     - +0.10 ps
+     - 760.7 ps
+     - 761.1 ps
+     - +0.40 ps
 
-The hold arcs of the same inputs matched flat timing within 0.01 ps, and the early
-clock-to-output arcs of the same outputs within 0.8 ps.
+The hold arcs of the same inputs matched flat timing within 0.1 ps, and the early
+clock-to-output arcs of the same outputs within 0.7 ps.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,8 +409,8 @@ What the models leave out
   with the 10% derate.
 
 In run r009 the shift-mode setup arc of ``ahb_dma_haddr[6]`` was 7.0 ps tighter than
-flat timing at SS, for a cause that was not traced. In run r011 every arc of both shift
-models is within 1.9 ps.
+flat timing at SS, for a cause that was not traced. In run r035 every arc of both shift
+models is within 1.8 ps.
 
 Resets
 ------
@@ -495,7 +495,7 @@ one, so the pattern tool must take each chain's inversions from ``ospi.v``, and
      - 331
      - 331
 
-The figures are release 1.4's (run r033). A pattern takes 434 shift cycles, 4.34 us at
+The figures are release 1.4's (run r035). A pattern takes 434 shift cycles, 4.34 us at
 10 ns.
 
 Release 1.4
@@ -572,14 +572,23 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - Release 1.4 and its 900 MHz grade are signed off (run r034, 26 of 30 mutants
-       caught in each). Neither sign-off was run from a fresh clone. Releases 1.1 and
-       1.2 were signed off at commit 733b2a9 (runs r029 and r030) and keep the faults
-       that release 1.4 mends.
+     - Release 1.4 and its 900 MHz grade are signed off for release (run r035, from a
+       fresh clone by ``make signoff``, 27 of 30 mutants caught in each). Releases 1.1
+       and 1.2 were signed off at commit 733b2a9 (runs r029 and r030) and keep the
+       faults that release 1.4 mends.
    * - Schedule and hand-off
      - The command FIFO's write group has its balance point 2.8 ps beyond the schedule's
        rule on release 1.4's database, so ``make handoff`` writes every view but the
-       schedule view (``skew_schedule.txt``).
+       schedule view (``skew_schedule.txt``). The grade's hand-off (``make
+       grade-handoff``) is complete.
+   * - Ring drop during a late install
+     - A slot marked as installing can lose its mark 32 to 64 core cycles after the
+       mark is set while its install has not yet read it, and the ring drop can then take
+       it. The line is read from flash a second time, and that demand line holds a ring
+       slot until the line leaves the cache, an invalidate or a core or flash reset. By
+       reasoning, read data stay correct, since the install has read its line before the
+       drop; no run checks it. The lookup pipeline model finds it (the specification's Protocol
+       models), and release 1.4 does not mend it.
    * - Spare cells
      - Release 1.4 has no spare cells.
    * - Macros

@@ -33,3 +33,4 @@ r031,2026-12-22,release 1.3 spare cells on release 1.1's routed database (workin
 r032,2026-12-23,release 1.4 trial layouts of the repaired RTL (working copy; flow timing; release and 900 MHz grade),38.0,0.0,12.8,,0,,34123
 r033,2026-12-23,release 1.4 and its 900 MHz grade (working copy; sign-off --record -j 4 each; mutants 25 of 30 in both),51.0,0.0,10.7,,0,5667.7,34113
 r034,2026-12-23,release 1.4 and its 900 MHz grade signed off (working copy; sign-off --record -j 4 each; 26 of 30 mutants),51.0,0.0,10.7,,0,5667.7,34113
+r035,2026-12-23,release 1.4 and its 900 MHz grade signed off for release (fresh clone; make signoff with --release -j 4 each; 27 of 30 mutants),51.0,0.0,10.7,,0,5667.7,34113

@@ -10,40 +10,48 @@ asynchronous to it. The block is flat (top module `ospi`), is timed in
 functional and scan shift modes, and is handed to chip integration as a hard
 macro, one instance per flash device.
 
-<img src="runs/r033_routed.png" width="320" alt="routed layout of release 1.4, run r033">
+<img src="runs/r035_routed.png" width="320" alt="routed layout of release 1.4, run r035">
 
-**Release 1.4 and its 900 MHz grade are signed off** by run r034, in a working
-copy at commit b576a22 (`signoff run signoff/ospi.toml --record -j 4` and
-`signoff run signoff/ospi_900.toml --record -j 4`, side by side, 38 and 37
-minutes), in functional and scan shift modes, with nothing pending:
+**Release 1.4 and its 900 MHz grade are signed off for release** by run r035,
+from a fresh clone of commit 4641fca with an empty `build/`: `make signoff
+SIGNOFF_FLAGS=--release` built both layouts, ran `signoff run
+signoff/ospi.toml --release -j 4` and `signoff run signoff/ospi_900.toml
+--release -j 4` and the own checks, in 72 minutes, in functional and scan shift
+modes, with nothing pending:
 
 ```
-SIGNOFF PASS ospi: 28 passed
-SIGNOFF PASS ospi_900: 28 passed
+SIGNOFF PASS ospi: 29 passed
+SIGNOFF PASS ospi_900: 29 passed
 ```
 
-Each catches 26 of 30 mutants over all modules (86.7%) and 15 of 20 in control
-logic. Run r033, on the same layouts, had caught 25 in each: mutant 30, the
-repeat rule of one tracker of port i1 held at 0, survived because the bench's
-burst streams ran on port d alone, and `burst_prefetch` now runs them on every
-port. The four survivors are 4 (the flash reset of the link's acknowledgement
-flop, proved equivalent in earlier releases' runs and undecided here), 11 (the
-refill gate's enable, proved equivalent by `make proofs`, its proof cut off by
-the check's CPU-time limit), 23 and 24 (classed in the run records r028 to r030
-and the design review, C-6). Neither run was made from a fresh clone, and
-`make signoff` has not run whole as one command.
+Each catches 27 of 30 mutants over all modules (90%) and 15 of 20 in control
+logic. The three survivors are 4 (the flash reset of the link's acknowledgement
+flop, proved equivalent in earlier releases' runs and undecided here), 23 and
+24 (classed in the run records r028 to r030 and the design review, C-6). The
+layouts are byte for byte those of runs r033 and r034, so the flow repeats
+exactly from a clean checkout.
 
-Every own check passes on both databases (run r033) with two listed misses. The schedule
-check fails the balance point of the command FIFO's write group on release
-1.4's database (-22.8 ps, set by its FF hold out, 2.8 ps beyond the 20 ps that
-the schedule allows from its nominal offset; every achieved offset is within
-9.6 ps of its intended one), so `make handoff` stops before the schedule view
-(`skew_schedule.txt`) and writes every other view, with every timing model
-within tolerance of flat timing. The grade's run of the bench with the internal
-monitors fails epoch_steps: at 1.111 ns no iteration of its sweep now moves the
-synchronized epoch by two at one flash edge, so the check of the acknowledgement
-that such a step exercises is not reached there (it is at 800 MHz, and the Gray
-proofs pass on both).
+### Open items
+
+- The schedule check fails the balance point of the command FIFO's write group
+  on release 1.4's database (-22.8 ps, set by its FF hold out, 2.8 ps beyond
+  the 20 ps that the schedule allows from its nominal offset; every achieved
+  offset is within 9.6 ps of its intended one). `make handoff` therefore stops
+  before the schedule view (`skew_schedule.txt`) and writes every other view,
+  with every timing model within 1.8 ps of flat timing. The grade's hand-off is
+  complete. Every other own check passes on both databases.
+- The lookup pipeline model, run with install marks that may age out at any
+  time (`make model-pipeline-age-outs`), finds a fault of release 1.4: the mark
+  that keeps the ring drop off a slot ages out 32 to 64 cycles after it is set,
+  whatever the refill unit is doing, so a slot whose install starts late can be
+  dropped while it is installed. A port's replay then fetches the line again as a
+  demand miss, and the demand slot that lands holds a ring slot until the line
+  leaves the cache, an invalidate or a link reset. The specification's Protocol
+  models section gives the trace. The fault is not mended.
+- Release 1.4 has no spare cells. Release 1.3's spare stage was made for
+  release 1.1's database and was not run on release 1.4's.
+- The schedule table keeps release 1.0's figures but for the tag macro's reach
+  and offset, because its generator needs a passing check.
 
 ## Release 1.4: the repair of release 1.1
 
@@ -52,7 +60,7 @@ their causes. `rtl/` and `tb/` hold it: release 1.1's RTL and bench patches are
 folded into them, and the repair and its tests are made there. It is laid out in
 one new run from synthesis, in release 1.1's outline, pins and pin order (the
 pin table `flow/pins_release_1_1.txt`), at 800 MHz (`make gds`) and as the
-900 MHz grade (`make grade-gds`), and both are signed off (run r034). Each fault has a test
+900 MHz grade (`make grade-gds`), and both are signed off (run r035). Each fault has a test
 in the bench that fails on release 1.1's RTL and passes on release 1.4's.
 
 | Fault of release 1.1 | Mend in release 1.4 | Test (bench entry) |
@@ -107,8 +115,8 @@ in the skew schedule (doc/schedule_900.rst), where the tag macro stays at
 
 ## Targets and results
 
-Figures of runs r033 and r034 (sign-off, equal in both but the mutant score) and
-of the own checks on their databases. Figures
+Figures of run r035, the sign-off and own checks of both configurations from
+a fresh clone, whose figures equal runs r033 and r034 but for the mutant score. Figures
 marked *estimate* rest on the typical-only views of the memory macros.
 
 | Target (requirements) | Limit | Release 1.4, 800 MHz | 900 MHz grade | Source |
@@ -130,7 +138,7 @@ marked *estimate* rest on the typical-only views of the memory macros.
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | floorplan check |
 | Hit latency, cycles per beat, flash cycles per line | 5, 1.0, 16 | 5, 1.000, 16.00 | 5, 1.000, 16.00 | testbench |
 | RTL line and branch coverage | 90% | 98.9% and 98.0% | 98.9% and 98.0% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 86.7% and 75% (run r034; r033: 83.3%) | 86.7% and 75% (run r034; r033: 83.3%) | sign-off |
+| Mutants caught, all and control | 85% and 70% | 90.0% and 75% | 90.0% and 75% | sign-off |
 | Cells after synthesis | | 34,113 | 34,223 | sign-off |
 
 The core is 224.748 um by 149.850 um (33,678.5 um2), fixed at release 1.0's RTL
@@ -143,7 +151,7 @@ for the tag macro's reach and offset, and the record of run r033 gives release
 1.4's schedule check whole.
 
 The three exit criteria of the requirements stand as follows. Sign-off passes
-in both modes for both configurations (run r034). Every achieved
+in both modes for both configurations (run r035). Every achieved
 offset is within 20 ps of its intended one (worst 9.6 ps and 8.9 ps), though
 one balance point of the release is 2.8 ps beyond the schedule's rule. The
 hold-buffer share and the idle ratio are within target.
@@ -183,11 +191,10 @@ SIGNOFF_FLAGS=--record` builds both layouts and runs both sign-offs and every ow
 check one after another; a release then gives `--release` in place of
 `--record` (`SIGNOFF_GRADE_FLAGS` for the grade), since a release compares its
 figures with `runs/signoff.csv` and may not write them, and runs `make handoff
-grade-handoff`. Each layout took about
-3.5 minutes (run r032), the two sign-offs 38 and 37 minutes side by side on four
-cores each (run r034; about 50 in run r033, with the own checks beside them),
-and each configuration's own checks about 10 minutes; `make signoff` has not yet
-run whole as one command.
+grade-handoff`. From a fresh clone, `make signoff SIGNOFF_FLAGS=--release`
+took 72 minutes (run r035): 5 minutes for synthesis and both layouts, 30 and 30
+minutes for the two sign-offs, and 4 minutes for each configuration's own
+checks.
 
 | Command | Result |
 |---|---|
@@ -250,9 +257,11 @@ the sign-off's mutant score. The holding register of the chip-select high time
 which are checked only by the crossing's structure. The fullload test builds
 full load as the specification defines it, and the sign-off's power and IR-drop
 analysis takes its steady window. The protocol models (`model/`) check the
-flash link and the lookup pipeline as they were before release 1.4: they still
-free the ring in order with the waited mark, and were not updated for the
-repair. A Python reference model gives the register map, the PHY commands and
+flash link and the lookup pipeline with release 1.4's ring: the free list, the
+drop that waits for no port, the install mark and the hold of a dropped slot.
+The pipeline model, run with install marks that may age out at any time
+(`make model-pipeline-age-outs`), finds an open fault of release 1.4 (see
+Open items). A Python reference model gives the register map, the PHY commands and
 the expected read data.
 
 The project's own scripts cover what the sign-off command does not judge: the
