@@ -220,10 +220,9 @@ its flow through global placement with its checks and the early sign-off), then
 release 1.4's flow through global placement with its checks, the equivalence
 proof of that netlist, the early sign-off, the floorplan, four-state, scan and
 reference-model checks, and the Gray-spread check against its spoilt reports.
-`.ci/run` on a clean clone with an empty HOME passed in 555 s on commit c63791c
-and in 431 s on commit f97213e ("ci: 13 passed, 0 failed", the mutant check
-passing at 26 of 30 in the second), against the requirements' aim of 20
-minutes.
+`.ci/run` on a clean clone with an empty HOME passed in 555 s on commit c63791c,
+in 431 s on commit f97213e and in 367 s on commit 9b95b0e, which records run
+r035 ("ci: 13 passed, 0 failed"), against the requirements' aim of 20 minutes.
 
 The tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst), the only place that names them. The
