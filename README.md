@@ -213,6 +213,7 @@ checks.
 | `make sim-verilator` | every testbench run in Verilator |
 | `make ci` | the test command: what continuous integration runs (`.ci/run`) |
 | `make model` | the two Murphi protocol models (outside CI) |
+| `make model-pipeline-age-outs` | the pipeline model with install marks that age out as the RTL's do; it fails on release 1.4 (see Open items) |
 
 CI runs release 1.4's sign-off checks (lock, design, bench, coverage and
 mutants) beside the 900 MHz grade's (lock, design and bench at 1.111 ns, then
