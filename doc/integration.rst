@@ -582,13 +582,14 @@ Open items
        schedule view (``skew_schedule.txt``). The grade's hand-off (``make
        grade-handoff``) is complete.
    * - Ring drop during a late install
-     - A slot marked as installing can lose its mark 32 to 64 core cycles after the
-       mark is set while its install has not yet read it, and the ring drop can then take
-       it. The line is read from flash a second time, and that demand line holds a ring
-       slot until the line leaves the cache, an invalidate or a core or flash reset. By
-       reasoning, read data stay correct, since the install has read its line before the
-       drop; no run checks it. The lookup pipeline model finds it (the specification's Protocol
-       models), and release 1.4 does not mend it.
+     - A slot marked as installing loses its mark 32 to 64 core cycles after the mark
+       is set even while its install is queued or running, and the ring drop could then
+       take it. In the lookup pipeline model's trace on its simplified ring (the
+       specification's Protocol models) the line is then read from flash a second time,
+       and that demand line holds a ring slot until the line leaves the cache, an
+       invalidate or a core or flash reset. By reasoning, read data stay correct, since
+       the install has read its line before the drop; no run checks it. No simulation has
+       reached the drop, and release 1.4 does not mend it.
    * - Spare cells
      - Release 1.4 has no spare cells.
    * - Macros

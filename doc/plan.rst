@@ -737,8 +737,15 @@ allowed to age out at any time (``make model-pipeline-age-outs``) the model fail
 covered line is never fetched again": the ring drop takes a speculative slot whose install
 has already read its line, a port's replay records a demand miss for that line, and the
 demand slot that lands later is never asked for while the line stays cached, so it holds
-a ring slot until the line is evicted, an invalidate or a link reset. This is an open
-finding against release 1.4. It has not been seen in simulation.
+a ring slot until the line is evicted, an invalidate or a link reset. The model's trace
+rests on its simplifications (two slots, a one-cycle prefetch read), so it shows a
+possible fault of release 1.4, not a reached one. A directed run at RTL with the internal
+monitors (about 90 seeds and step periods) saw marks age out while their slot's install
+was queued or running in every run, 32 to 101 times, against the rule of `Ring`_ that a
+mark ages out only if no install follows. In none of those cycles was the ring over 16
+lines, so no installing slot was dropped and no line was fetched twice. The bench does
+not hold that run, whose end checks were not seen to fail on a bad input, and no bounded
+proof decides whether the state can be reached. This is open.
 
 Rules the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~

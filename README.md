@@ -40,14 +40,18 @@ exactly from a clean checkout.
   before the schedule view (`skew_schedule.txt`) and writes every other view,
   with every timing model within 1.8 ps of flat timing. The grade's hand-off is
   complete. Every other own check passes on both databases.
-- The lookup pipeline model, run with install marks that may age out at any
-  time (`make model-pipeline-age-outs`), finds a fault of release 1.4: the mark
-  that keeps the ring drop off a slot ages out 32 to 64 cycles after it is set,
-  whatever the refill unit is doing, so a slot whose install starts late can be
-  dropped while it is installed. A port's replay then fetches the line again as a
-  demand miss, and the demand slot that lands holds a ring slot until the line
-  leaves the cache, an invalidate or a link reset. The specification's Protocol
-  models section gives the trace. The fault is not mended.
+- The install mark that keeps the ring drop off a slot ages out 32 to 64
+  cycles after it is set whatever the refill unit is doing, where the
+  specification's Ring says it ages out only if no install follows; a directed
+  RTL run with the internal monitors saw it happen under queued or running
+  installs. The lookup pipeline model, run with marks that may age out at any
+  time (`make model-pipeline-age-outs`), then finds a possible fault: a slot
+  whose install starts late is dropped while installed, a port's replay fetches
+  the line again as a demand miss, and the demand slot that lands holds a ring
+  slot until the line leaves the cache, an invalidate or a link reset. No
+  simulation has reached the drop (about 90 seeds), and no proof decides it.
+  The specification's Protocol models section gives the trace. It is not
+  mended.
 - Release 1.4 has no spare cells. Release 1.3's spare stage was made for
   release 1.1's database and was not run on release 1.4's.
 - The schedule table keeps release 1.0's figures but for the tag macro's reach
