@@ -10,6 +10,11 @@ RTL_SOURCES ?= rtl/ospi_pkg.sv $(filter-out rtl/ospi_pkg.sv,$(sort $(wildcard rt
 # under the case's name, so that the log's upper-case FAIL lines are real failures only.
 EXPECTED_REJECTION = sed -E 's/\<(FAIL|ERROR)\>/\L\1/g; s/^/'"$$name"': bad input rejected as expected: /'
 
+# An own check, judged against the open items of signoff/pending; OWN_CONFIG names the
+# configuration in the rows' keys (the grade passes its own)
+OWN_CONFIG ?= $(TOP)
+OWN_CHECK = $(PYTHON) scripts/own_check.py --pending signoff/pending
+
 # A speed grade gives its core_clk period in ps and its own settings file, which the
 # constraints and every flow script read from the environment. The releases give neither.
 GRADE_PERIOD :=
@@ -193,6 +198,27 @@ skew-fails:
 	  grep -E '^(FAIL|ERROR)' $(BUILD)/cases/$$name.out | $(EXPECTED_REJECTION); \
 	done
 
+# The judge of own checks gives OPEN for the good case, PASS for the passing one, and fails
+# each bad case under tests/cases/own_check, against that folder's pending rows.
+OWN_CASES := tests/cases/own_check
+.PHONY: own-check-fails
+own-check-fails:
+	@mkdir -p $(BUILD)/cases
+	@for name in good_open good_pass; do \
+	  $(PYTHON) scripts/own_check.py --pending $(OWN_CASES)/pending case/$$name -- sh $(OWN_CASES)/$$name.sh \
+	    > $(BUILD)/cases/own_$$name.out \
+	    || { cat $(BUILD)/cases/own_$$name.out; echo "$$name: rejected, but it must pass"; exit 1; }; \
+	done
+	@grep -q '^own check case/good_open: OPEN$$' $(BUILD)/cases/own_good_open.out \
+	  || { cat $(BUILD)/cases/own_good_open.out; echo "good_open: not judged OPEN"; exit 1; }
+	@for case in $(OWN_CASES)/bad_*.sh; do \
+	  name=$$(basename $$case .sh); \
+	  if $(PYTHON) scripts/own_check.py --pending $(OWN_CASES)/pending case/$$name -- sh $$case > $(BUILD)/cases/own_$$name.out; then \
+	    cat $(BUILD)/cases/own_$$name.out; echo "$$name: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -E '^  fail: ' $(BUILD)/cases/own_$$name.out | sed 's/^  fail/FAIL/' | $(EXPECTED_REJECTION); \
+	done
+
 # setup and hold into every clock gate's enable, one corner a session
 GATING_SLACK := $(BUILD)/gating_slack_slow.txt $(BUILD)/gating_slack_fast.txt
 
@@ -273,12 +299,24 @@ SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(SIGNOFF_RELEASE_JOBS)
 SIGNOFF_RELEASE_JOBS ?= 4
 
-# both grades of the release, each with the project's own checks
+# Both grades of the release, each with the project's own checks. Every own check runs,
+# even after one has failed, and is judged against the open items of signoff/pending
+# (scripts/own_check.py): a check passes, is open (it fails, and each of its failures is a
+# listed miss, as the sign-off's own SIGNOFF OPEN) or fails. The make fails on a sign-off
+# verdict of FAIL or ERROR and on a failing own check, and ends with every own verdict.
+OWN_CHECKS := skew gating gray-spread check checks proofs monitors idle-ratio
+OWN_CHECK_DIR := build/own-checks
 signoff: $(BUILD)/final.gds grade-gds grade-design
+	@rm -rf $(OWN_CHECK_DIR) && mkdir -p $(OWN_CHECK_DIR)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-full; status=$$?; \
-	  $(MAKE) --no-print-directory -k skew gating gray-spread check checks proofs monitors idle-ratio CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  for check in $(OWN_CHECKS); do \
+	    $(OWN_CHECK) --log $(OWN_CHECK_DIR)/$(TOP)_$$check.log --summary $(OWN_CHECK_DIR)/summary.txt $(TOP)/$$check -- \
+	      $(MAKE) --no-print-directory $$check CELLS_DEF=$(BUILD)/final.def SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	  done; \
 	  $(SIGNOFF) run signoff/$(TOP)_900.toml -j $(SIGNOFF_RELEASE_JOBS) $(SIGNOFF_GRADE_FLAGS) --out build/signoff-900 || status=1; \
-	  $(MAKE) --no-print-directory grade-checks || status=1; \
+	  $(OWN_CHECK) --log $(OWN_CHECK_DIR)/$(TOP)_900_grade-checks.log --summary $(OWN_CHECK_DIR)/summary.txt $(TOP)_900/grade-checks -- \
+	    $(MAKE) --no-print-directory grade-checks || status=1; \
+	  echo "own checks of both grades:"; cat $(OWN_CHECK_DIR)/summary.txt; \
 	  exit $$status
 
 # Releases 1.0 to 1.3 rebuild, sign off and hand off at commit 733b2a9, the last that
@@ -340,7 +378,8 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 
 # floorplan and scan targets
 check: $(BUILD)/placed.def
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/placed.def --start $(BUILD)/floorplan.def | tee $(BUILD)/check_floorplan.txt
+	@$(PYTHON) scripts/check_floorplan.py $(BUILD)/placed.def --start $(BUILD)/floorplan.def > $(BUILD)/check_floorplan.txt; \
+	  status=$$?; cat $(BUILD)/check_floorplan.txt; exit $$status
 
 # the check must reject each bad layout under tests/cases
 check-fails: $(BUILD)/placed.def
@@ -386,7 +425,7 @@ CI_GRADE_JOBS ?= 4
 .PHONY: ci ci-main ci-grade
 ci:
 	@$(MAKE) --no-print-directory -j2 ci-main ci-grade
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 ci-main:
 	$(call ci_step,$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci,signoff)
@@ -396,6 +435,7 @@ ci-main:
 	$(call ci_step,$(MAKE) check,check)
 	$(call ci_step,$(MAKE) check-fails,check-fails)
 	$(call ci_step,$(MAKE) gray-spread-fails,gray-spread-fails)
+	$(call ci_step,$(MAKE) own-check-fails,own-check-fails)
 	$(call ci_step,$(MAKE) xprop,xprop)
 	$(call ci_step,$(MAKE) xprop-fails,xprop-fails)
 	$(call ci_step,$(MAKE) scan-shift,scan-shift)

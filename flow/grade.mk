@@ -11,7 +11,7 @@ GRADE_DESIGN := $(GRADE)/design.json
 RELEASE_LEF := build/handoff/$(TOP).lef
 GRADE_RTL_SOURCES = $(GRADE)/rtl/ospi_pkg.sv $(filter-out $(GRADE)/rtl/ospi_pkg.sv,$(sort $(wildcard $(GRADE)/rtl/*.sv)))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_SOURCES="$(GRADE_RTL_SOURCES)" \
-  GRADE_PERIOD=$(GRADE_CORE_PERIOD) GRADE_SETTINGS=$(GRADE_FILE) SCHEDULE_DOC=$(GRADE_SCHEDULE)
+  GRADE_PERIOD=$(GRADE_CORE_PERIOD) GRADE_SETTINGS=$(GRADE_FILE) SCHEDULE_DOC=$(GRADE_SCHEDULE) OWN_CONFIG=$(TOP)_900
 
 GRADE_STAGES := synth floorplan place cts groute route final gds picture skew gating gray-spread
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-rtl grade-design grade-checks grade-ci-flow \

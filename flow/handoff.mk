@@ -86,11 +86,15 @@ $(HANDOFF)/model_arcs.rpt: $(HANDOFF_LIBS) $(HANDOFF_FLATS) scripts/check_models
 	cp $(HANDOFF_WORK)/model_arcs.rpt $@
 
 # insertion, skew and the schedule's offsets of this layout, as the skew check reports them
-$(HANDOFF)/skew_schedule.txt: $(BUILD)/final.def $(SKEW_SLACK) $(SCHEDULE_DOC) scripts/check_skew.py
+# (a failure that signoff/pending lists as a miss stays in the view, under its row)
+$(HANDOFF)/skew_schedule.txt: $(BUILD)/final.def $(SKEW_SLACK) $(SCHEDULE_DOC) scripts/check_skew.py \
+  scripts/own_check.py signoff/pending
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule $(SCHEDULE_DOC) \
-	  > $(HANDOFF_WORK)/skew_schedule.txt \
-	  || { cat $(HANDOFF_WORK)/skew_schedule.txt; exit 1; }
+	$(OWN_CHECK) --log $(HANDOFF_WORK)/skew_schedule.txt $(OWN_CONFIG)/skew -- \
+	  $(PYTHON) scripts/check_skew.py $(BUILD)/final_clock_arrivals.txt --slack $(SKEW_SLACK) --schedule $(SCHEDULE_DOC) \
+	  > $(HANDOFF_WORK)/skew_schedule.verdict || { cat $(HANDOFF_WORK)/skew_schedule.verdict; exit 1; }
+	@sed -n 's/^  open: /OPEN /p' $(HANDOFF_WORK)/skew_schedule.verdict | tee -a $(HANDOFF_WORK)/skew_schedule.txt
+	@tail -1 $(HANDOFF_WORK)/skew_schedule.verdict
 	cp $(HANDOFF_WORK)/skew_schedule.txt $@
 
 # the power report is written elsewhere, and the hand-off is incomplete without it

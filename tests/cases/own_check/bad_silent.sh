@@ -1,0 +1,3 @@
+#!/bin/sh
+# the check fails and prints nothing
+exit 1
