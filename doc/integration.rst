@@ -47,7 +47,9 @@ Views
      - Every model against flat timing, port by port (see `Timing models`_).
    * - ``skew_schedule.txt``
      - Insertion delay, skew and the offset of each group of the clock skew schedule,
-       intended and achieved, as the skew check reports them for this layout.
+       intended and achieved, with each group's balance point, as the skew check reports
+       them for this layout. A failure that stands open as a listed miss is kept, with
+       its row under an ``OPEN`` line at the end.
    * - ``scan_chains.txt``
      - Domain, length and flops of each scan chain, from ``scan_in`` to ``scan_out``.
    * - ``power.rst``
@@ -572,15 +574,19 @@ Open items
    * - Item
      - State
    * - Sign-off
-     - Release 1.4 and its 900 MHz grade are signed off for release (run r035, from a
-       fresh clone by ``make signoff``, 27 of 30 mutants caught in each). Releases 1.1
-       and 1.2 were signed off at commit 733b2a9 (runs r029 and r030) and keep the
-       faults that release 1.4 mends.
+     - Release 1.4 and its 900 MHz grade pass the sign-off command for release (run
+       r035, from a fresh clone by ``make signoff``, 27 of 30 mutants caught in each).
+       The grade is signed off. Release 1.4 is not, since one of the project's own
+       checks, the schedule check, stands open (below). Releases 1.1 and 1.2 were
+       signed off at commit 733b2a9 (runs r029 and r030) and keep the faults that
+       release 1.4 mends.
    * - Schedule and hand-off
-     - The command FIFO's write group has its balance point 2.8 ps beyond the schedule's
-       rule on release 1.4's database, so ``make handoff`` writes every view but the
-       schedule view (``skew_schedule.txt``). The grade's hand-off (``make
-       grade-handoff``) is complete.
+     - The command FIFO's write group has its balance point at -22.8 ps on release 1.4's
+       database, 2.8 ps beyond the schedule's rule of 20 ps from its intended offset of
+       0 ps; its achieved offset, +1.4 ps, is within 20 ps of the intended one. The miss
+       stands open in ``signoff/pending``. ``make handoff`` writes every view, the
+       schedule view (``skew_schedule.txt``) with the failure and its open row. The
+       grade's hand-off (``make grade-handoff``) is complete and has no open row.
    * - Ring drop during a late install
      - A slot marked as installing loses its mark 32 to 64 core cycles after the mark
        is set even while its install is queued or running, and the ring drop could then

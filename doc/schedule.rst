@@ -85,7 +85,8 @@ of its own took it to -22.6 ps in a trial, but its balance point followed to -43
 still set by its FF hold out, and with that tap, which is taken from the nearest tree net
 whatever gate drives it, the sign-off's equivalence check found the next states of the
 group's six registers changed. The schedule check therefore fails that group's balance
-by about 3 ps (see the record of run r033).
+point by 2.8 ps (runs r033 and r035), a miss that stands open in ``signoff/pending``
+with its figure.
 
 A group set by hold drifts from run to run as hold repair pads its paths again, and a
 group set by setup drifts as repair sizes the paths out of it only to its margin. In run

@@ -12,17 +12,24 @@ macro, one instance per flash device.
 
 <img src="runs/r035_routed.png" width="320" alt="routed layout of release 1.4, run r035">
 
-**Release 1.4 and its 900 MHz grade are signed off for release** by run r035,
+**Release 1.4 and its 900 MHz grade pass the sign-off command** in run r035,
 from a fresh clone of commit 4641fca with an empty `build/`: `make signoff
 SIGNOFF_FLAGS=--release` built both layouts, ran `signoff run
 signoff/ospi.toml --release -j 4` and `signoff run signoff/ospi_900.toml
 --release -j 4` and the own checks, in 72 minutes, in functional and scan shift
-modes, with nothing pending:
+modes:
 
 ```
 SIGNOFF PASS ospi: 29 passed
 SIGNOFF PASS ospi_900: 29 passed
 ```
+
+**The 900 MHz grade is signed off. Release 1.4 is not**: one of the project's
+own checks, the schedule check, misses the balance point of the command FIFO's
+write group by 2.8 ps, and the requirements sign a design off only when the
+command passes and the own checks pass. The miss stands open in
+`signoff/pending` with its figure (see Open items), and `make signoff` reports
+that check as OPEN.
 
 Each catches 27 of 30 mutants over all modules (90%) and 15 of 20 in control
 logic. The three survivors are 4 (the flash reset of the link's acknowledgement
@@ -34,12 +41,15 @@ exactly from a clean checkout.
 ### Open items
 
 - The schedule check fails the balance point of the command FIFO's write group
-  on release 1.4's database (-22.8 ps, set by its FF hold out, 2.8 ps beyond
-  the 20 ps that the schedule allows from its nominal offset; every achieved
-  offset is within 9.6 ps of its intended one). `make handoff` therefore stops
-  before the schedule view (`skew_schedule.txt`) and writes every other view,
-  with every timing model within 1.8 ps of flat timing. The grade's hand-off is
-  complete. Every other own check passes on both databases.
+  on release 1.4's database: -22.8 ps, set by its FF hold out, 22.8 ps from its
+  intended offset of 0 ps where the schedule allows 20 ps (run r035). Every
+  achieved offset is within 9.6 ps of its intended one, as the requirements
+  ask. The miss stands open in `signoff/pending` under
+  `ospi/skew/loop_command_fifo.balance`, with its figure and the two layouts
+  tried, so `make signoff` gives that check the verdict OPEN, and release 1.4
+  is not signed off. `make handoff` writes the schedule view
+  (`skew_schedule.txt`) with the check's failure line and the open row under
+  it. Every other own check passes on both databases.
 - The install mark that keeps the ring drop off a slot ages out 32 to 64
   cycles after it is set whatever the refill unit is doing, where the
   specification's Ring says it ages out only if no install follows; a directed
@@ -64,7 +74,8 @@ their causes. `rtl/` and `tb/` hold it: release 1.1's RTL and bench patches are
 folded into them, and the repair and its tests are made there. It is laid out in
 one new run from synthesis, in release 1.1's outline, pins and pin order (the
 pin table `flow/pins_release_1_1.txt`), at 800 MHz (`make gds`) and as the
-900 MHz grade (`make grade-gds`), and both are signed off (run r035). Each fault has a test
+900 MHz grade (`make grade-gds`), and both pass the sign-off command (run r035); the grade is
+signed off, and release 1.4 has one own check open (above). Each fault has a test
 in the bench that fails on release 1.1's RTL and passes on release 1.4's.
 
 | Fault of release 1.1 | Mend in release 1.4 | Test (bench entry) |
@@ -154,11 +165,12 @@ table ([doc/schedule.rst](doc/schedule.rst)) keeps release 1.0's figures, but
 for the tag macro's reach and offset, and the record of run r033 gives release
 1.4's schedule check whole.
 
-The three exit criteria of the requirements stand as follows. Sign-off passes
-in both modes for both configurations (run r035). Every achieved
+The three exit criteria of the requirements stand as follows. The sign-off
+command passes in both modes for both configurations (run r035). Every achieved
 offset is within 20 ps of its intended one (worst 9.6 ps and 8.9 ps), though
-one balance point of the release is 2.8 ps beyond the schedule's rule. The
-hold-buffer share and the idle ratio are within target.
+one balance point of the release is 2.8 ps beyond the schedule's rule, a miss
+of the project's own schedule check that keeps release 1.4 from being signed
+off. The hold-buffer share and the idle ratio are within target.
 
 What the sign-off command notes that it left out or estimated:
 
@@ -200,6 +212,17 @@ took 72 minutes (run r035): 5 minutes for synthesis and both layouts, 30 and 30
 minutes for the two sign-offs, and 4 minutes for each configuration's own
 checks.
 
+`make signoff` runs every own check, even after one has failed, and judges
+each against `signoff/pending` (`scripts/own_check.py`). A row there whose key
+has no colon, `CONFIG/CHECK/ITEM`, lists a miss of an own check, with its
+figure; ITEM is the check's failure line up to its first colon, spaces written
+as dots. A check passes; is OPEN when it fails and every failure line it prints
+is a listed miss, as the sign-off command's own SIGNOFF OPEN; or fails, also
+when it crashes, cannot read its input, or passes under a row. The make ends
+with every own verdict, and exits non-zero on a sign-off FAIL or ERROR and on a
+failing own check. A design is signed off only with SIGNOFF PASS and no own
+check open.
+
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan with release 1.1's pins, scan swap, power grid, placement and scan stitch, with timing at SS |
@@ -224,7 +247,8 @@ mutants) beside the 900 MHz grade's (lock, design and bench at 1.111 ns, then
 its flow through global placement with its checks and the early sign-off), then
 release 1.4's flow through global placement with its checks, the equivalence
 proof of that netlist, the early sign-off, the floorplan, four-state, scan and
-reference-model checks, and the Gray-spread check against its spoilt reports.
+reference-model checks, the Gray-spread check against its spoilt reports, and
+the judge of own checks against its cases (`make own-check-fails`).
 `.ci/run` on a clean clone with an empty HOME passed in 555 s on commit c63791c,
 in 431 s on commit f97213e and in 367 s on commit 9b95b0e, which records run
 r035 ("ci: 13 passed, 0 failed"), against the requirements' aim of 20 minutes.
@@ -276,7 +300,8 @@ hold-buffer shares (`scripts/check_cells.py`), the clock skew schedule with
 each group's balance point (`scripts/check_skew.py`), setup and hold into every
 clock gate's enable (`scripts/check_gating.py`), the arrival spread over the
 bits of each crossing Gray count (`scripts/check_gray_spread.py`), the idle
-power ratio (`scripts/check_idle_power.py`), the hand-off models against flat
+power ratio (`scripts/check_idle_power.py`), the judge of each own check
+against the listed misses (`scripts/own_check.py`), the hand-off models against flat
 timing (`scripts/check_models.py`), an equivalence proof for one surviving
 mutant and proofs that every Gray-coded count that crosses a domain steps one
 bit at a time (`tests/proofs/`). Each is seen to fail on a bad input under
