@@ -1,5 +1,5 @@
-r034: release 1.4 and its 900 MHz grade signed off
-==================================================
+r034: release 1.4 and its 900 MHz grade pass the sign-off command
+=================================================================
 
 Run r034 repeats run r033's sign-off of both configurations on the same layouts, at
 commit b576a22, after the bench's ``burst_prefetch`` was made to run its burst streams on

@@ -1,5 +1,5 @@
-r035: release 1.4 and its 900 MHz grade signed off for release from a fresh clone
-=================================================================================
+r035: release 1.4 and its 900 MHz grade pass the sign-off command for release from a fresh clone
+================================================================================================
 
 Run r035 rebuilds release 1.4 and its 900 MHz grade from a fresh clone of commit 4641fca,
 with ``build/`` empty, and signs both off for release with ``make signoff`` as one

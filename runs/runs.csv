@@ -34,3 +34,4 @@ r032,2026-12-23,release 1.4 trial layouts of the repaired RTL (working copy; flo
 r033,2026-12-23,release 1.4 and its 900 MHz grade (working copy; sign-off --record -j 4 each; mutants 25 of 30 in both),51.0,0.0,10.7,,0,5667.7,34113
 r034,2026-12-23,release 1.4 and its 900 MHz grade signed off (working copy; sign-off --record -j 4 each; 26 of 30 mutants),51.0,0.0,10.7,,0,5667.7,34113
 r035,2026-12-23,release 1.4 and its 900 MHz grade signed off for release (fresh clone; make signoff with --release -j 4 each; 27 of 30 mutants),51.0,0.0,10.7,,0,5667.7,34113
+r036,2026-12-24,make signoff with own checks judged (fresh clone; --release -j 4 each; release 1.4 passes the sign-off command with its schedule check open; grade signed off; 26 of 30 mutants),51.0,0.0,10.7,,0,5667.7,34113

@@ -251,7 +251,7 @@ reference-model checks, the Gray-spread check against its spoilt reports, and
 the judge of own checks against its cases (`make own-check-fails`).
 `.ci/run` on a clean clone with an empty HOME passed in 555 s on commit c63791c,
 in 431 s on commit f97213e and in 367 s on commit 9b95b0e, which records run
-r035 ("ci: 13 passed, 0 failed"), against the requirements' aim of 20 minutes.
+r035 ("ci: 13 passed, 0 failed"), and in a clean clone of 0f36422 ("ci: 14 passed, 0 failed", run r036), against the requirements' aim of 20 minutes.
 
 The tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst), the only place that names them. The
